@@ -1,0 +1,404 @@
+Broadcloth-AOA specification
+============================
+
+Broadcloth-AOA estimates the angle of arrival of one UE at a time from its
+SRS channel estimates. It accumulates the 32 x 32 spatial covariance of the
+UE over a programmed number of snapshots, scales it to 12-bit I/Q and
+evaluates the quadratic form a^H R a (Bartlett) or a^H R^-1 a (Capon) over a
+calibrated 32 x 16 azimuth-elevation manifold. A coarse search over every
+second grid point is followed by a 5 x 5 fine rescan, and the winning indices
+leave on the result stream. The block is one flat ASAP7 hard macro with 19
+SRAMs, closed at 1.41 GHz. What is seen at its ports and registers is in
+the interface document (*Broadcloth-AOA interface*), which this plan does not
+repeat.
+
+Data flow of one UE
+-------------------
+
+1. The SRS ingest (u_srs) assembles three 256-bit beats into a 768-bit
+   snapshot, drops malformed groups and passes snapshots, and the counts of
+   dropped groups, to the accumulator.
+2. The accumulator (u_acc) opens a UE at its first group, latching CONFIG and
+   the tag, and folds x x^H into one of two covariance contexts held in eight
+   128 x 64 two-port banks (u_cov_bank). Eight read-modify-write datapaths,
+   one for each bank, take 64 cycles a snapshot.
+3. A finished Capon context is pulled on dsp_cov by the DSP port (u_dsp), and
+   its inverse is written back over the same context from dsp_inv.
+4. The normalizer (u_norm) reads the context twice, once for the block
+   exponent and once to scale, round, saturate and expand it to full
+   Hermitian rows, and writes 64 words of 384 bits into a free slot of the
+   three 256 x 128 scan banks (u_scan_bank).
+5. The scan sequencer (u_seq) walks the points of the UE. Each cycle it reads
+   one scan word (row r, half h) and the manifold store (u_mfd) supplies the
+   steering element a_r, which the quadratic-form array (u_qfa) broadcasts to
+   its 16 lanes. Lane k of pass h accumulates z_c for c = 16h + k.
+6. The final stage (u_fin) forms Re(z_c a_c) summed over lanes and passes,
+   and the peak tracker (u_peak) keeps the extremum of the coarse points,
+   then of the fine window, and sends the result word.
+
+Arithmetic
+----------
+
+Fold
+~~~~
+
+A snapshot x has 32 complex samples with 12-bit I and Q. For i < j the fold
+adds x_i conj(x_j) to R[i][j]:
+
+- real part: I_i I_j + Q_i Q_j
+- imaginary part: Q_i I_j - I_i Q_j
+
+and for each row r it adds I_r^2 + Q_r^2 to the real diagonal R[r][r]. The
+products are exact (at most 24 bits with sign). Each 32-bit component is
+updated as sat(old + product), where sat clamps to the range -2^31 to
+2^31 - 1 at every fold, and any clamp sets the UE's saturation flag. The
+first folded snapshot of a UE writes the products without reading the old
+word. A UE that closes with no folded snapshot folds one all-zero snapshot
+in that way, so that its matrix is zero.
+
+Block exponent and rounding
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let M be the largest magnitude of any component of the 512 words (both
+halves of a diagonal word, real and imaginary parts of the others; the
+magnitude of -2^31 is 2^31). Let L be the bit length of M (0 for M = 0). The
+block exponent is e = max(0, L - 11). Every component v becomes
+
+- n = v, for e = 0
+- n = sign(v) * floor((|v| + 2^(e-1)) / 2^e), for e > 0 (round to nearest,
+  ties away from zero)
+
+and then n is clamped to -2047 to 2047. The clamp is symmetric so that
+negating the imaginary part in the expansion stays exact.
+
+Expansion and scan words
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The normalized matrix N has 12-bit I and Q entries:
+
+- N[r][c] = (n_re, n_im) of word (r, c) for r < c
+- N[r][c] = (n_re, -n_im) of word (c, r) for r > c
+- N[r][r] = (n of the diagonal, 0)
+
+Scan word (r, h) holds N[r][16h + m] for m = 0 to 15 at bits 24m + 23 to
+24m, with I in the low 12 bits and Q in the high 12 bits. Its address in the
+scan banks is 64 s + 2 r + h for slot s (0 to 3). Bits 127 to 0 go to scan
+bank 0, 255 to 128 to bank 1 and 383 to 256 to bank 2.
+
+Because of the covariance word placement given in the interface document,
+the sixteen entries of a half row lie two in each covariance bank. For word
+(r, h) the normalizer reads, in each bank b, the entries with
+c = 16h + ((b - r) mod 8) in its first cycle and c + 8 in its second.
+
+Quadratic form
+~~~~~~~~~~~~~~
+
+For a point with elements a_n (8-bit I and Q), and exactly:
+
+- z_c = sum over r of conj(a_r) N[r][c], that is
+  Re z_c = sum (I(a_r) Re N + Q(a_r) Im N) and
+  Im z_c = sum (I(a_r) Im N - Q(a_r) Re N)
+- metric = sum over c of Re(z_c a_c) = sum (Re z_c I(a_c) - Im z_c Q(a_c))
+
+Each |Re z_c| and |Im z_c| is below 2^24, so a lane holds 26 bits, and the
+metric fits 40 bits signed. The result carries bits 39 to 8 of the metric.
+
+Peak search
+-----------
+
+The coarse points are el = el_min, el_min + 2, ... up to el_max and
+az = az_min, az_min + 2, ... up to az_max, scanned with elevation in the
+outer loop and azimuth in the inner one, both ascending. Bartlett keeps the
+largest metric and Capon the smallest, compared on all 40 bits. A point
+replaces the best only if it is strictly better, so of equal metrics the
+first in scan order wins.
+
+The fine window is el_c - 2 to el_c + 2 and az_c - 2 to az_c + 2 around the
+coarse best (el_c, az_c), clipped to the UE's bounds. All its points are
+scanned, in the same order and with the same rule, including those already
+scanned in the coarse pass. The result is the best point of the fine window.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - job
+   * - u_srs
+     - srs_ingest
+     - AXI4-Stream slave, snapshot assembly, framing and drop counting
+   * - u_acc
+     - cov_accumulator
+     - UE boundaries, outer products, eight saturating read-modify-write
+       datapaths, context states and the covariance bank port arbiter
+   * - u_cov_bank[0..7]
+     - cov_bank
+     - wrapper of fakeregfile_128x64
+   * - u_norm
+     - normalizer
+     - block exponent, rounding, Hermitian expansion, scan-bank writes
+   * - u_dsp
+     - dsp_port
+     - dsp_cov master, dsp_inv slave, return checking
+   * - u_scan_bank[0..2]
+     - scan_bank
+     - wrapper of fakeram_256x128, write before read
+   * - u_mfd
+     - manifold_store
+     - manifold banks u_mfd_bank[0..7] (manifold_bank), write path, point
+       prefetch and element select
+   * - u_seq
+     - scan_sequencer
+     - slots, point order, scan-bank and manifold addressing, stall cause
+   * - u_qfa
+     - qf_array
+     - stall and broadcast distribution, lanes u_lane[k] (qf_lane)
+   * - u_fin
+     - qf_final
+     - Re(sum z_c a_c) over lanes and passes
+   * - u_peak
+     - peak_tracker
+     - coarse and fine extremum, result buffer and res stream
+   * - u_regs
+     - reg_bank
+     - registers, counters, manifold staging, core side of the handshake
+   * - u_rif
+     - reg_interface
+     - reg_clk side of the handshake
+   * - u_core_rst_sync, u_reg_rst_sync
+     - reset_sync
+     - reset synchronizers
+   * - (in units)
+     - clock_gate, sync_cell
+     - wrappers of the ICG cell and of the two-flop synchronizer
+
+Shared sizes and types are in aoa_pkg. Every unit of the core domain takes
+``clk``, ``rst`` (synchronous, active high, from the reset tree) and
+``test_en`` (scan_en, for its clock gates).
+
+Signals between units
+~~~~~~~~~~~~~~~~~~~~~
+
+These are the signals that cross between the front end (u_srs, u_acc,
+u_dsp, u_norm), the scan back end (u_seq, u_mfd, u_qfa, u_fin, u_peak) and
+the registers. All are registered at the sending unit unless stated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - cfg[31:0]
+     - u_regs
+     - u_acc
+     - CONFIG register (ue_config_t)
+   * - drop_event
+     - u_srs
+     - u_regs
+     - one-cycle pulse for each dropped group
+   * - discard_event
+     - u_dsp
+     - u_regs
+     - one-cycle pulse for each discarded return
+   * - front_busy
+     - u_acc
+     - u_regs
+     - a UE is open or a context is in use
+   * - norm_wr_en, norm_wr_addr[7:0], norm_wr_data[383:0]
+     - u_norm
+     - u_scan_bank, u_seq
+     - scan-bank write in this cycle; takes the banks from the scan and is
+       the main stall cause
+   * - slot_free, slot_free_id[1:0]
+     - u_seq
+     - u_norm
+     - a slot is free for writing, and which
+   * - slot_claim
+     - u_norm
+     - u_seq
+     - one-cycle pulse: the normalizer takes slot_free_id
+   * - slot_done, slot_done_id[1:0], slot_done_desc
+     - u_norm
+     - u_seq
+     - one-cycle pulse: the slot holds a whole matrix; slot_desc_t carries
+       tag, flags, mode, exponent and bounds
+   * - slot_release, slot_release_id[1:0]
+     - u_peak
+     - u_seq
+     - one-cycle pulse: the slot's result entered the result buffer
+   * - result_event
+     - u_peak
+     - u_regs
+     - one-cycle pulse when a result leaves on res
+   * - scan_busy
+     - u_seq
+     - u_regs
+     - a slot is ready or being scanned
+   * - mfd_wr_valid, mfd_wr_addr[10:0], mfd_wr_data[127:0]
+     - u_regs
+     - u_mfd
+     - a committed manifold word, held until taken
+   * - mfd_wr_ready
+     - u_mfd
+     - u_regs
+     - the word is written at this edge
+
+Slots are scanned in the order of slot_done, and the normalizer processes
+contexts in the order in which their UEs opened, so results leave in UE
+order.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - words x bits
+     - ports
+     - layout
+   * - covariance
+     - fakeregfile_128x64
+     - 8
+     - 128 x 64
+     - 1R 1W, both on clk
+     - address bit 6 selects the context, word placement as in the interface
+       document
+   * - scan
+     - fakeram_256x128
+     - 3
+     - 256 x 128
+     - 1RW
+     - one 384-bit word across the three, address 64 s + 2 r + h
+   * - manifold
+     - fakeram_256x128
+     - 8
+     - 256 x 128
+     - 1RW
+     - manifold word address w in bank w div 256, at w mod 256
+
+The kit's model of the covariance macro has the wrong ports, so the project
+writes its behavioural model (tb/models/fakeregfile_128x64.sv): a write at a
+rising edge with wen_in high stores wdata_in under wmask_in, and a read with
+ren_in high gives the word at raddr_in after the same edge, old data when the
+same word is written. Every macro output is registered before any logic.
+
+The covariance banks' read and write ports are granted separately, cycle by
+cycle, by u_acc. A fold takes both for its 64 cycles and starts only at a
+snapshot boundary. The normalizer and a pull use read ports only and a
+return uses write ports only. A pull that dsp_cov back-pressure stalls gives
+up the read ports between beats, and a pending normalizer or active pull
+goes ahead of the start of a new fold, so that neither waits for SRS
+traffic to stop.
+
+Lane array pipeline and the stall
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge
+     - content
+   * - A
+     - 0
+     - scan-bank address, row, pass and point counters, element select,
+       prefetch swap
+   * - M
+     - 1
+     - the macro's own read, with a register that carries the element, row
+       and control bits beside it
+   * - C1
+     - 2
+     - read capture at the macros' pin edge
+   * - C2
+     - 3
+     - lane input: entry, element copy, control bits
+   * - C3
+     - 4
+     - partial products of the complex product, compressed
+   * - C4
+     - 5
+     - complex product resolved
+   * - C5
+     - 6
+     - accumulate z_c
+
+That is six cycles from scan-bank address to lane accumulator, two under the
+limit of eight.
+
+A stall cause is norm_wr_en (the normalizer takes the scan banks in this
+cycle) or a full result buffer (two results waiting). Stage A holds on the
+cause itself in the cycle of the cause, and the scan word that the write
+displaced is read again in the next cycle. The cause is registered once, in
+copies for each lane and for the final stage and peak tracker, and a copy
+holds C1 to C5, the broadcast copies, the final stage and the peak tracker's
+search state in the next cycle through the clock gates' enables. The M stage
+follows stage A and is never held. The result buffer and the res handshake
+are outside the stall. Since a UE gives one result after at least 25
+points, the pipeline cannot deliver a second result in the cycle before the
+hold takes effect.
+
+The stall has no multicycle exception, nor has the broadcast. An assertion
+at C5 checks that the row carried with the element equals the row of the
+word, and one checks that an accumulate happens six unstalled cycles after
+its address.
+
+Throughput
+----------
+
+A point takes two passes of 32 rows, 64 cycles. A full-grid UE has 128
+coarse and 25 fine points, 9,792 cycles of scanning, plus 64 cycles of
+normalizer writes for the next matrix and about 30 cycles of drain between
+the coarse and fine searches, about 64.6 cycles a point. The next matrix is
+already in its slot and its first point's elements are prefetched, so UEs
+follow each other without a gap. The workload figure cycles_per_point is the
+number of cycles between the first and the last result of the run, divided
+by the points scanned for all UEs after the first.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - func
+     - shift
+     - domain
+   * - clk
+     - clk
+     - 709.2 ps
+     - 10 ns
+     - every unit but u_rif
+   * - reg_clk
+     - reg_clk
+     - 5 ns
+     - 10 ns
+     - u_rif
+
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The modes
+are func and shift (scan_en high). The crossings are the register handshake
+(request and acknowledge levels through sync_cell, the address, write data
+and read data held stable while they are up), the core reset state into the
+register domain, and the two raw resets. Each crossing is bounded by
+set_max_delay of one core period.
+
+rst_n enters u_core_rst_sync (two stages) and a two-level tree of replicated
+reset registers, one copy for each unit, so every core register is reset 4
+cycles after rst_n falls. reg_rst_n enters u_reg_rst_sync. The handshake is
+four-phase: u_rif raises a request level for one access and holds its fields,
+u_regs carries the access out once on the rising request and raises the
+acknowledge level, u_rif acknowledges the host and drops the request, and
+u_regs drops the acknowledge. After a core reset u_regs takes a request level
+that is already high as stale: it acknowledges without carrying it out, which
+gives the outcome stated in the interface document. u_rif starts no request
+while its synchronized copy of the core reset is high.
