@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before any design work, by
+reviewers who had no part in it and worked concrete cases through it. A
+second review of the plan added the cases marked R2. Each row gives the
+failing case, how serious it was, what the plan now does about it, and the
+test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A DSP cluster with one matrix buffer holds dsp_cov_tready low in the
+       middle of the pull of context 1 until the inverse of context 0 has
+       left. With the banks held by the pull, the return could not be
+       written, neither stream moved and SRS stopped for good.
+     - serious
+     - Read and write ports are granted separately, cycle by cycle. A pull
+       uses read ports only and a return write ports only, and a stalled pull
+       gives up its read ports between beats.
+     - bench run test=capon_deadlock
+   * - 2
+     - With the element select and row counters held by the registered stall,
+       a normalizer write at row 10 moved the element to a_11 one cycle ahead
+       of the address, so R[10] met a_11 and lane 10 copied a_11.
+     - serious
+     - Stage A (address, counters, element select, prefetch swap) holds on
+       the stall cause itself, and C1 onward on the registered stall.
+     - bench run test=norm_stall, the row assertion at C5
+   * - 3
+     - A result that arrived while res held the previous one was lost,
+       because the registered stall acts one edge late, and holding the output
+       register with the stall kept it full for good.
+     - serious
+     - The result buffer has two places and is outside the stall; the cause
+       is raised while both are full. A UE gives one result after at least
+       25 points, so no second result can arrive before the hold.
+     - bench run test=res_backpressure
+   * - 4
+     - One snapshot with x0 = 2047+56j and x1 = j x0 gives Im R01 = -2047.53
+       after scaling, which rounds to -2048. Its conjugate +2048 wrapped to
+       -2048, the matrix was no longer Hermitian and the spectrum went flat.
+     - serious
+     - The normalizer and the model clamp symmetrically to +-2047.
+     - bench run test=minus2048, model test of the same case
+   * - 5
+     - Framing rested on counts alone. A return with tlast on beat 100 hung
+       the banks or left a half-inverted matrix, a two-beat SRS snapshot
+       shifted every later UE by a beat, and results could not be told
+       apart.
+     - serious
+     - The ingest resynchronizes on tlast and drops a malformed group, a new
+       tag closes a UE early with the error flag, a return must match the
+       oldest pull and end on beat 128, and results carry the tag.
+     - bench run test=framing
+   * - 6
+     - Mode, bounds and snapshot count were read live, so a write during a
+       scan switched the search from maximum to minimum in mid-pass, emptied a
+       fine window, or left a context that never closed.
+     - serious
+     - The settings and tag are latched at a UE's first group and travel
+       with its context and slot.
+     - bench run test=registers
+   * - 7
+     - Two facing columns of four covariance macros put 1,680 signal pins into
+       one channel with a 15 um mouth, and the accumulator beyond it could
+       cross only on M6.
+     - serious
+     - The eight read-modify-write datapaths stand inside a channel about
+       25 um wide, each beside its bank, and traffic across uses M5 to M7 over
+       the macros, which block M1 to M4 only.
+     - first placement and global route, congestion map
+   * - 8
+     - The large-macro channels were sized for 256 signals where a facing
+       pair brings 534, plus three to five hold buffers on each of 276
+       inputs, and the row no longer fitted in 300 um.
+     - serious
+     - rd_out and wd_in climb to M5 at the pins and leave over the macro
+       bodies, a channel holds only capture registers and hold buffers, and
+       power via stacks keep off those tracks.
+     - first placement and global route, hold at the fast corner
+   * - 9
+     - Sixteen lanes need about 5,400 flops and 64 small multipliers, about
+       3,200 um2 before the clock tree and repair, against 4,000 um2 north
+       of the three scan banks.
+     - serious
+     - The lanes get about 6,000 um2 over the scan banks and the first
+       manifold pair.
+     - placement density map of the lane region
+   * - 10
+     - The sustained rate depends on the settings: the fixed overhead of
+       about 94 cycles a UE needs at least 47 points, and above about 140
+       snapshots the fold paces the array.
+     - minor
+     - The workload runs the full grid with 64 snapshots in both modes, and
+       the interface gives the rate for other settings.
+     - bench run test=workload (FIGURE cycles_per_point)
+   * - 11
+     - The latency was seven cycles, not six, because the macro's own read
+       takes an edge.
+     - minor
+     - The stage table counts the macro stage and resolves the complex
+       product in two stages, six cycles against the limit of eight.
+     - latency assertion in the lane array
+   * - 12
+     - rd_out of an unmirrored macro flush with the south edge sits at its
+       south end, so the scan word travelled the whole macro height.
+     - minor
+     - The scan banks are mirrored about the x axis so that rd_out faces the
+       lanes.
+     - floorplan script and the floorplan check in CI
+   * - R2.1
+     - After a core reset alone, a DSP still inverting a matrix of before the
+       reset returns it. It mismatched the oldest new pull, which was retired
+       as failed, and every later Capon UE then failed one behind; with an
+       equal tag the stale inverse was taken for the wrong matrix.
+     - serious
+     - A return with the wrong tag is discarded without retiring the oldest
+       pull, and the interface requires the DSP cluster to be reset with the
+       core. An equal tag from a DSP that was not reset cannot be detected.
+     - bench run test=framing (mis-tagged return, rst_n during a return)
+   * - R2.2
+     - A dropped group left its UE one snapshot short, so the UE closed only
+       in the next occasion with two occasions mixed, and every later UE was
+       shifted.
+     - serious
+     - A dropped group counts towards its UE as its beats divided by three,
+       rounded up, and sets the UE's error flag.
+     - bench run test=framing, model tests
+   * - R2.3
+     - Bounds and mode in separate registers could be latched half written,
+       giving an empty grid that never produced a result, or a window larger
+       than either setting.
+     - serious
+     - Mode, the four bounds and the count share the single CONFIG register.
+       Inverted bounds give an error result with no scan.
+     - bench run test=registers
+   * - R2.4
+     - The position of each matrix entry in the covariance words and DSP
+       beats was not defined, so a DSP cluster could read by columns what the
+       block sent by rows and return a wrong inverse with a matching tag.
+     - serious
+     - The interface gives the placement of every entry and diagonal pair by
+       bank, address and bits, and the beat order. The placement also lets
+       the normalizer read any half row as two words from each bank.
+     - model tests of the placement, bench check of the dsp_cov beats
