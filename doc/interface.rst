@@ -265,13 +265,15 @@ While the register domain is in reset, reg_ack is low.
 A reset of one domain alone affects an access of the register port as
 follows.
 
-- rst_n alone: an access that is in flight (reg_req high and not yet
-  acknowledged) when the core enters reset is acknowledged after the core
-  leaves reset. A read then returns 0. A write may or may not have taken
-  effect before the reset, and it is not applied after it. An access whose
-  request starts while the core is in reset waits, and is carried out
-  normally after the core leaves reset. A request that starts within the
-  reaction delay of rst_n falling may be treated either way.
+- rst_n alone: an access that the core carried out before it entered reset
+  is acknowledged normally, and the acknowledge can reach the host up to 4
+  reg_clk cycles after the core entered reset, because it still has to cross
+  back. An access that is in flight but not yet carried out when the core
+  enters reset is acknowledged after the core leaves reset. A read then
+  returns 0, and a write is not carried out. An access whose request starts
+  while the core is in reset waits, and is carried out normally after the
+  core leaves reset. A request that starts within the reaction delay of
+  rst_n falling plus 2 reg_clk cycles may be treated in any of these ways.
 - reg_rst_n alone: an access in flight is abandoned. A write may or may not
   take effect in the core. The core domain is otherwise unaffected, and the
   next access after the register domain leaves reset is carried out normally.
