@@ -342,9 +342,10 @@ copies for each lane and for the final stage and peak tracker, and a copy
 holds C1 to C5, the broadcast copies, the final stage and the peak tracker's
 search state in the next cycle through the clock gates' enables. The M stage
 follows stage A and is never held. The result buffer and the res handshake
-are outside the stall. Since a UE gives one result after at least 25
-points, the pipeline cannot deliver a second result in the cycle before the
-hold takes effect.
+are outside the stall. Results of two UEs are at least 128 cycles
+apart (a single-point grid still scans one coarse and one fine point), so the
+pipeline cannot deliver a second result in the cycle before the hold takes
+effect.
 
 The stall has no multicycle exception, nor has the broadcast. An assertion
 at C5 checks that the row carried with the element equals the row of the
