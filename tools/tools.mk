@@ -1,0 +1,10 @@
+# Tool commands of the flow, one variable for each step
+
+# Synthesis: gatesyn runs tools/synth.tcl with the words top, folder, SDC, files
+SYNTH_RUN = gatesyn tools/synth.tcl
+
+# Floorplan, power grid, scan swap and placement: laypnr runs the stage scripts in flow/
+PNR_RUN = laypnr -exit -no_splash
+
+# Layout pictures: OpenROAD's viewer without a display
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
