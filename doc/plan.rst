@@ -195,8 +195,9 @@ the registers. All are registered at the sending unit unless stated.
      - meaning
    * - cfg[31:0]
      - u_regs
-     - u_acc
-     - CONFIG register (ue_config_t)
+     - u_srs
+     - CONFIG register (ue_config_t), captured with the first beat of each
+       group and handed on with the group
    * - drop_event
      - u_srs
      - u_regs

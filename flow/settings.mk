@@ -1,0 +1,42 @@
+# Broadcloth-AOA flow settings, by stage
+
+# Design and platform
+export DESIGN_NAME = aoa
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+export PLACE_SITE = asap7sc7p5t
+export VT_LIST = L R
+
+# Cells kept out of synthesis and repair: DFFHQx4 and the other plain flops
+# without a scan twin, latches, and the weakest sizes
+export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFL* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+
+# Floorplan
+export CORE_UTILIZATION = 63
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 2.16
+export WEST_REGION_WIDTH = 80
+export SRS_STRIP_WIDTH = 12
+export COV_CHANNEL_WIDTH = 25
+export SRAM_CHANNEL_MIN = 6
+export SRAM_CHANNEL_MAX = 10
+export SRAM_CHANNEL_DENSITY = 50
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export TAP_DISTANCE = 25
+
+# Routing layers and the top level's share of M7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export M7_RESERVED_SHARE = 3
+export M7_BANDS_PER_SRAM_PAIR = 3
+
+# Power grid
+export PDN_M9_WIDTH = 0.6
+export PDN_M9_PER_ZONE = 4
+export PDN_PIN_EDGE_KEEPOUT = 3.0
+export PDN_M8_WIDTH = 0.08
+export PDN_M8_PITCH = 10.8
+
+# Placement
+export PLACE_DENSITY = 0.70
+export SLVT_MAX_SHARE = 25
