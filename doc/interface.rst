@@ -491,7 +491,7 @@ are 32 bits wide and addressed by index.
    * - 0x00
      - ID
      - read
-     - 0xA0A0_0010
+     - 0xA0A0_0008
      - bits 7:0 lane count, 31:16 0xA0A0
    * - 0x01
      - CONFIG
@@ -578,10 +578,11 @@ Concurrent requests
 Throughput
 ----------
 
-With 16 lanes a point takes 64 clk cycles. The sustained rate, stalls
-included, is at most 66 cycles a point when UEs are scanned back to back over
+The block is built with 8 lanes (ID bits 7:0), so a point takes 128 clk
+cycles. The specification's sustained rate is at most 66 cycles a point at 16
+lanes and 132 at 8, stalls included, when UEs are scanned back to back over
 the full 32 x 16 grid. Each UE costs a fixed overhead of about 100 cycles (64
 cycles in which the normalizer writes the next matrix and the drain between
 the coarse and the fine search), so a grid of n points takes about
-64 n + 100 cycles. With the full grid a UE has 128 coarse and 25 fine points.
-The front end keeps pace with the scan up to about 140 snapshots a UE.
+128 n + 100 cycles. With the full grid a UE has 128 coarse and 25 fine points.
+The front end keeps pace with the scan up to about 300 snapshots a UE.

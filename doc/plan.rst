@@ -31,7 +31,7 @@ Data flow of one UE
 5. The scan sequencer (u_seq) walks the points of the UE. Each cycle it reads
    one scan word (row r, half h) and the manifold store (u_mfd) supplies the
    steering element a_r, which the quadratic-form array (u_qfa) broadcasts to
-   its 16 lanes. Lane k of pass h accumulates z_c for c = 16h + k.
+   its LANES lanes. Lane k of pass h accumulates z_c for c = LANES h + k.
 6. The final stage (u_fin) forms Re(z_c a_c) summed over lanes and passes,
    and the peak tracker (u_peak) keeps the extremum of the coarse points,
    then of the fine window, and sends the result word.
@@ -356,12 +356,18 @@ its address.
 Throughput
 ----------
 
-A point takes two passes of 32 rows, 64 cycles. A full-grid UE has 128
-coarse and 25 fine points, 9,792 cycles of scanning, plus 64 cycles of
-normalizer writes for the next matrix and about 30 cycles of drain between
-the coarse and fine searches, about 64.6 cycles a point. The next matrix is
-already in its slot and its first point's elements are prefetched, so UEs
-follow each other without a gap. The workload figure cycles_per_point is the
+The lane count LANES is 8 or 16. With 16 lanes a point takes two passes
+of 32 rows, 64 cycles. With 8 lanes it takes four passes, 128 cycles. Pass p
+reads the words of half p div 2, so each scan word is read in two passes, and
+lane k takes entry 8 (p mod 2) + k of the word. The first full synthesis gave 90,501 cells with 16 lanes and 74,225
+with 8, and placement adds about 6%, so 8 lanes come nearest the estimate of
+80,000 placed cells and the block is built with 8 (run record
+*Lane count from the first synthesis*). A full-grid UE has 128 coarse and 25
+fine points, 19,584 cycles of scanning at 8 lanes, plus 64 cycles of
+normalizer writes for the next matrix and about 35 cycles of drain between
+the coarse and fine searches, about 128.6 cycles a point against the limit
+of 132. The next matrix is already in its slot and its first point's
+elements are prefetched, so UEs follow each other without a gap. The workload figure cycles_per_point is the
 number of cycles between the first and the last result of the run, divided
 by the points scanned for all UEs after the first.
 

@@ -2,7 +2,7 @@
 package aoa_pkg;
 
   // Lane array
-  localparam int LANES = 16;
+  localparam int LANES = 8;
   localparam int PASSES = 32 / LANES;
   localparam int ROWS = 32;
   localparam int WORDS_PER_ROW = 2;

@@ -1,0 +1,43 @@
+#!/usr/bin/env bash
+# The block's checks in order, with a count of those that passed and failed
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${NUM_THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "=== $name: $*"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Reference model
+step model python3 -m pytest -q -p no:cacheprovider model
+
+# Function on the RTL: the specification's lock, the design description, the bench and its mutants
+step function signoff run signoff/aoa.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+
+# Flow at full size as far as it goes
+step flow make place NUM_THREADS="$threads"
+step floorplan make check NUM_THREADS="$threads"
+step early signoff run signoff/aoa.toml --early build/aoa/3_2_detail_place.def -j "$threads" --out build/signoff/ci-early
+step equivalence make eqcheck NUM_THREADS="$threads"
+step xcheck make xcheck NUM_THREADS="$threads"
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
