@@ -1,0 +1,1854 @@
+// Self-checking top-level testbench of the angle-of-arrival estimator
+// Clock and reset delays come from plusargs
+/* verilator lint_off ZERODLY */
+module aoa_tb;
+
+  timeprecision 1ps;
+
+  import aoa_pkg::*;
+  import aoa_tb_pkg::*;
+
+  localparam real REG_PERIOD_NS = 5.0;
+  localparam real REG_PHASE_NS = 1.2679;
+  localparam int MAX_ERRORS = 20;
+
+  // The interface's reaction delays, plus the cycle in which the output
+  // register itself clears
+  localparam real CORE_REACTION_CYCLES = 5.0;
+  localparam real REG_REACTION_CYCLES = 4.0;
+
+  // Port to counter delay allowed for reads of ERRORS and RESULTS
+  localparam real COUNTER_DELAY_CYCLES = 12.0;
+
+  // A return beat waits at most for one fold of 64 cycles. Two cycles more
+  // cover the registered ready on either side.
+  localparam int RETURN_STALL_LIMIT = 66;
+
+  localparam logic [1:0] MARK_STRAY = 2'd0;
+  localparam logic [1:0] MARK_RETURN = 2'd1;
+  localparam logic [1:0] MARK_UNPULLED = 2'd2;
+
+  // Block ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [STREAM_BITS-1:0] srs_tdata = '0;
+  logic [TAG_BITS-1:0] srs_tuser = '0;
+  logic srs_tlast = 1'b0;
+  logic srs_tvalid = 1'b0;
+  logic srs_tready;
+  logic [STREAM_BITS-1:0] dsp_cov_tdata;
+  logic [TAG_BITS-1:0] dsp_cov_tuser;
+  logic dsp_cov_tlast;
+  logic dsp_cov_tvalid;
+  logic dsp_cov_tready = 1'b0;
+  logic [STREAM_BITS-1:0] dsp_inv_tdata = '0;
+  logic [TAG_BITS-1:0] dsp_inv_tuser = '0;
+  logic dsp_inv_tlast = 1'b0;
+  logic dsp_inv_tvalid = 1'b0;
+  logic dsp_inv_tready;
+  logic [63:0] res_tdata;
+  logic res_tvalid;
+  logic res_tready = 1'b0;
+  logic reg_clk = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic reg_req = 1'b0;
+  logic reg_we = 1'b0;
+  logic [REG_ADDR_BITS-1:0] reg_addr = '0;
+  logic [REG_DATA_BITS-1:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [REG_DATA_BITS-1:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  aoa dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .srs_tdata(srs_tdata),
+    .srs_tuser(srs_tuser),
+    .srs_tlast(srs_tlast),
+    .srs_tvalid(srs_tvalid),
+    .srs_tready(srs_tready),
+    .dsp_cov_tdata(dsp_cov_tdata),
+    .dsp_cov_tuser(dsp_cov_tuser),
+    .dsp_cov_tlast(dsp_cov_tlast),
+    .dsp_cov_tvalid(dsp_cov_tvalid),
+    .dsp_cov_tready(dsp_cov_tready),
+    .dsp_inv_tdata(dsp_inv_tdata),
+    .dsp_inv_tuser(dsp_inv_tuser),
+    .dsp_inv_tlast(dsp_inv_tlast),
+    .dsp_inv_tvalid(dsp_inv_tvalid),
+    .dsp_inv_tready(dsp_inv_tready),
+    .res_tdata(res_tdata),
+    .res_tvalid(res_tvalid),
+    .res_tready(res_tready),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .reg_req(reg_req),
+    .reg_we(reg_we),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  typedef struct packed {
+    logic [STREAM_BITS-1:0] data;
+    logic [TAG_BITS-1:0] user;
+    logic last;
+    logic [1:0] mark;
+    logic [15:0] gap;
+  } beat_t;
+
+  // Run control
+  string test_name;
+  int ue_opened = 0;
+  int results_checked = 0;
+  int core_fall_count = 1;
+  int seed;
+  real period_ns;
+  real ns_unit;
+  int errors = 0;
+  bit finished = 1'b0;
+  prng rng_test;
+  prng rng_srs;
+  prng rng_dsp;
+  prng rng_res;
+  prng rng_host;
+
+  function automatic real now_ns();
+    return $realtime / ns_unit;
+  endfunction
+
+  function automatic void finish_run();
+    if (finished) return;
+    finished = 1'b1;
+    $display("SUMMARY test %s seed %0d: %0d UEs opened, %0d results checked, %0d core resets, %0d errors",
+             test_name, seed, ue_opened, results_checked, core_fall_count, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors", errors);
+    end
+  endfunction
+
+  function automatic void fail(string message);
+    errors++;
+    $display("ERROR at %0.3f ns: %s", now_ns(), message);
+    if (errors >= MAX_ERRORS) finish_run();
+  endfunction
+
+  function automatic void note(string message);
+    $display("NOTE at %0.3f ns: %s", now_ns(), message);
+  endfunction
+
+
+  // Reset history
+  real core_fall_time = 0.0;
+  real core_rise_time = -1.0;
+  int reg_fall_count = 1;
+  real reg_fall_time = 0.0;
+  bit core_checks = 1'b0;
+  bit reg_checks = 1'b0;
+  bit random_drive = 1'b0;
+
+  // The resets are driven only through these, so that the history is
+  // current before any process sees the new level
+  function automatic void set_core_reset(bit level);
+    if (!level) begin
+      core_fall_time = now_ns();
+      core_fall_count++;
+    end else begin
+      core_rise_time = now_ns();
+    end
+    rst_n = level;
+  endfunction
+
+  function automatic void set_reg_reset(bit level);
+    if (!level) begin
+      reg_fall_time = now_ns();
+      reg_fall_count++;
+    end
+    reg_rst_n = level;
+  endfunction
+
+  function automatic bit core_flush_due(int handled);
+    return handled != core_fall_count && rst_n === 1'b0 &&
+           now_ns() > core_fall_time + CORE_REACTION_CYCLES * period_ns;
+  endfunction
+
+  function automatic bit core_in_reset();
+    return rst_n === 1'b0 && now_ns() > core_fall_time + CORE_REACTION_CYCLES * period_ns;
+  endfunction
+
+  // SRS source
+
+  beat_t srs_queue [$];
+  bit srs_presenting = 1'b0;
+  longint srs_queued = 0;
+  longint srs_moved = 0;      // beats moved, or dropped by the source at a core reset
+  int srs_handled_fall = 0;
+
+  always @(posedge clk) begin : srs_source
+    if (random_drive) begin
+      srs_tvalid <= rng_srs.chance(50);
+      srs_tdata <= {8{rng_srs.next()}};
+      srs_tuser <= 8'(rng_srs.next());
+      srs_tlast <= rng_srs.chance(30);
+    end else begin
+      if (srs_presenting && srs_tready === 1'b1) begin
+        void'(srs_queue.pop_front());
+        srs_moved++;
+        srs_presenting = 1'b0;
+      end
+      if (core_flush_due(srs_handled_fall)) begin
+        srs_handled_fall = core_fall_count;
+        srs_moved += longint'(srs_queue.size());
+        srs_queue.delete();
+        srs_presenting = 1'b0;
+      end
+      if (!srs_presenting && srs_queue.size() > 0) begin
+        if (srs_queue[0].gap > 0) srs_queue[0].gap = srs_queue[0].gap - 16'd1;
+        else srs_presenting = 1'b1;
+      end
+      srs_tvalid <= srs_presenting;
+      if (srs_presenting) begin
+        srs_tdata <= srs_queue[0].data;
+        srs_tuser <= srs_queue[0].user;
+        srs_tlast <= srs_queue[0].last;
+      end else begin
+        srs_tdata <= {8{rng_srs.next()}};
+        srs_tlast <= rng_srs.chance(50);
+      end
+    end
+  end
+
+  // DSP cluster model
+
+  int dsp_capacity = 2;
+  int dsp_ready_percent = 100;
+  int dsp_latency_min = 10;
+  int dsp_latency_max = 40;
+  int dsp_kind = 1;
+  int dsp_gap_percent = 0;
+  int dsp_mistag_percent = 0;
+  int dsp_short_percent = 0;
+  int dsp_long_percent = 0;
+  int dsp_unpulled_percent = 0;
+  int dsp_stray_min = 1;
+  bit dsp_random_users = 1'b0;
+
+  // Directed cases of the reference model, read from tests/cases
+  bit [31:0] case_counts [6];
+  bit [267:0] case_srs [1024];
+  bit [63:0] case_cfg [16];
+  bit [143:0] case_mfd [512];
+  bit [63:0] case_res [16];
+  bit [267:0] case_cov [DSP_BEATS];
+  bit [267:0] case_inv [DSP_BEATS];
+  bit dsp_file_mode = 1'b0;
+  bit [63:0] file_results [$];
+
+  dsp_matrix dsp_held [$];
+  dsp_matrix dsp_receiving;
+  beat_t inv_queue [$];
+  bit inv_presenting = 1'b0;
+  bit dsp_returning = 1'b0;
+  int dsp_unpulled_active = 0;
+  int dsp_handled_fall = 0;
+  longint inv_moved = 0;
+
+  function automatic void queue_inverse_beat(bit [STREAM_BITS-1:0] data, bit [7:0] user, bit last, logic [1:0] mark);
+    beat_t beat;
+    beat.data = data;
+    beat.user = user;
+    beat.last = last;
+    beat.mark = mark;
+    beat.gap = rng_dsp.chance(dsp_gap_percent) ? 16'(rng_dsp.range(1, 4)) : 16'd0;
+    inv_queue.push_back(beat);
+  endfunction
+
+  function automatic bit [7:0] other_user(bit [7:0] tag, int beat);
+    if (beat == 0 || !dsp_random_users) return tag;
+    return 8'(rng_dsp.next());
+  endfunction
+
+  function automatic void queue_return(dsp_matrix held);
+    int length = DSP_BEATS;
+    if (dsp_file_mode) begin
+      for (int t = 0; t < int'(case_counts[5]); t++) begin
+        queue_inverse_beat(case_inv[t][255:0], case_inv[t][263:256], case_inv[t][264], MARK_RETURN);
+      end
+      dsp_returning = 1'b1;
+      return;
+    end
+    if (rng_dsp.chance(dsp_short_percent)) length = rng_dsp.range(1, DSP_BEATS - 1);
+    else if (rng_dsp.chance(dsp_long_percent)) length = rng_dsp.range(DSP_BEATS + 1, DSP_BEATS + 12);
+    for (int t = 0; t < length; t++) begin
+      bit [STREAM_BITS-1:0] data;
+      if (t < DSP_BEATS) data = dsp_transform(held.beat[t], dsp_kind);
+      else data = {8{rng_dsp.next()}};
+      queue_inverse_beat(data, other_user(held.tag, t), t == length - 1, MARK_RETURN);
+    end
+    dsp_returning = 1'b1;
+  endfunction
+
+  function automatic void queue_stray(bit [7:0] tag, logic [1:0] mark, int length);
+    for (int t = 0; t < length; t++) begin
+      queue_inverse_beat({8{rng_dsp.next()}}, other_user(tag, t), t == length - 1, mark);
+    end
+    if (mark == MARK_UNPULLED) dsp_unpulled_active++;
+  endfunction
+
+  always @(posedge clk) begin : dsp_cluster
+    real t;
+    t = now_ns();
+    if (random_drive) begin
+      dsp_cov_tready <= rng_dsp.chance(50);
+      dsp_inv_tvalid <= rng_dsp.chance(50);
+      dsp_inv_tdata <= {8{rng_dsp.next()}};
+      dsp_inv_tuser <= 8'(rng_dsp.next());
+      dsp_inv_tlast <= rng_dsp.chance(20);
+    end else begin
+      bit take;
+
+      // Matrix beats from the block
+      if (dsp_cov_tvalid === 1'b1 && dsp_cov_tready === 1'b1) begin
+        if (dsp_receiving == null) begin
+          dsp_receiving = new();
+          dsp_receiving.tag = dsp_cov_tuser;
+        end
+        if (dsp_file_mode && {dsp_cov_tlast, dsp_cov_tuser, dsp_cov_tdata} !== case_cov[dsp_receiving.received][264:0])
+          fail($sformatf("dsp_cov beat %0d differs from the directed case", dsp_receiving.received));
+        dsp_receiving.beat[dsp_receiving.received] = dsp_cov_tdata;
+        dsp_receiving.received++;
+        if (dsp_receiving.received == DSP_BEATS) begin
+          dsp_receiving.ready_time = t + period_ns * rng_dsp.range(dsp_latency_min, dsp_latency_max);
+          dsp_held.push_back(dsp_receiving);
+          dsp_receiving = null;
+        end
+      end
+
+      // Return beats taken by the block
+      if (inv_presenting && dsp_inv_tready === 1'b1) begin
+        beat_t sent;
+        sent = inv_queue.pop_front();
+        inv_presenting = 1'b0;
+        inv_moved++;
+        if (sent.last && sent.mark == MARK_RETURN) begin
+          void'(dsp_held.pop_front());
+          dsp_returning = 1'b0;
+        end
+        if (sent.last && sent.mark == MARK_UNPULLED) dsp_unpulled_active--;
+      end
+
+      // Reset together with the core
+      if (core_flush_due(dsp_handled_fall)) begin
+        dsp_handled_fall = core_fall_count;
+        dsp_held.delete();
+        dsp_receiving = null;
+        inv_queue.delete();
+        inv_presenting = 1'b0;
+        dsp_returning = 1'b0;
+        dsp_unpulled_active = 0;
+      end
+
+      // Next return, sometimes after a stray one
+      if (inv_queue.size() == 0 && rst_n === 1'b1) begin
+        if (dsp_held.size() > 0 && !dsp_returning && t >= dsp_held[0].ready_time) begin
+          if (rng_dsp.chance(dsp_mistag_percent)) begin
+            bit [7:0] flip;
+            flip = 8'(rng_dsp.range(1, 255));
+            queue_stray(dsp_held[0].tag ^ flip, MARK_STRAY, rng_dsp.range(dsp_stray_min, DSP_BEATS + 8));
+          end
+          queue_return(dsp_held[0]);
+        end else if (dsp_held.size() == 0 && dsp_receiving == null && rng_dsp.chance(dsp_unpulled_percent)) begin
+          queue_stray(8'(rng_dsp.next()), MARK_UNPULLED, rng_dsp.range(dsp_stray_min, DSP_BEATS + 8));
+        end
+      end
+
+      if (!inv_presenting && inv_queue.size() > 0) begin
+        if (inv_queue[0].gap > 0) inv_queue[0].gap = inv_queue[0].gap - 16'd1;
+        else inv_presenting = 1'b1;
+      end
+      dsp_inv_tvalid <= inv_presenting;
+      if (inv_presenting) begin
+        dsp_inv_tdata <= inv_queue[0].data;
+        dsp_inv_tuser <= inv_queue[0].user;
+        dsp_inv_tlast <= inv_queue[0].last;
+      end else begin
+        dsp_inv_tdata <= {8{rng_dsp.next()}};
+        dsp_inv_tlast <= rng_dsp.chance(50);
+      end
+
+      // A stray return with no pull outstanding keeps dsp_cov closed so that
+      // no pull can complete in the cycle of its first beat
+      take = (dsp_receiving != null) || (dsp_held.size() < dsp_capacity);
+      dsp_cov_tready <= take && dsp_unpulled_active == 0 && rng_dsp.chance(dsp_ready_percent);
+    end
+  end
+
+  // Result sink
+
+  int res_mode = 0;
+  int res_ready_percent = 100;
+  int res_span = 0;
+  bit res_span_high = 1'b0;
+
+  always @(posedge clk) begin : result_sink
+    if (random_drive) res_tready <= rng_res.chance(50);
+    else begin
+      case (res_mode)
+        0: res_tready <= 1'b1;
+        1: res_tready <= rng_res.chance(res_ready_percent);
+        default: begin
+          if (res_span == 0) begin
+            res_span_high = !res_span_high;
+            res_span = res_span_high ? rng_res.range(1, 24) : rng_res.range(50, 3000);
+          end
+          res_span--;
+          res_tready <= res_span_high;
+        end
+      endcase
+    end
+  end
+
+  // Reference model state
+
+  manifold_model manifold = new();
+  ue_record open_ue;
+  ue_record ue_order [$];
+  ue_record pull_wait [$];
+  ue_record outstanding [$];
+  event_counter drops = new();
+  event_counter discards = new();
+  event_counter results_left = new();
+  int group_beats = 0;
+  real group_start;
+  bit [SNAPSHOT_BITS-1:0] group_data;
+  int pull_beat = 0;
+  int return_beats = 0;
+  bit return_taken = 1'b0;
+  ue_record return_ue;
+  real return_start;
+  int return_stall = 0;
+  int model_handled_fall = 0;
+  real last_activity = 0.0;
+  real last_idle = 0.0;
+
+  // Throughput figure
+  real first_result_time = -1.0;
+  real last_result_time = -1.0;
+  longint points_after_first = 0;
+
+  // Register shadows
+  real config_request [$];
+  real config_done [$];
+  bit [31:0] config_value [$];
+  bit [31:0] config_register = CONFIG_RESET;
+  bit config_uncertain = 1'b0;
+  bit [MFD_ADDR_BITS-1:0] mfd_address = '0;
+  bit [31:0] mfd_staging [4];
+  real last_commit_done = -1.0;
+
+  function automatic void reset_register_shadows(real request_time, real done_time);
+    config_request.delete();
+    config_done.delete();
+    config_value.delete();
+    config_request.push_back(request_time);
+    config_done.push_back(done_time);
+    config_value.push_back(CONFIG_RESET);
+    config_register = CONFIG_RESET;
+    config_uncertain = 1'b0;
+    mfd_address = '0;
+    foreach (mfd_staging[n]) mfd_staging[n] = '0;
+    drops.clear(request_time, done_time, request_time);
+    discards.clear(request_time, done_time, request_time);
+    results_left.clear(request_time, done_time, request_time);
+  endfunction
+
+  function automatic string describe_result(bit [63:0] value);
+    return $sformatf("tag %02h err %0d sat %0d mode %0d exp %0d az %0d el %0d metric %08h",
+                     value[63:56], value[55], value[54], value[53], value[52:48],
+                     value[40:36], value[35:32], value[31:0]);
+  endfunction
+
+  // CONFIG values that a UE opening at time t may latch
+  function automatic void config_options(real t, ue_record ue);
+    ue_config_t base = CONFIG_RESET;
+    ue_config_t middle;
+    bit have_middle = 1'b0;
+    foreach (config_value[k]) begin
+      if (config_done[k] < t) base = config_value[k];
+      else if (config_request[k] <= t) begin
+        middle = config_value[k];
+        have_middle = 1'b1;
+      end
+    end
+    ue.options.delete();
+    ue.options.push_back(base);
+    if (have_middle && middle != base) ue.options.push_back(middle);
+  endfunction
+
+  function automatic void finalize_ue(ue_record ue);
+    norm_matrix normalized = new();
+    normalized.build(ue.matrix);
+    ue.expected_words.delete();
+    foreach (ue.options[k]) begin
+      search_result found = peak_search(ue.options[k], normalized, manifold);
+      if (found.unknown_point) fail($sformatf("bench: UE %0d scans a manifold point that was never written", ue.number));
+      ue.expected_words.push_back(result_word(ue.tag, ue.error || found.inverted, ue.saturated, ue.options[k].mode,
+                                      normalized.exponent, found.azimuth, found.elevation, found.metric));
+      if (k == 0) ue.points = found.points;
+    end
+    ue.ready = 1'b1;
+  endfunction
+
+  function automatic void open_new_ue(bit [7:0] tag, real t);
+    ue_record ue = new();
+    ue.number = ue_opened++;
+    ue.tag = tag;
+    ue.time_open = t;
+    config_options(t, ue);
+    ue.cfg = ue.options[0];
+    foreach (ue.options[k]) begin
+      if (ue.options[k].mode != ue.cfg.mode || ue.options[k].count != ue.cfg.count)
+        fail("bench: a CONFIG write that changes mode or count raced with the first beat of a UE");
+    end
+    if (config_uncertain) fail("bench: a UE opened while CONFIG was not known");
+    open_ue = ue;
+    ue_order.push_back(ue);
+  endfunction
+
+  function automatic void close_ue(real t);
+    ue_record ue = open_ue;
+    open_ue = null;
+    if (ue.cfg.mode) pull_wait.push_back(ue);
+    else finalize_ue(ue);
+  endfunction
+
+  function automatic void srs_beat(real t, bit [STREAM_BITS-1:0] data, bit [7:0] user, bit last);
+    int needed;
+    if (group_beats == 0) begin
+      group_start = t;
+      if (open_ue != null && open_ue.tag != user) begin
+        open_ue.error = 1'b1;
+        close_ue(t);
+      end
+      if (open_ue == null) open_new_ue(user, t);
+    end
+    if (group_beats < 3) group_data[STREAM_BITS * group_beats +: STREAM_BITS] = data;
+    group_beats++;
+    if (last) begin
+      if (group_beats == 3) begin
+        if (open_ue.matrix.fold(group_data)) open_ue.saturated = 1'b1;
+        open_ue.counted++;
+      end else begin
+        open_ue.error = 1'b1;
+        open_ue.counted += (group_beats + 2) / 3;
+        drops.add(group_start, t);
+      end
+      group_beats = 0;
+      needed = (open_ue.cfg.count == 0) ? 1 : int'(open_ue.cfg.count);
+      if (open_ue.counted >= needed) close_ue(t);
+    end
+  endfunction
+
+  function automatic void model_flush();
+    open_ue = null;
+    ue_order.delete();
+    pull_wait.delete();
+    outstanding.delete();
+    group_beats = 0;
+    pull_beat = 0;
+    return_beats = 0;
+    return_taken = 1'b0;
+    return_ue = null;
+    return_stall = 0;
+    reset_register_shadows(core_fall_time, now_ns());
+  endfunction
+
+  // Port monitor and model
+
+  bit cov_stalled = 1'b0;
+  logic [STREAM_BITS-1:0] cov_held_data;
+  logic [TAG_BITS-1:0] cov_held_user;
+  logic cov_held_last;
+  bit res_stalled = 1'b0;
+  logic [63:0] res_held_data;
+  int monitor_fall_seen = 0;
+
+  always @(posedge clk) begin : core_monitor
+    real t;
+    bit reset_quiet;
+    ue_record ue;
+    bit [STREAM_BITS-1:0] expected;
+    bit match;
+    t = now_ns();
+
+    if (core_flush_due(model_handled_fall)) begin
+      model_handled_fall = core_fall_count;
+      model_flush();
+      core_checks = 1'b1;
+    end
+
+    // Nothing moves while the core is in reset
+    reset_quiet = core_in_reset();
+    if (core_checks && reset_quiet) begin
+      if (srs_tready !== 1'b0 || dsp_inv_tready !== 1'b0 || dsp_cov_tvalid !== 1'b0 || res_tvalid !== 1'b0)
+        fail($sformatf("stream port active in core reset: srs_tready %b dsp_inv_tready %b dsp_cov_tvalid %b res_tvalid %b",
+                       srs_tready, dsp_inv_tready, dsp_cov_tvalid, res_tvalid));
+    end
+
+    if (core_checks && !reset_quiet) begin
+      if ($isunknown({srs_tready, dsp_inv_tready, dsp_cov_tvalid, res_tvalid}))
+        fail("unknown value on a stream handshake output");
+      if (dsp_cov_tvalid === 1'b1 && $isunknown({dsp_cov_tdata, dsp_cov_tuser, dsp_cov_tlast}))
+        fail("unknown dsp_cov beat");
+      if (res_tvalid === 1'b1 && $isunknown(res_tdata)) fail($sformatf("unknown result word %h", res_tdata));
+    end
+    if (core_checks && scan_out !== '0) fail($sformatf("scan_out is %h, not tied low", scan_out));
+
+    // Masters hold a beat until it moves, except across a reset
+    if (core_checks && monitor_fall_seen == core_fall_count && rst_n === 1'b1) begin
+      if (cov_stalled && (dsp_cov_tvalid !== 1'b1 || dsp_cov_tdata !== cov_held_data ||
+                          dsp_cov_tuser !== cov_held_user || dsp_cov_tlast !== cov_held_last))
+        fail("dsp_cov beat withdrawn or changed before it moved");
+      if (res_stalled && (res_tvalid !== 1'b1 || res_tdata !== res_held_data))
+        fail("result withdrawn or changed before it moved");
+    end
+    monitor_fall_seen = core_fall_count;
+    cov_stalled = dsp_cov_tvalid === 1'b1 && dsp_cov_tready !== 1'b1;
+    cov_held_data = dsp_cov_tdata;
+    cov_held_user = dsp_cov_tuser;
+    cov_held_last = dsp_cov_tlast;
+    res_stalled = res_tvalid === 1'b1 && res_tready !== 1'b1;
+    res_held_data = res_tdata;
+
+    if (core_checks && model_idle()) last_idle = t;
+
+    if (core_checks) begin
+      // SRS beats
+      if (srs_tvalid === 1'b1 && srs_tready === 1'b1) begin
+        srs_beat(t, srs_tdata, srs_tuser, srs_tlast);
+        last_activity = t;
+      end
+
+      // Pulls
+      if (dsp_cov_tvalid === 1'b1 && dsp_cov_tready === 1'b1) begin
+        if (pull_wait.size() == 0) begin
+          fail($sformatf("dsp_cov beat with no Capon matrix to pull (tag %02h)", dsp_cov_tuser));
+        end else begin
+          ue = pull_wait[0];
+          expected = ue.matrix.beat(pull_beat);
+          if (dsp_cov_tuser !== ue.tag)
+            fail($sformatf("dsp_cov beat %0d of UE %0d: tuser %02h, expected the tag %02h", pull_beat, ue.number, dsp_cov_tuser, ue.tag));
+          if (dsp_cov_tlast !== (pull_beat == DSP_BEATS - 1))
+            fail($sformatf("dsp_cov beat %0d of UE %0d: tlast %b", pull_beat, ue.number, dsp_cov_tlast));
+          if (dsp_cov_tdata !== expected) begin
+            for (int m = 0; m < 4; m++) begin
+              if (dsp_cov_tdata[64 * m +: 64] !== expected[64 * m +: 64])
+                fail($sformatf("dsp_cov beat %0d of UE %0d: bank %0d address %0d is %016h, expected %016h",
+                               pull_beat, ue.number, 4 * (pull_beat % 2) + m, pull_beat / 2,
+                               dsp_cov_tdata[64 * m +: 64], expected[64 * m +: 64]));
+            end
+          end
+          pull_beat++;
+          if (pull_beat == DSP_BEATS) begin
+            pull_beat = 0;
+            void'(pull_wait.pop_front());
+            outstanding.push_back(ue);
+            if (outstanding.size() > 2) fail("more than two pulls outstanding");
+          end
+        end
+        last_activity = t;
+      end
+
+      // Returns
+      if (dsp_inv_tvalid === 1'b1 && dsp_inv_tready !== 1'b1 && rst_n === 1'b1) begin
+        if (return_beats > 0 && !return_taken) fail("a discarded return was not accepted at full rate");
+        return_stall++;
+        if (return_stall == RETURN_STALL_LIMIT + 1)
+          fail($sformatf("dsp_inv_tready low for more than %0d cycles with a return beat waiting", RETURN_STALL_LIMIT));
+      end else begin
+        return_stall = 0;
+      end
+      if (dsp_inv_tvalid === 1'b1 && dsp_inv_tready === 1'b1) begin
+        if (return_beats == 0) begin
+          return_start = t;
+          return_taken = outstanding.size() > 0 && outstanding[0].tag == dsp_inv_tuser;
+          if (return_taken) return_ue = outstanding[0];
+        end
+        if (return_taken && return_beats < DSP_BEATS) return_ue.matrix.put_beat(return_beats, dsp_inv_tdata);
+        return_beats++;
+        if (dsp_inv_tlast === 1'b1) begin
+          if (return_taken) begin
+            void'(outstanding.pop_front());
+            if (return_beats != DSP_BEATS) return_ue.error = 1'b1;
+            finalize_ue(return_ue);
+          end else begin
+            discards.add(return_start, t);
+          end
+          return_beats = 0;
+          return_taken = 1'b0;
+        end
+        last_activity = t;
+      end
+
+      // Results
+      if (res_tvalid === 1'b1 && res_tready === 1'b1) begin
+        results_left.add(t, t);
+        last_activity = t;
+        if (ue_order.size() == 0) begin
+          fail($sformatf("result with no UE in process: %s", describe_result(res_tdata)));
+        end else begin
+          ue = ue_order.pop_front();
+          if (!ue.ready) begin
+            fail($sformatf("result for UE %0d (tag %02h) before its matrix was complete: %s",
+                           ue.number, ue.tag, describe_result(res_tdata)));
+          end else begin
+            match = 1'b0;
+            foreach (ue.expected_words[k]) if (res_tdata === ue.expected_words[k]) match = 1'b1;
+            if (!match) fail($sformatf("UE %0d result %s, expected %s%s", ue.number, describe_result(res_tdata),
+                                       describe_result(ue.expected_words[0]),
+                                       ue.expected_words.size() > 1 ? $sformatf(" or %s", describe_result(ue.expected_words[1])) : ""));
+            if (dsp_file_mode || file_results.size() > 0) begin
+              if (file_results.size() == 0) fail("more results than the directed case lists");
+              else begin
+                bit [63:0] listed;
+                listed = file_results.pop_front();
+                if (res_tdata !== listed)
+                  fail($sformatf("UE %0d result %s, the directed case lists %s", ue.number,
+                                 describe_result(res_tdata), describe_result(listed)));
+                if (ue.expected_words[0] !== listed)
+                  fail($sformatf("bench: the two reference models disagree on UE %0d", ue.number));
+              end
+            end
+            results_checked++;
+            if (first_result_time < 0.0) first_result_time = t;
+            else points_after_first += longint'(ue.points);
+            last_result_time = t;
+          end
+        end
+      end
+    end
+  end
+
+  // Register port monitor
+
+  bit ack_previous = 1'b0;
+  int reg_handled_fall = 0;
+
+  always @(posedge reg_clk) begin : reg_monitor
+    real t;
+    t = now_ns();
+    if (reg_handled_fall != reg_fall_count && reg_rst_n === 1'b0 &&
+        t > reg_fall_time + REG_REACTION_CYCLES * REG_PERIOD_NS) begin
+      reg_handled_fall = reg_fall_count;
+      reg_checks = 1'b1;
+    end
+    if (reg_checks) begin
+      if ($isunknown(reg_ack)) fail("reg_ack unknown");
+      if (reg_rst_n === 1'b0 && t > reg_fall_time + REG_REACTION_CYCLES * REG_PERIOD_NS && reg_ack !== 1'b0)
+        fail("reg_ack high while the register port is in reset");
+      if (reg_ack === 1'b1) begin
+        if (ack_previous) fail("reg_ack high for two cycles");
+        if (reg_req !== 1'b1) fail("reg_ack without a request");
+        if (reg_we === 1'b1 && reg_rdata !== '0) fail($sformatf("reg_rdata %h with the acknowledgement of a write", reg_rdata));
+        if (reg_we === 1'b0 && $isunknown(reg_rdata)) fail("unknown reg_rdata");
+      end
+    end
+    ack_previous = reg_ack === 1'b1;
+  end
+
+  // Register host: one process carries out the queued accesses in order,
+  // keeping reg_req high from one access into the next when one is waiting
+
+  host_access host_queue [$];
+  event host_started;
+
+  function automatic void host_model_update(host_access access);
+    if (!access.write) return;
+    if (!access.acked || access.core_reset) begin
+      if (access.address == REG_CONFIG) config_uncertain = 1'b1;
+      return;
+    end
+    case (access.address)
+      REG_CONFIG: begin
+        config_request.push_back(access.request_time);
+        config_done.push_back(access.done_time);
+        config_value.push_back(access.wdata);
+        config_register = access.wdata;
+        config_uncertain = 1'b0;
+      end
+      REG_ERRORS: begin
+        drops.clear(access.request_time, access.done_time, last_idle);
+        discards.clear(access.request_time, access.done_time, access.request_time - COUNTER_DELAY_CYCLES * period_ns);
+      end
+      REG_MFD_ADDR: mfd_address = access.wdata[MFD_ADDR_BITS-1:0];
+      REG_MFD_DATA0: mfd_staging[0] = access.wdata;
+      REG_MFD_DATA1: mfd_staging[1] = access.wdata;
+      REG_MFD_DATA2: mfd_staging[2] = access.wdata;
+      REG_MFD_DATA3: mfd_staging[3] = access.wdata;
+      REG_MFD_COMMIT: begin
+        manifold.write(int'(mfd_address), {mfd_staging[3], mfd_staging[2], mfd_staging[1], mfd_staging[0]});
+        mfd_address = mfd_address + 1'b1;
+        last_commit_done = access.done_time;
+      end
+      default: ;
+    endcase
+  endfunction
+
+  // Fields change on the falling edge of reg_clk, so that they never race
+  // with the rising edge that samples them
+  initial begin : register_host
+    host_access access;
+    int cycles;
+    int falls_before;
+    wait (setup_done);
+    forever begin
+      @(negedge reg_clk);
+      if (host_queue.size() == 0) begin
+        reg_req = 1'b0;
+        continue;
+      end
+      access = host_queue.pop_front();
+      reg_req = 1'b1;
+      reg_we = access.write;
+      reg_addr = access.address;
+      reg_wdata = access.write ? access.wdata : rng_host.next();
+      access.request_time = now_ns();
+      falls_before = core_fall_count;
+      cycles = 0;
+      -> host_started;
+      forever begin
+        @(posedge reg_clk);
+        cycles++;
+        if (reg_ack === 1'b1) begin
+          access.acked = 1'b1;
+          access.rdata = reg_rdata;
+          break;
+        end
+        // Abandoned when the register port is in reset, given up after 2000 cycles
+        if (reg_rst_n === 1'b0 && now_ns() > reg_fall_time + REG_REACTION_CYCLES * REG_PERIOD_NS) break;
+        if (cycles == 2000) break;
+      end
+      access.done_time = now_ns();
+      access.core_reset = core_fall_count != falls_before ||
+                          core_fall_time >= access.request_time - CORE_REACTION_CYCLES * period_ns;
+      host_model_update(access);
+      if (!access.acked && access.expect_ack)
+        fail($sformatf("%s of register %02h not acknowledged", access.write ? "write" : "read", access.address));
+      if (access.check) check_read(access);
+      access.done = 1'b1;
+    end
+  end
+
+  function automatic host_access reg_post(bit write, bit [7:0] address, bit [31:0] data, bit check);
+    host_access access = new(write, address, data, check);
+    host_queue.push_back(access);
+    return access;
+  endfunction
+
+  task automatic reg_wait(host_access access);
+    while (!access.done) @(posedge reg_clk);
+  endtask
+
+  task automatic reg_write(input bit [7:0] address, input bit [31:0] data);
+    reg_wait(reg_post(1'b1, address, data, 1'b0));
+  endtask
+
+  task automatic reg_read(input bit [7:0] address, output bit [31:0] data);
+    host_access access = reg_post(1'b0, address, 32'h0, 1'b0);
+    reg_wait(access);
+    data = access.rdata;
+  endtask
+
+  function automatic bit model_idle();
+    return open_ue == null && ue_order.size() == 0 && pull_wait.size() == 0 && outstanding.size() == 0 &&
+           srs_queue.size() == 0 && group_beats == 0;
+  endfunction
+
+  // Expected value of a register read, from the access's own window
+  function automatic void check_read(host_access access);
+    bit [31:0] value = access.rdata;
+    longint low;
+    longint high;
+    real delay = COUNTER_DELAY_CYCLES * period_ns;
+    if (!access.acked) return;
+    case (access.address)
+      REG_ID: begin
+        if (value !== ID_VALUE) fail($sformatf("ID reads %h, expected %h", value, ID_VALUE));
+      end
+      REG_CONFIG: begin
+        if (!config_uncertain && value !== config_register)
+          fail($sformatf("CONFIG reads %h, expected %h", value, config_register));
+      end
+      REG_STATUS: begin
+        if (value[31:3] !== '0) fail($sformatf("STATUS reads %h, reserved bits set", value));
+        if (model_idle() && access.request_time > last_activity + 50.0 * period_ns &&
+            access.request_time > last_commit_done + 50.0 * period_ns && value !== '0)
+          fail($sformatf("STATUS reads %h with the block idle", value));
+        if (open_ue != null && open_ue.time_open < access.request_time - delay && value[0] !== 1'b1)
+          fail($sformatf("STATUS reads %h while UE %0d is open", value, open_ue.number));
+      end
+      REG_ERRORS: begin
+        // The interface gives no delay for the drop counter, and a dropped
+        // group can wait with its UE for a covariance context, so only the
+        // groups before the block was last idle must have been counted
+        drops.bounds(last_idle < access.request_time ? last_idle : access.request_time,
+                     access.request_time, access.done_time, delay, low, high);
+        if (low > 65535) low = 65535;
+        if (high > 65535) high = 65535;
+        if (longint'(value[15:0]) < low || longint'(value[15:0]) > high)
+          fail($sformatf("ERRORS dropped groups %0d, expected %0d to %0d (read from %0.3f to %0.3f ns, last clear from %0.3f to %0.3f ns)",
+                         value[15:0], low, high, access.request_time, access.done_time, drops.clear_request, drops.clear_done));
+        discards.bounds(access.request_time, access.request_time, access.done_time, delay, low, high);
+        if (low > 65535) low = 65535;
+        if (high > 65535) high = 65535;
+        if (longint'(value[31:16]) < low || longint'(value[31:16]) > high)
+          fail($sformatf("ERRORS discarded returns %0d, expected %0d to %0d (read from %0.3f to %0.3f ns, last clear from %0.3f to %0.3f ns)",
+                         value[31:16], low, high, access.request_time, access.done_time, discards.clear_request, discards.clear_done));
+      end
+      REG_RESULTS: begin
+        results_left.bounds(access.request_time, access.request_time, access.done_time, delay, low, high);
+        if (longint'(value) < low || longint'(value) > high)
+          fail($sformatf("RESULTS reads %0d, expected %0d to %0d", value, low, high));
+      end
+      REG_MFD_ADDR: begin
+        if (value !== {21'b0, mfd_address}) fail($sformatf("MFD_ADDR reads %h, expected %h", value, mfd_address));
+      end
+      REG_MFD_DATA0, REG_MFD_DATA1, REG_MFD_DATA2, REG_MFD_DATA3: begin
+        int n = int'(access.address) - int'(REG_MFD_DATA0);
+        if (value !== mfd_staging[n]) fail($sformatf("MFD_DATA%0d reads %h, expected %h", n, value, mfd_staging[n]));
+      end
+      REG_MFD_COMMIT: ;
+      default: begin
+        if (value !== '0) fail($sformatf("unused register %02h reads %h", access.address, value));
+      end
+    endcase
+  endfunction
+
+  task automatic reg_check(input bit [7:0] address);
+    reg_wait(reg_post(1'b0, address, 32'h0, 1'b1));
+  endtask
+
+  task automatic check_all_registers();
+    host_access last;
+    bit [7:0] registers [13] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ERRORS, REG_RESULTS, REG_MFD_ADDR,
+                                 REG_MFD_DATA0, REG_MFD_DATA1, REG_MFD_DATA2, REG_MFD_DATA3, 8'h05, 8'h0E, 8'hFF};
+    foreach (registers[k]) last = reg_post(1'b0, registers[k], 32'h0, 1'b1);
+    reg_wait(last);
+  endtask
+
+  // Stimulus
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_reg_cycles(int count);
+    repeat (count) @(posedge reg_clk);
+  endtask
+
+  function automatic ue_config_t make_config(bit mode, int az_min, int az_max, int el_min, int el_max, int count);
+    ue_config_t cfg;
+    cfg.mode = mode;
+    cfg.az_min = 5'(az_min);
+    cfg.az_max = 5'(az_max);
+    cfg.el_min = 4'(el_min);
+    cfg.el_max = 4'(el_max);
+    cfg.count = 13'(count);
+    return cfg;
+  endfunction
+
+  function automatic bit [SNAPSHOT_BITS-1:0] random_snapshot(int amplitude);
+    bit [SNAPSHOT_BITS-1:0] snapshot;
+    for (int k = 0; k < ANTENNAS; k++) begin
+      int low = (amplitude >= 2048) ? -2048 : -amplitude;
+      int high = (amplitude >= 2048) ? 2047 : amplitude;
+      snapshot[24 * k +: 24] = pack_sample(rng_srs.range(low, high), rng_srs.range(low, high));
+    end
+    return snapshot;
+  endfunction
+
+  function automatic void queue_srs_beat(bit [STREAM_BITS-1:0] data, bit [7:0] user, bit last, int gap);
+    beat_t beat;
+    beat.data = data;
+    beat.user = user;
+    beat.last = last;
+    beat.mark = MARK_STRAY;
+    beat.gap = 16'(gap);
+    srs_queue.push_back(beat);
+    srs_queued++;
+  endfunction
+
+  // tuser of the second and third beat is ignored by the block, so it is random
+  function automatic void queue_snapshot(bit [SNAPSHOT_BITS-1:0] snapshot, bit [7:0] tag, int gap_max);
+    for (int b = 0; b < 3; b++) begin
+      bit [7:0] user = (b == 0) ? tag : 8'(rng_srs.next());
+      queue_srs_beat(snapshot[STREAM_BITS * b +: STREAM_BITS], user, b == 2, rng_srs.range(0, gap_max));
+    end
+  endfunction
+
+  function automatic void queue_group(int beats, bit [7:0] tag, int gap_max);
+    for (int b = 0; b < beats; b++) begin
+      bit [7:0] user = (b == 0) ? tag : 8'(rng_srs.next());
+      queue_srs_beat({8{rng_srs.next()}}, user, b == beats - 1, rng_srs.range(0, gap_max));
+    end
+  endfunction
+
+  task automatic wait_moved(longint index);
+    while (srs_moved <= index) @(posedge clk);
+  endtask
+
+  // Past the point where the bench's own agents flush for the reset
+  task automatic wait_core_in_reset();
+    while (!core_in_reset()) @(posedge clk);
+    wait_cycles(2);
+  endtask
+
+  // Snapshots with the open UE's tag until it closes
+  task automatic close_open_ue();
+    wait_moved(srs_queued - 1);
+    while (open_ue != null) begin
+      queue_snapshot(random_snapshot(1000), open_ue.tag, 0);
+      wait_moved(srs_queued - 1);
+      wait_cycles(2);
+    end
+  endtask
+
+  task automatic set_config(ue_config_t cfg);
+    reg_write(REG_CONFIG, cfg);
+  endtask
+
+  // Writes CONFIG for the UE and queues its snapshots, then waits for its first beat
+  task automatic send_ue(ue_config_t cfg, bit [7:0] tag, int snapshots, int amplitude, int gap_max);
+    longint first;
+    if (config_uncertain || cfg != config_register) set_config(cfg);
+    first = srs_queued;
+    for (int s = 0; s < snapshots; s++) queue_snapshot(random_snapshot(amplitude), tag, gap_max);
+    wait_moved(first);
+  endtask
+
+  function automatic bit dsp_idle();
+    return dsp_held.size() == 0 && dsp_receiving == null && inv_queue.size() == 0 && !inv_presenting;
+  endfunction
+
+  task automatic wait_idle(int timeout_cycles);
+    int waited = 0;
+    while (!(model_idle() && dsp_idle() && !srs_presenting)) begin
+      @(posedge clk);
+      waited++;
+      if (waited == timeout_cycles) begin
+        fail($sformatf("traffic did not finish: %0d UEs waiting for a result, %0d for a pull, %0d pulls outstanding, UE open %0d, %0d SRS beats queued",
+                       ue_order.size(), pull_wait.size(), outstanding.size(), open_ue != null, srs_queue.size()));
+        return;
+      end
+    end
+    wait_cycles(200);
+  endtask
+
+  task automatic write_manifold(int az_low, int az_high, int el_low, int el_high);
+    host_access last;
+    for (int el = el_low; el <= el_high; el++) begin
+      last = reg_post(1'b1, REG_MFD_ADDR, 32'(4 * (32 * el + az_low)), 1'b0);
+      for (int w = 0; w < 4 * (az_high - az_low + 1); w++) begin
+        for (int n = 0; n < 4; n++) last = reg_post(1'b1, REG_MFD_DATA0 + 8'(n), rng_test.next(), 1'b0);
+        last = reg_post(1'b1, REG_MFD_COMMIT, rng_test.next(), 1'b0);
+      end
+      reg_wait(last);
+    end
+  endtask
+
+  // Both resets from time 0, longer than the minimum
+  task automatic bring_up();
+    wait_reg_cycles(10);
+    #(0.37 * period_ns * ns_unit);
+    set_core_reset(1'b1);
+    wait_reg_cycles(1);
+    #(1.1 * ns_unit);
+    set_reg_reset(1'b1);
+    wait_reg_cycles(6);
+  endtask
+
+  task automatic pulse_core_reset(real low_cycles);
+    set_core_reset(1'b0);
+    #(low_cycles * period_ns * ns_unit);
+    set_core_reset(1'b1);
+  endtask
+
+  task automatic pulse_reg_reset(real low_cycles);
+    set_reg_reset(1'b0);
+    #(low_cycles * REG_PERIOD_NS * ns_unit);
+    set_reg_reset(1'b1);
+  endtask
+
+  // Tests
+
+  task automatic test_basic();
+    ue_config_t cfg;
+    check_all_registers();
+    write_manifold(0, 9, 0, 4);
+    reg_check(REG_MFD_ADDR);
+    reg_check(REG_STATUS);
+    dsp_capacity = 2;
+    dsp_latency_min = 20;
+    dsp_latency_max = 200;
+    dsp_ready_percent = 60;
+    res_mode = 1;
+    res_ready_percent = 70;
+    send_ue(make_config(1'b0, 0, 9, 0, 4, 4), 8'h11, 4, 2047, 2);
+    send_ue(make_config(1'b1, 0, 9, 0, 4, 3), 8'h12, 3, 1500, 0);
+    send_ue(make_config(1'b0, 1, 8, 1, 3, 5), 8'h13, 5, 700, 3);
+    send_ue(make_config(1'b1, 2, 9, 0, 3, 2), 8'h14, 2, 2048, 0);
+    reg_check(REG_STATUS);
+    wait_idle(200000);
+    check_all_registers();
+  endtask
+
+  task automatic test_workload();
+    bit [31:0] id;
+    real cycles_per_point;
+    reg_read(REG_ID, id);
+    write_manifold(0, 31, 0, 15);
+    dsp_capacity = 2;
+    dsp_latency_min = 10;
+    dsp_latency_max = 30;
+    res_mode = 0;
+    for (int k = 0; k < 6; k++) begin
+      send_ue(make_config(k[0], 0, 31, 0, 15, 64), 8'h40 + 8'(k), 64, rng_test.range(200, 2048), 0);
+    end
+    wait_idle(400000);
+    if (results_checked < 2 || points_after_first == 0) begin
+      fail("workload: too few results for the throughput figure");
+    end else begin
+      cycles_per_point = (last_result_time - first_result_time) / period_ns / real'(points_after_first);
+      $display("FIGURE cycles_per_point %0.2f", cycles_per_point);
+    end
+    $display("FIGURE lanes %0d", id[7:0]);
+    check_all_registers();
+  endtask
+
+  task automatic test_capon_deadlock();
+    dsp_capacity = 1;
+    dsp_latency_min = 0;
+    dsp_latency_max = 300;
+    res_mode = 0;
+    write_manifold(0, 9, 0, 4);
+    set_config(make_config(1'b1, 0, 5, 0, 3, 2));
+    for (int k = 0; k < 8; k++) begin
+      for (int s = 0; s < 2; s++) queue_snapshot(random_snapshot(rng_test.range(100, 2048)), 8'h60 + 8'(k), 0);
+    end
+    wait_idle(200000);
+    check_all_registers();
+  endtask
+
+  task automatic test_norm_stall();
+    dsp_capacity = 2;
+    dsp_ready_percent = 80;
+    dsp_latency_min = 10;
+    dsp_latency_max = 100;
+    res_mode = 0;
+    write_manifold(0, 9, 0, 4);
+    for (int k = 0; k < 10; k++) begin
+      int az_min = rng_test.range(0, 5);
+      int az_max = rng_test.range(az_min + 4, 9);
+      int el_min = rng_test.range(0, 2);
+      int el_max = rng_test.range(el_min + 2, 4);
+      int count = rng_test.range(1, 3);
+      send_ue(make_config(rng_test.chance(40), az_min, az_max, el_min, el_max, count), 8'h80 + 8'(k), count,
+              rng_test.range(50, 2048), 0);
+    end
+    wait_idle(300000);
+    check_all_registers();
+  endtask
+
+  task automatic test_res_backpressure();
+    dsp_capacity = 2;
+    dsp_latency_min = 10;
+    dsp_latency_max = 100;
+    res_mode = 2;
+    write_manifold(0, 7, 0, 3);
+    for (int k = 0; k < 10; k++) begin
+      int count = rng_test.range(1, 2);
+      send_ue(make_config(rng_test.chance(50), 0, 3, 0, 1, count), 8'hA0 + 8'(k), count, 2048, 0);
+    end
+    wait_idle(300000);
+    res_mode = 0;
+    check_all_registers();
+  endtask
+
+  // x0 = 2047 + 56j and x1 = j x0 round the imaginary part of R[0][1] to
+  // -2048, which must clamp to -2047
+  task automatic test_minus2048();
+    bit [SNAPSHOT_BITS-1:0] snapshot;
+    cov_matrix matrix = new();
+    norm_matrix normalized = new();
+    dsp_kind = 0;
+    res_mode = 0;
+    write_manifold(0, 7, 0, 3);
+
+    snapshot = '0;
+    snapshot[23:0] = pack_sample(2047, 56);
+    snapshot[47:24] = pack_sample(-56, 2047);
+    void'(matrix.fold(snapshot));
+    normalized.build(matrix);
+    if (normalized.exponent != 11 || normalized.n_im[1] != -2047 || normalized.n_im[32] != 2047 ||
+        normalized.n_re[0] != 2047 || normalized.n_re[33] != 2047 || normalized.n_re[1] != 0)
+      fail("bench: reference model mishandles the -2048 case");
+
+    set_config(make_config(1'b0, 0, 7, 0, 3, 1));
+    queue_snapshot(snapshot, 8'hC1, 0);
+    set_config(make_config(1'b1, 0, 7, 0, 3, 1));
+    queue_snapshot(snapshot, 8'hC2, 0);
+    wait_idle(50000);
+
+    // Ties of the rounding at exponent 1, on both signs
+    snapshot = '0;
+    snapshot[23:0] = pack_sample(46, 0);
+    snapshot[47:24] = pack_sample(1, 1);
+    snapshot[71:48] = pack_sample(-3, 0);
+    set_config(make_config(1'b0, 0, 7, 0, 3, 1));
+    queue_snapshot(snapshot, 8'hC3, 0);
+    wait_idle(50000);
+
+    // Exponent 0, an all-zero matrix, and full-scale samples
+    send_ue(make_config(1'b0, 0, 7, 0, 3, 1), 8'hC4, 1, 20, 0);
+    send_ue(make_config(1'b1, 1, 6, 1, 3, 1), 8'hC5, 1, 0, 0);
+    snapshot = random_snapshot(2048);
+    snapshot[23:0] = pack_sample(-2048, -2048);
+    set_config(make_config(1'b1, 0, 7, 0, 3, 2));
+    queue_snapshot(snapshot, 8'hC6, 0);
+    queue_snapshot(snapshot, 8'hC6, 0);
+    wait_idle(50000);
+    check_all_registers();
+  endtask
+
+  task automatic test_framing();
+    longint mark;
+    write_manifold(0, 7, 0, 3);
+    res_mode = 1;
+    res_ready_percent = 80;
+
+    // Framing of SRS groups
+    set_config(make_config(1'b0, 0, 7, 0, 3, 3));
+    queue_snapshot(random_snapshot(2048), 8'h21, 2);
+    queue_group(1, 8'h21, 2);
+    queue_snapshot(random_snapshot(2048), 8'h21, 2);
+    queue_group(2, 8'h22, 1);
+    queue_snapshot(random_snapshot(900), 8'h22, 0);
+    queue_snapshot(random_snapshot(900), 8'h22, 0);
+    queue_group(4, 8'h23, 0);
+    queue_snapshot(random_snapshot(2048), 8'h23, 0);
+    queue_group(7, 8'h24, 0);
+    queue_snapshot(random_snapshot(2048), 8'h25, 0);
+    queue_snapshot(random_snapshot(2048), 8'h26, 3);
+    queue_snapshot(random_snapshot(2048), 8'h26, 0);
+    queue_snapshot(random_snapshot(2048), 8'h26, 0);
+    queue_group(5, 8'h27, 0);
+    queue_group(1, 8'h27, 0);
+    queue_group(10, 8'h28, 0);
+    wait_idle(100000);
+    check_all_registers();
+
+    // Random framing faults and tag changes
+    for (int k = 0; k < 8; k++) begin
+      bit [7:0] tag = 8'h30 + 8'(k);
+      int count = rng_test.range(1, 4);
+      set_config(make_config(rng_test.chance(30), 0, 7, 0, 3, count));
+      mark = srs_queued;
+      for (int g = 0; g < count; g++) begin
+        if (rng_test.chance(25)) queue_group(rng_test.chance(50) ? rng_test.range(1, 2) : rng_test.range(4, 8), tag, 1);
+        else queue_snapshot(random_snapshot(rng_test.range(1, 2048)), tag, 1);
+        if (rng_test.chance(15)) tag = tag ^ 8'h80;
+      end
+      close_open_ue();
+      wait_idle(100000);
+    end
+    check_all_registers();
+
+    // Faulty returns
+    dsp_ready_percent = 50;
+    dsp_mistag_percent = 40;
+    dsp_short_percent = 25;
+    dsp_long_percent = 25;
+    dsp_unpulled_percent = 5;
+    dsp_random_users = 1'b1;
+    dsp_gap_percent = 20;
+    dsp_latency_min = 0;
+    dsp_latency_max = 150;
+    set_config(make_config(1'b1, 0, 5, 0, 3, 2));
+    for (int k = 0; k < 10; k++) begin
+      for (int s = 0; s < 2; s++) queue_snapshot(random_snapshot(2048), 8'h50 + 8'(k), 0);
+    end
+    wait_idle(200000);
+    dsp_unpulled_percent = 0;
+    wait_cycles(300);
+    check_all_registers();
+
+    // Core reset in the middle of a taken return
+    dsp_mistag_percent = 0;
+    dsp_short_percent = 0;
+    dsp_long_percent = 0;
+    dsp_gap_percent = 0;
+    dsp_latency_min = 20;
+    dsp_latency_max = 20;
+    for (int s = 0; s < 2; s++) queue_snapshot(random_snapshot(2048), 8'h5E, 0);
+    while (!(return_taken && return_beats >= 40)) @(posedge clk);
+    #(0.3 * period_ns * ns_unit);
+    pulse_core_reset(16.2);
+    wait_cycles(10);
+    check_all_registers();
+    send_ue(make_config(1'b1, 0, 5, 0, 3, 2), 8'h5F, 2, 2048, 0);
+    wait_idle(100000);
+
+    // Core reset in the middle of a discarded return
+    dsp_mistag_percent = 100;
+    dsp_stray_min = 20;
+    send_ue(make_config(1'b1, 0, 5, 0, 3, 1), 8'h4E, 1, 2048, 0);
+    while (!(return_beats >= 3 && !return_taken)) @(posedge clk);
+    pulse_core_reset(17.5);
+    dsp_mistag_percent = 0;
+    wait_cycles(10);
+    send_ue(make_config(1'b1, 0, 5, 0, 3, 1), 8'h4F, 1, 2048, 0);
+    wait_idle(100000);
+    check_all_registers();
+  endtask
+
+  // Random register traffic beside the UEs. Mode and count change only on
+  // the SRS side, so a CONFIG write here waits while such a change is pending.
+  bit register_traffic = 1'b0;
+  bit config_change_pending = 1'b0;
+
+  task automatic register_noise();
+    bit [7:0] readable [14] = '{REG_ID, REG_CONFIG, REG_STATUS, REG_ERRORS, REG_RESULTS, REG_MFD_ADDR,
+                                REG_MFD_DATA0, REG_MFD_DATA1, REG_MFD_DATA2, REG_MFD_DATA3, 8'h05, 8'h07, 8'h0E, 8'h80};
+    host_access last;
+    while (register_traffic) begin
+      int choice = rng_host.range(0, 9);
+      case (choice)
+        0, 1: begin
+          // Bounds that may race with the first beat of a UE
+          ue_config_t cfg;
+          int az_a = rng_host.range(0, 9);
+          int az_b = rng_host.range(0, 9);
+          int el_a = rng_host.range(0, 4);
+          int el_b = rng_host.range(0, 4);
+          bit invert_az = rng_host.chance(15);
+          bit invert_el = rng_host.chance(10);
+          while (config_change_pending) @(posedge reg_clk);
+          cfg = config_register;
+          cfg.az_min = 5'(((az_a < az_b) ^ invert_az) ? az_a : az_b);
+          cfg.az_max = 5'(((az_a < az_b) ^ invert_az) ? az_b : az_a);
+          cfg.el_min = 4'(((el_a < el_b) ^ invert_el) ? el_a : el_b);
+          cfg.el_max = 4'(((el_a < el_b) ^ invert_el) ? el_b : el_a);
+          last = reg_post(1'b1, REG_CONFIG, cfg, 1'b0);
+        end
+        2: last = reg_post(1'b1, REG_ERRORS, rng_host.next(), 1'b0);
+        3: last = reg_post(1'b1, rng_host.chance(50) ? REG_ID : (rng_host.chance(50) ? REG_STATUS : REG_RESULTS),
+                           rng_host.next(), 1'b0);
+        4: last = reg_post(1'b1, 8'(rng_host.range(14, 255)), rng_host.next(), 1'b0);
+        5: begin
+          // Manifold word beside the points that the UEs use, in the same banks
+          int point = 32 * rng_host.range(0, 4) + rng_host.range(16, 19);
+          last = reg_post(1'b1, REG_MFD_ADDR, 32'(4 * point + rng_host.range(0, 3)), 1'b0);
+          for (int n = 0; n < 4; n++) last = reg_post(1'b1, REG_MFD_DATA0 + 8'(n), rng_host.next(), 1'b0);
+          last = reg_post(1'b1, REG_MFD_COMMIT, 32'h0, 1'b0);
+        end
+        default: last = reg_post(1'b0, readable[rng_host.range(0, 13)], 32'h0, 1'b1);
+      endcase
+      reg_wait(last);
+      wait_reg_cycles(rng_host.range(0, 6));
+    end
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] value;
+    write_manifold(0, 9, 0, 4);
+    dsp_capacity = 2;
+    dsp_latency_min = 10;
+    dsp_latency_max = 80;
+    res_mode = 1;
+    res_ready_percent = 60;
+    set_config(make_config(1'b0, 0, 9, 0, 4, 1));
+    register_traffic = 1'b1;
+    fork
+      register_noise();
+    join_none
+    for (int k = 0; k < 16; k++) begin
+      ue_config_t cfg;
+      bit [7:0] tag = 8'hD0 + 8'(k);
+      int count = rng_test.range(1, 3);
+      longint first;
+
+      // Mode and count change while the SRS source is idle
+      while (srs_queue.size() > 0 || srs_presenting) @(posedge clk);
+      config_change_pending = 1'b1;
+      cfg = config_register;
+      cfg.mode = rng_test.chance(40);
+      cfg.count = 13'(count);
+      reg_write(REG_CONFIG, cfg);
+      config_change_pending = 1'b0;
+
+      first = srs_queued;
+      for (int g = 0; g < count; g++) begin
+        if (rng_test.chance(15)) queue_group(rng_test.chance(30) ? 4 : rng_test.range(1, 2), tag, 2);
+        else queue_snapshot(random_snapshot(rng_test.range(1, 2048)), tag, 4);
+      end
+      wait_moved(first);
+      wait_cycles(rng_test.range(0, 400));
+    end
+    while (srs_queue.size() > 0 || srs_presenting) @(posedge clk);
+    register_traffic = 1'b0;
+    wait_idle(300000);
+    wait_reg_cycles(100);
+    check_all_registers();
+
+    // The words committed during traffic, and the rest of their points
+    write_manifold(16, 19, 0, 4);
+    reg_check(REG_STATUS);
+    send_ue(make_config(1'b0, 16, 19, 0, 4, 1), 8'hEE, 1, 2048, 0);
+    send_ue(make_config(1'b1, 16, 19, 0, 4, 1), 8'hEF, 1, 2048, 0);
+    wait_idle(100000);
+    reg_write(REG_ERRORS, 32'h1);
+    reg_read(REG_ERRORS, value);
+    if (value !== '0) fail($sformatf("ERRORS reads %h after a clear", value));
+    check_all_registers();
+  endtask
+
+  // A register access with a reset pulse at a chosen delay after its request.
+  // The core reset is either the minimum or long enough that an
+  // acknowledgement inside it can be told from the late one of an access
+  // carried out just before it.
+  task automatic access_under_reset(bit write, bit core, real delay_ns, real low_cycles,
+                                    bit [31:0] old_value, bit [31:0] new_value);
+    host_access access;
+    real fall;
+    real rise;
+    real late_limit;
+    real start;
+    bit either;
+    bit [31:0] value;
+    access = reg_post(write, REG_CONFIG, new_value, 1'b0);
+    access.expect_ack = core;
+    @(host_started);
+    #(delay_ns * ns_unit);
+    fall = now_ns();
+    if (core) pulse_core_reset(low_cycles);
+    else pulse_reg_reset(low_cycles);
+    rise = now_ns();
+    reg_wait(access);
+    if (core) begin
+      // The host raises reg_req on a falling edge, so the request starts at
+      // the rising edge after it. One that starts in the reaction delay of
+      // the fall plus 2 reg_clk cycles may take any of the outcomes.
+      start = access.request_time + 0.5 * REG_PERIOD_NS;
+      late_limit = fall + CORE_REACTION_CYCLES * period_ns + 4.0 * REG_PERIOD_NS;
+      either = start >= fall - 0.001 && start <= fall + CORE_REACTION_CYCLES * period_ns + 2.0 * REG_PERIOD_NS;
+      if (either) begin
+        if (!write && access.rdata !== old_value && access.rdata !== '0 && access.rdata !== CONFIG_RESET)
+          fail($sformatf("read started as a core reset fell (%0.3f ns) returns %h", fall, access.rdata));
+      end else begin
+        if (access.acked && access.done_time > late_limit && access.done_time <= rise)
+          fail($sformatf("access acknowledged at %0.3f ns while the core was in reset (%0.3f to %0.3f ns)",
+                         access.done_time, fall, rise));
+        if (!write && access.acked && access.done_time <= rise && access.rdata !== old_value)
+          fail($sformatf("read acknowledged at %0.3f ns during a core reset (%0.3f to %0.3f ns) returns %h, expected %h",
+                         access.done_time, fall, rise, access.rdata, old_value));
+        if (!write && access.acked && access.done_time > late_limit && access.rdata !== '0)
+          fail($sformatf("read acknowledged at %0.3f ns after a core reset (%0.3f to %0.3f ns) returns %h, not 0",
+                         access.done_time, fall, rise, access.rdata));
+        if (!write && access.acked && access.done_time > rise && access.done_time <= late_limit &&
+            access.rdata !== '0 && access.rdata !== old_value)
+          fail($sformatf("read acknowledged at %0.3f ns around a core reset returns %h", access.done_time, access.rdata));
+      end
+      reg_read(REG_CONFIG, value);
+      if (value !== CONFIG_RESET && !(either && write && value === new_value))
+        fail($sformatf("CONFIG reads %h after a core reset at %0.3f ns during an access started at %0.3f ns",
+                       value, fall, start));
+    end else begin
+      // The next access starts as the register port leaves reset
+      if (reg_rst_n !== 1'b1) @(posedge reg_rst_n);
+      reg_read(REG_CONFIG, value);
+      if (write && value !== old_value && value !== new_value)
+        fail($sformatf("CONFIG reads %h after a register-port reset during its write", value));
+      if (!write && value !== old_value)
+        fail($sformatf("CONFIG reads %h after a register-port reset during a read", value));
+    end
+    config_register = value;
+    config_uncertain = 1'b0;
+  endtask
+
+  task automatic test_resets();
+    bit [31:0] value;
+    ue_config_t cfg;
+    host_access access;
+    longint first;
+
+    // From a random start state, both resets at their minimum lengths, and
+    // a register access and a return in the first cycle after each ends
+    wait_cycles(40);
+    random_drive = 1'b0;
+    res_mode = 1;
+    res_ready_percent = 70;
+    @(posedge clk);
+    #(0.41 * period_ns * ns_unit);
+    fork
+      pulse_core_reset(16.0);
+      pulse_reg_reset(8.0);
+      begin
+        wait_core_in_reset();
+        queue_stray(8'h99, MARK_UNPULLED, 1);
+      end
+      begin
+        @(posedge reg_rst_n);
+        reg_read(REG_ID, value);
+        if (value !== ID_VALUE) fail($sformatf("ID reads %h right after reset", value));
+      end
+    join
+    check_all_registers();
+    if (inv_moved != 1) fail("the return offered during reset did not move after it");
+
+    write_manifold(0, 7, 0, 3);
+    dsp_capacity = 2;
+    dsp_latency_min = 10;
+    dsp_latency_max = 200;
+
+    // Core reset alone, with scans, pulls and results in flight
+    for (int k = 0; k < 4; k++) send_ue(make_config(k[0], 0, 7, 0, 3, 2), 8'h70 + 8'(k), 2, 2048, 0);
+    wait_cycles(rng_test.range(300, 900));
+    fork
+      pulse_core_reset(16.0);
+      begin
+        // A request that starts while the core is in reset waits for it
+        wait_core_in_reset();
+        cfg = CONFIG_RESET;
+        cfg.az_max = 5'd7;
+        cfg.el_max = 4'd3;
+        access = reg_post(1'b1, REG_CONFIG, cfg, 1'b0);
+        reg_wait(access);
+        if (access.done_time <= core_rise_time) fail("write started in core reset acknowledged before the reset ended");
+        reg_check(REG_CONFIG);
+      end
+      begin
+        // A beat offered in reset moves right after it. The UE that it opens
+        // is cut by the next reset.
+        wait_core_in_reset();
+        first = srs_queued;
+        queue_snapshot(random_snapshot(2048), 8'h6F, 0);
+        wait_moved(first + 2);
+      end
+    join
+    reg_check(REG_STATUS);
+    if (open_ue == null) fail("bench: no UE open after the beat offered in reset");
+    wait_cycles(50);
+    #(0.77 * period_ns * ns_unit);
+    fork
+      pulse_core_reset(16.0);
+      begin
+        @(posedge rst_n);
+        reg_check(REG_CONFIG);
+      end
+    join
+    check_all_registers();
+    for (int k = 0; k < 3; k++) send_ue(make_config(!k[0], 0, 7, 0, 3, 2), 8'h74 + 8'(k), 2, 2048, 0);
+
+    // Register-port reset alone, during a write, with the core busy
+    wait_cycles(rng_test.range(200, 600));
+    access = reg_post(1'b1, REG_MFD_DATA2, 32'h1234_5678, 1'b0);
+    access.expect_ack = 1'b0;
+    @(host_started);
+    wait_reg_cycles(1);
+    pulse_reg_reset(8.0);
+    reg_wait(access);
+    reg_read(REG_MFD_DATA2, value);
+    if (value !== 32'h1234_5678 && value !== mfd_staging[2]) fail($sformatf("MFD_DATA2 reads %h", value));
+    mfd_staging[2] = value;
+    wait_idle(200000);
+    check_all_registers();
+
+    // Both together in traffic
+    for (int k = 0; k < 3; k++) send_ue(make_config(k[0], 0, 7, 0, 3, 2), 8'h78 + 8'(k), 2, 2048, 0);
+    wait_cycles(rng_test.range(200, 800));
+    access = reg_post(1'b0, REG_RESULTS, 32'h0, 1'b0);
+    access.expect_ack = 1'b0;
+    @(host_started);
+    fork
+      pulse_core_reset(16.0);
+      pulse_reg_reset(8.0);
+    join
+    reg_wait(access);
+    reg_check(REG_ID);
+    check_all_registers();
+    send_ue(make_config(1'b1, 0, 7, 0, 3, 2), 8'h7C, 2, 2048, 0);
+    send_ue(make_config(1'b0, 0, 7, 0, 3, 2), 8'h7D, 2, 2048, 0);
+    wait_idle(200000);
+    check_all_registers();
+
+    // A reset in each cycle of an access
+    for (int k = 0; k <= 6; k++) begin
+      bit [31:0] old_value = make_config(1'b0, k, 7, 0, 3, 5);
+      bit [31:0] new_value = make_config(1'b1, 0, 7 - k, 1, 3, 9);
+      for (int write = 0; write < 2; write++) begin
+        reg_write(REG_CONFIG, old_value);
+        access_under_reset(write[0], 1'b0, k * REG_PERIOD_NS + (write[0] ? 0.3 : 1.9), 8.0, old_value, new_value);
+      end
+    end
+    for (int k = 0; k <= 36; k++) begin
+      bit [31:0] old_value = make_config(1'b0, 3, 7, 0, 3, 5);
+      bit [31:0] new_value = make_config(1'b1, 0, 6, 1, 3, 9);
+      for (int variant = 0; variant < 4; variant++) begin
+        reg_write(REG_CONFIG, old_value);
+        access_under_reset(variant[0], 1'b1, (k + (variant[0] ? 0.25 : 0.6)) * period_ns,
+                           variant[1] ? 48.0 : 16.0, old_value, new_value);
+      end
+    end
+
+    // Traffic still runs
+    send_ue(make_config(1'b0, 0, 7, 0, 3, 2), 8'h6D, 2, 2048, 0);
+    send_ue(make_config(1'b1, 0, 7, 0, 3, 2), 8'h6E, 2, 2048, 0);
+    wait_idle(100000);
+    check_all_registers();
+  endtask
+
+  task automatic test_saturate();
+    bit [SNAPSHOT_BITS-1:0] snapshot;
+    write_manifold(0, 3, 0, 1);
+    dsp_kind = 0;
+    res_mode = 0;
+
+    // Antennas of opposite sign drive R[i][j] to -2^31, the rest to 2^31 - 1
+    snapshot = '0;
+    for (int k = 0; k < ANTENNAS; k++) begin
+      snapshot[24 * k +: 24] = (k % 3 == 0) ? pack_sample(2047, 2047) : pack_sample(-2048, -2048);
+    end
+    set_config(make_config(1'b0, 0, 3, 0, 1, 300));
+    for (int s = 0; s < 300; s++) queue_snapshot(snapshot, 8'hB1, 0);
+    wait_moved(srs_queued - 1);
+    set_config(make_config(1'b1, 0, 3, 0, 1, 260));
+    for (int s = 0; s < 260; s++) begin
+      snapshot[24 * (s % ANTENNAS) +: 24] = pack_sample(-2048, -2048);
+      queue_snapshot(snapshot, 8'hB2, 0);
+    end
+    wait_idle(200000);
+    check_all_registers();
+
+    // Both halves of ERRORS stop at 0xFFFF: 65,540 one-beat groups in UEs
+    // of 8191 counts, beside as many one-beat returns with no pull
+    reg_write(REG_ERRORS, 32'h0);
+    set_config(make_config(1'b0, 0, 0, 0, 0, 8191));
+    for (int k = 0; k < 65540; k++) queue_stray(8'(k), MARK_UNPULLED, 1);
+    for (int u = 0; u < 8; u++) begin
+      for (int g = 0; g < 8191; g++) queue_group(1, 8'hB3 + 8'(u), 0);
+    end
+    wait_moved(srs_queued - 1);
+    set_config(make_config(1'b0, 0, 0, 0, 0, 12));
+    for (int g = 0; g < 12; g++) queue_group(1, 8'hBB, 0);
+    wait_idle(300000);
+    check_all_registers();
+  endtask
+
+  task automatic test_bounds();
+    ue_config_t list [$];
+    write_manifold(0, 7, 0, 3);
+    write_manifold(24, 31, 12, 15);
+    write_manifold(0, 31, 7, 7);
+    write_manifold(12, 12, 0, 6);
+    write_manifold(12, 12, 8, 15);
+    dsp_kind = 1;
+    res_mode = 1;
+    res_ready_percent = 90;
+    list.push_back(make_config(1'b0, 0, 0, 0, 0, 1));
+    list.push_back(make_config(1'b1, 31, 31, 15, 15, 1));
+    list.push_back(make_config(1'b0, 0, 7, 0, 3, 2));
+    list.push_back(make_config(1'b1, 1, 6, 1, 2, 1));
+    list.push_back(make_config(1'b0, 24, 31, 12, 15, 1));
+    list.push_back(make_config(1'b1, 25, 30, 13, 14, 2));
+    list.push_back(make_config(1'b0, 0, 31, 7, 7, 1));
+    list.push_back(make_config(1'b1, 12, 12, 0, 15, 1));
+    list.push_back(make_config(1'b0, 0, 1, 0, 1, 0));
+    list.push_back(make_config(1'b1, 6, 7, 2, 3, 0));
+    list.push_back(make_config(1'b0, 5, 2, 0, 3, 1));
+    list.push_back(make_config(1'b1, 0, 7, 3, 1, 1));
+    list.push_back(make_config(1'b0, 7, 0, 3, 0, 2));
+    list.push_back(make_config(1'b1, 31, 0, 15, 0, 1));
+    list.push_back(make_config(1'b0, 27, 31, 12, 13, 1));
+    list.push_back(make_config(1'b1, 0, 3, 0, 3, 1));
+    foreach (list[k]) begin
+      int count = (list[k].count == 0) ? 1 : int'(list[k].count);
+      send_ue(list[k], 8'h90 + 8'(k), count, rng_test.range(100, 2048), 1);
+    end
+    wait_idle(300000);
+    check_all_registers();
+  endtask
+
+  // Directed cases from the Python reference model. Each starts after a
+  // core reset and brings its own CONFIG writes and manifold words.
+  task automatic run_case(string name);
+    string base = {"tests/cases/", name};
+    int next_config = 0;
+    host_access last;
+    foreach (case_counts[k]) case_counts[k] = '0;
+    $readmemh({base, "_count.hex"}, case_counts);
+    if (case_counts[0] == 0 || case_counts[3] == 0 || case_counts[0] > 1024 || case_counts[2] > 512 ||
+        case_counts[1] > 16 || case_counts[3] > 16 || case_counts[4] > DSP_BEATS || case_counts[5] > DSP_BEATS) begin
+      fail($sformatf("directed case %s missing or out of range", name));
+      return;
+    end
+    $readmemh({base, "_srs.hex"}, case_srs);
+    $readmemh({base, "_cfg.hex"}, case_cfg);
+    $readmemh({base, "_mfd.hex"}, case_mfd);
+    $readmemh({base, "_res.hex"}, case_res);
+    if (case_counts[4] > 0) $readmemh({base, "_cov.hex"}, case_cov);
+    if (case_counts[5] > 0) $readmemh({base, "_inv.hex"}, case_inv);
+    note($sformatf("directed case %s: %0d beats, %0d results", name, case_counts[0], case_counts[3]));
+
+    #(0.5 * period_ns * ns_unit);
+    pulse_core_reset(20.0);
+    wait_cycles(10);
+    dsp_file_mode = case_counts[4] > 0;
+
+    // Manifold words that differ from what is already there
+    for (int k = 0; k < int'(case_counts[2]); k++) begin
+      int address = int'(case_mfd[k][143:128]);
+      if (!manifold.known[address] || manifold.word[address] !== case_mfd[k][127:0]) begin
+        last = reg_post(1'b1, REG_MFD_ADDR, 32'(address), 1'b0);
+        for (int n = 0; n < 4; n++) last = reg_post(1'b1, REG_MFD_DATA0 + 8'(n), case_mfd[k][32 * n +: 32], 1'b0);
+        last = reg_post(1'b1, REG_MFD_COMMIT, 32'h0, 1'b0);
+      end
+    end
+    if (last != null) reg_wait(last);
+
+    for (int k = 0; k < int'(case_counts[3]); k++) file_results.push_back(case_res[k]);
+    for (int k = 0; k < int'(case_counts[0]); k++) begin
+      while (next_config < int'(case_counts[1]) && int'(case_cfg[next_config][63:32]) == k) begin
+        wait_moved(srs_queued - 1);
+        reg_write(REG_CONFIG, case_cfg[next_config][31:0]);
+        next_config++;
+      end
+      queue_srs_beat(case_srs[k][255:0], case_srs[k][263:256], case_srs[k][264], 0);
+    end
+    wait_idle(200000);
+    if (file_results.size() != 0) fail($sformatf("directed case %s: %0d results missing", name, file_results.size()));
+    file_results.delete();
+    dsp_file_mode = 1'b0;
+  endtask
+
+  task automatic test_cases();
+    string names [5] = '{"neg2048", "bartlett", "framing", "capon", "saturate"};
+    res_mode = 1;
+    res_ready_percent = 80;
+    foreach (names[k]) run_case(names[k]);
+    check_all_registers();
+  endtask
+
+  // Main sequence
+  bit setup_done = 1'b0;
+  real watchdog_ns = 0.0;
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.7092;
+    ns_unit = 1ns;
+    rng_test = new(64'(seed) * 64'd5 + 64'd1);
+    rng_srs = new(64'(seed) * 64'd5 + 64'd2);
+    rng_dsp = new(64'(seed) * 64'd5 + 64'd3);
+    rng_res = new(64'(seed) * 64'd5 + 64'd4);
+    rng_host = new(64'(seed) * 64'd5 + 64'd5);
+    foreach (mfd_staging[n]) mfd_staging[n] = '0;
+    reset_register_shadows(0.0, 0.0);
+    $display("aoa_tb: test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
+    self_test();
+
+    if (test_name == "resets") begin
+      rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      core_fall_count = 0;
+      reg_fall_count = 0;
+      random_drive = 1'b1;
+    end
+
+    case (test_name)
+      "workload": watchdog_ns = 900000.0;
+      "saturate": watchdog_ns = 400000.0;
+      "resets": watchdog_ns = 300000.0;
+      default: watchdog_ns = 200000.0;
+    endcase
+
+    setup_done = 1'b1;
+    if (test_name != "resets") bring_up();
+    case (test_name)
+      "basic": test_basic();
+      "workload": test_workload();
+      "capon_deadlock": test_capon_deadlock();
+      "norm_stall": test_norm_stall();
+      "res_backpressure": test_res_backpressure();
+      "minus2048": test_minus2048();
+      "framing": test_framing();
+      "registers": test_registers();
+      "resets": test_resets();
+      "saturate": test_saturate();
+      "bounds": test_bounds();
+      "cases": test_cases();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+  initial begin : core_clock
+    longint half_cycles;
+    half_cycles = 0;
+    wait (setup_done);
+    forever begin
+      half_cycles++;
+      #(real'(half_cycles) * 0.5 * period_ns * ns_unit - $realtime);
+      clk = ~clk;
+    end
+  end
+
+  initial begin : register_clock
+    longint half_cycles;
+    half_cycles = 0;
+    wait (setup_done);
+    #(REG_PHASE_NS * ns_unit);
+    forever begin
+      reg_clk = ~reg_clk;
+      half_cycles++;
+      #((REG_PHASE_NS + real'(half_cycles) * 0.5 * REG_PERIOD_NS) * ns_unit - $realtime);
+    end
+  end
+
+  initial begin : watchdog
+    wait (setup_done);
+    #(watchdog_ns * ns_unit);
+    fail($sformatf("watchdog: test %s still running after %0.0f ns", test_name, watchdog_ns));
+    finish_run();
+  end
+
+  // Placement examples of the interface (Matrix words)
+  function automatic void self_test();
+    bit [63:0] seen [MATRIX_WORDS];
+    foreach (seen[k]) seen[k] = '0;
+    if (pair_word(0, 3) != 64 * 3 + 48) fail("bench: placement of R[0][3]");
+    if (pair_word(2, 29) != 64 * 7 + 18) fail("bench: placement of R[2][29]");
+    if (diagonal_word(5) != 64 * 2 + 51 || !diagonal_high(5)) fail("bench: placement of R[5][5]");
+    for (int i = 0; i < ANTENNAS; i++) begin
+      int index;
+      for (int j = i + 1; j < ANTENNAS; j++) begin
+        index = pair_word(i, j);
+        seen[index] = seen[index] + 2;
+      end
+      index = diagonal_word(i);
+      seen[index] = seen[index] + 1;
+    end
+    foreach (seen[k]) if (seen[k] != 2) fail($sformatf("bench: matrix word %0d holds %0d halves", k, seen[k]));
+  endfunction
+
+endmodule
