@@ -60,7 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=capon_deadlock +seed=1",
+      "+test=norm_stall +seed=1",
+      "+test=res_backpressure +seed=1",
+      "+test=minus2048 +seed=1",
+      "+test=framing +seed=1",
+      "+test=registers +seed=1",
+      "+test=resets +seed=1",
+      "+test=basic +seed=1",
+      "+test=saturate +seed=1",
+      "+test=bounds +seed=1",
+      "+test=cases +seed=1"
     ],
     "timescale": "1ns/1ps"
   },
