@@ -41,7 +41,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # Instantiated gates stay as they are, also those whose enable is tied high.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+file delete -force $out_dir/stages
+synthesize -stages $out_dir/stages
 
 # Results
 write_verilog $out_dir/$top.v

@@ -8,3 +8,6 @@ PNR_RUN = laypnr -exit -no_splash
 
 # Layout pictures: OpenROAD's viewer without a display
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
+
+# GDS merge: KLayout's Python module reads the DEF and the cells' GDS
+GDS_RUN = python3
