@@ -288,6 +288,8 @@ module cov_accumulator
   logic zero_start;
   logic fold_start;
   logic fold_free;
+  logic return_waiting;
+  logic inverse_due;
 
   // Fold pipeline. F0 counts the words and holds each bank's antenna pair,
   // F1 the two samples, F2 the operands and reads the old word, F3 the
@@ -322,7 +324,18 @@ module cov_accumulator
   assign close_empty = ue_close & ~ue_folded & ~take_snapshot;
 
   // A fold starts only when no pull or normalizer pass wants the read ports
-  assign fold_free = ~fold_continue & ~pull_active & ~norm_pending;
+  // and no return beat waits for the write ports. The waiting return comes
+  // from a register, a cycle late, to keep the tag compare of the DSP port
+  // off the group hand-off.
+  //
+  // A fold writes five cycles behind its counter, so back-to-back folds hold
+  // the write ports without a break, and a beat that arrives just after the
+  // next start would wait for the tail of one fold and all of the next. While
+  // a context waits for its inverse, a fold therefore starts only after the
+  // counter of the previous one has finished, which leaves one free write
+  // cycle between the two.
+  assign inverse_due = (ctx_state[0] == CTX_DSP) | (ctx_state[1] == CTX_DSP);
+  assign fold_free = ~fold_continue & ~(inverse_due & stage_valid[0]) & ~pull_active & ~norm_pending & ~return_waiting;
   assign zero_start = zero_pending & fold_free;
   assign fold_start = take_snapshot | zero_start;
 
@@ -520,6 +533,14 @@ module cov_accumulator
 
   // Write port: the fold's new words, else a return beat on four banks
   assign ret_wr_grant = ret_wr_valid & ~stage_valid[5];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      return_waiting <= 1'b0;
+    end else begin
+      return_waiting <= ret_wr_valid;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (stage_valid[5]) begin

@@ -1,10 +1,10 @@
 // DSP port. A pull reads one address of all eight banks for two dsp_cov
-// beats, which go to the output register and a one-beat skid register. When
-// back-pressure leaves no room for a read that comes back from the capture,
-// we drop it and read that address again, so a stalled pull needs no buffer
-// for reads in flight and gives up the read ports until the beat moves.
-// Returns on dsp_inv are checked against the oldest outstanding pull and
-// written through the bank write ports, or discarded up to tlast.
+// beats. The output register takes the low half at once when it is free, and
+// a two-beat skid buffer keeps what it cannot take, so the pull decides from
+// registers alone and dsp_cov_tready enables only the output stage. A read
+// that comes back while the skid buffer holds a beat is dropped and read
+// again. Returns on dsp_inv are checked against the oldest outstanding pull
+// and written through the bank write ports, or discarded up to tlast.
 module dsp_port
   import aoa_pkg::*;
 (
@@ -73,21 +73,25 @@ module dsp_port
   logic [6:0] expect_addr;
   logic granted_last;
   logic stalled;
+  logic pull_done;
   logic [2:0] read_valid;
   logic [5:0] read_addr [3];
   logic arrival;
-  logic out_free;
   logic accept;
   logic rewind;
-  logic out_move;
-  logic out_load;
-  logic pull_end;
-  logic hold_valid;
-  logic hold_last;
-  logic [HALF_BITS-1:0] hold_data;
   logic tag_clk;
+
+  // Output stage
+  logic out_free;
+  logic out_next;
+  logic out_load;
+  logic low_valid;
+  logic high_valid;
+  logic high_last;
+  logic [HALF_BITS-1:0] low_data;
+  logic [HALF_BITS-1:0] high_data;
   logic out_clk;
-  logic hold_clk;
+  logic pair_clk;
 
   // Outstanding pulls, oldest first
   pull_entry_t oldest;
@@ -113,6 +117,8 @@ module dsp_port
   ret_state_t ret_state;
   logic [6:0] ret_beat;
   logic [6:0] write_beat;
+  logic final_next;
+  logic final_beat;
   logic oldest_match;
   logic head_writes;
   logic write_end;
@@ -124,23 +130,18 @@ module dsp_port
   assign pull_rd_req = pull_active & ~issue_addr[6] & ~granted_last;
   assign pull_rd_addr = {pull_ctx_q, issue_addr[5:0]};
 
-  assign out_move = dsp_cov_tvalid & dsp_cov_tready;
-  assign pull_end = out_move & dsp_cov_tlast;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       pull_busy <= 1'b0;
       granted_last <= 1'b0;
-      stalled <= 1'b0;
       read_valid <= '0;
     end else begin
       if (pull_take) begin
         pull_busy <= 1'b1;
-      end else if (pull_end) begin
+      end else if (pull_done) begin
         pull_busy <= 1'b0;
       end
       granted_last <= pull_rd_grant;
-      stalled <= dsp_cov_tvalid & ~dsp_cov_tready;
       read_valid <= {read_valid[1:0], pull_rd_grant};
     end
   end
@@ -164,13 +165,11 @@ module dsp_port
   end
 
   // Reads come back from the capture three cycles after their grant. One
-  // that finds no room is dropped, and the request address goes back to it.
-  // dsp_cov_tready arrives late in the cycle, so it only enables registers
-  // and never selects data.
+  // that finds a beat still in the skid buffer is dropped, and the request
+  // address goes back to it.
   assign arrival = read_valid[2] & ~expect_addr[6] & (read_addr[2] == expect_addr[5:0]);
-  assign out_free = ~dsp_cov_tvalid | dsp_cov_tready;
-  assign accept = arrival & ~hold_valid & out_free;
-  assign rewind = arrival & ~accept;
+  assign accept = arrival & ~high_valid;
+  assign rewind = arrival & high_valid;
 
   always_ff @(posedge clk) begin
     if (pull_take) begin
@@ -188,16 +187,42 @@ module dsp_port
     end
   end
 
-  // Output and skid registers; a beat in the skid register goes out first
-  assign out_load = out_free & (hold_valid | arrival);
+  // Skid buffer. An accepted read always fills both beats, and a beat counts
+  // as pending until the output register has taken it. The low beat is
+  // pending only when the output register was full, and the high beat goes
+  // out after it.
+  clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(test_en),
+    .gated_clk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    low_data <= cov_rd_capture[3:0];
+    high_data <= cov_rd_capture[7:4];
+    high_last <= (expect_addr[5:0] == 6'd63);
+  end
+
+  // Output register. dsp_cov_tready reaches only the enable of its clock
+  // gate and the control registers below, and never a data select.
+  assign out_free = ~dsp_cov_tvalid | dsp_cov_tready;
+  assign out_next = low_valid | high_valid | accept;
+  assign out_load = out_free & out_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dsp_cov_tvalid <= 1'b0;
-      hold_valid <= 1'b0;
+      low_valid <= 1'b0;
+      high_valid <= 1'b0;
+      stalled <= 1'b0;
+      pull_done <= 1'b0;
     end else begin
-      dsp_cov_tvalid <= out_load | ~out_free;
-      hold_valid <= accept | hold_valid & ~out_free;
+      dsp_cov_tvalid <= ~out_free | out_next;
+      low_valid <= (low_valid | accept) & ~out_free;
+      high_valid <= accept | high_valid & (low_valid | ~out_free);
+      stalled <= dsp_cov_tvalid & ~dsp_cov_tready;
+      pull_done <= dsp_cov_tvalid & dsp_cov_tready & dsp_cov_tlast;
     end
   end
 
@@ -209,25 +234,16 @@ module dsp_port
   );
 
   always_ff @(posedge out_clk) begin
-    if (hold_valid) begin
-      dsp_cov_tdata <= hold_data;
-      dsp_cov_tlast <= hold_last;
+    if (low_valid) begin
+      dsp_cov_tdata <= low_data;
+      dsp_cov_tlast <= 1'b0;
+    end else if (high_valid) begin
+      dsp_cov_tdata <= high_data;
+      dsp_cov_tlast <= high_last;
     end else begin
       dsp_cov_tdata <= cov_rd_capture[3:0];
       dsp_cov_tlast <= 1'b0;
     end
-  end
-
-  clock_gate u_hold_gate (
-    .clk(clk),
-    .enable(accept),
-    .test_enable(test_en),
-    .gated_clk(hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_data <= cov_rd_capture[7:4];
-    hold_last <= (expect_addr[5:0] == 6'd63);
   end
 
   assign dsp_cov_tuser = pull_tag_q;
@@ -237,12 +253,12 @@ module dsp_port
     if (rst) begin
       outstanding_count <= 2'd0;
     end else begin
-      outstanding_count <= outstanding_count + {1'b0, pull_end} - {1'b0, retire_now};
+      outstanding_count <= outstanding_count + {1'b0, pull_done} - {1'b0, retire_now};
     end
   end
 
-  assign entry_load[0] = retire_now | pull_end & (outstanding_count == 2'd0);
-  assign entry_load[1] = pull_end;
+  assign entry_load[0] = retire_now | pull_done & (outstanding_count == 2'd0);
+  assign entry_load[1] = pull_done;
 
   clock_gate u_entry0_gate (
     .clk(clk),
@@ -251,8 +267,9 @@ module dsp_port
     .gated_clk(entry0_clk)
   );
 
+  // With two outstanding, only a retire loads the oldest entry
   always_ff @(posedge entry0_clk) begin
-    if (retire_now && outstanding_count == 2'd2) begin
+    if (outstanding_count == 2'd2) begin
       oldest <= second;
     end else begin
       oldest <= '{ctx: pull_ctx_q, tag: pull_tag_q};
@@ -323,7 +340,8 @@ module dsp_port
   assign ret_wr_data = head.data;
 
   // The pull retires with the 128th beat or an earlier tlast
-  assign write_end = head.last | (write_beat == 7'd127);
+  assign final_beat = (ret_state == RET_WRITE) & final_next;
+  assign write_end = head.last | final_beat;
   assign retire_now = head_writes & ret_wr_grant & write_end;
 
   always_ff @(posedge clk) begin
@@ -342,7 +360,7 @@ module dsp_port
           RET_WRITE: begin
             if (head.last) begin
               ret_state <= RET_IDLE;
-            end else if (write_beat == 7'd127) begin
+            end else if (final_beat) begin
               ret_state <= RET_DISCARD;
             end
           end
@@ -356,16 +374,18 @@ module dsp_port
     end
   end
 
+  // Next beat index, and whether it is the 128th
   always_ff @(posedge clk) begin
     if (head_pop) begin
       ret_beat <= write_beat + 7'd1;
+      final_next <= (write_beat == 7'd126);
     end
   end
 
   always_ff @(posedge clk) begin
     if (retire_now) begin
       ret_retire_ctx <= oldest.ctx;
-      ret_retire_error <= ~(head.last & (write_beat == 7'd127));
+      ret_retire_error <= ~(head.last & final_beat);
     end
   end
 

@@ -105,14 +105,18 @@ module normalizer
     round_sum = ({value[31], value} ^ {33{invert}}) + {12'd0, bias} + {32'd0, carry};
   endfunction
 
-  // A word whose bit length is that of |v|: v for v >= 0, else ~v = |v| - 1,
-  // with one more bit where ~v is a run of ones (v = -2^k)
-  function automatic logic [31:0] magnitude_bits(input logic [31:0] value);
-    logic [31:0] folded;
-    logic run;
-    folded = value ^ {32{value[31]}};
-    run = value[31] & ~|(folded[31:1] & ~folded[30:0]);
-    magnitude_bits = folded | ({folded[30:0], 1'b1} & {32{run}});
+  // Bits 31 to 11 of a word whose bit length is that of |v|: v for v >= 0,
+  // else ~v = |v| - 1, with bit k added where v = -2^k. That case is found
+  // on v itself (ones down to bit k, zeros below), so the test runs beside
+  // the sign's wide fan-out into the fold instead of after it.
+  function automatic logic [31:11] magnitude_bits(input logic [31:0] value);
+    logic [31:11] folded;
+    logic [31:11] boundary;
+    logic power;
+    folded = value[31:11] ^ {21{value[31]}};
+    power = value[31] & ~|(~value[31:1] & value[30:0]);
+    boundary = value[31:11] & ~value[30:10];
+    magnitude_bits = folded | boundary & {21{power}};
   endfunction
 
   // After the shift the value lies in -2048 to 2048
@@ -144,8 +148,10 @@ module normalizer
   logic scale_pass;
   logic desc_clk;
 
-  // Exponent and rounding constants
-  logic [31:0] peak;
+  // Exponent and rounding constants. Bits below 11 of a magnitude never
+  // change the exponent.
+  logic [31:11] peak_word;
+  logic [31:11] peak;
   logic peak_clk;
   logic [4:0] exponent;
   logic [20:0] round_half;
@@ -182,7 +188,6 @@ module normalizer
   logic [HALF_ENTRIES-1:0][SCAN_ENTRY_BITS-1:0] half_word;
   logic [HALF_BITS-1:0] first_half;
   logic [HALF_BITS-1:0] second_half;
-  logic [31:0] peak_word;
   logic first_half_load;
   logic second_half_load;
   logic first_half_clk;

@@ -136,7 +136,6 @@ module scan_sequencer
   logic gen_first_q;
   logic gen_first_d;
   logic gen_last_q;
-  logic gen_last_d;
   logic [4:0] window_az_low_q;
   logic [4:0] window_az_high_q;
   logic [3:0] window_el_high_q;
@@ -157,18 +156,14 @@ module scan_sequencer
   logic coarse_row_wrap;
   logic [4:0] coarse_next_az;
   logic [3:0] coarse_next_el;
-  logic coarse_next_last;
-  logic coarse_first_last;
+  logic coarse_last;
 
   assign coarse_az_step = {1'b0, gen_az_q} + 6'd2;
   assign coarse_el_step = gen_el_q + 4'd2;
   assign coarse_row_wrap = coarse_az_step > {1'b0, gen_desc_q.az_max};
   assign coarse_next_az = coarse_row_wrap ? gen_desc_q.az_min : coarse_az_step[4:0];
   assign coarse_next_el = coarse_row_wrap ? coarse_el_step : gen_el_q;
-  assign coarse_next_last = ({1'b0, coarse_next_az} + 6'd2 > {1'b0, gen_desc_q.az_max})
-                         && ({1'b0, coarse_next_el} + 5'd2 > {1'b0, gen_desc_q.el_max});
-  assign coarse_first_last = ({1'b0, head_desc.az_min} + 6'd2 > {1'b0, head_desc.az_max})
-                          && ({1'b0, head_desc.el_min} + 5'd2 > {1'b0, head_desc.el_max});
+  assign coarse_last = coarse_row_wrap && ({1'b0, gen_el_q} + 5'd2 > {1'b0, gen_desc_q.el_max});
 
   // Fine window of two points around the coarse best, clipped to the bounds
   assign window_az_low = ({1'b0, coarse_az} >= {1'b0, gen_desc_q.az_min} + 6'd2) ? coarse_az - 5'd2 : gen_desc_q.az_min;
@@ -179,12 +174,12 @@ module scan_sequencer
   logic fine_row_wrap;
   logic [4:0] fine_next_az;
   logic [3:0] fine_next_el;
-  logic fine_next_last;
+  logic fine_last;
 
   assign fine_row_wrap = gen_az_q == window_az_high_q;
   assign fine_next_az = fine_row_wrap ? window_az_low_q : gen_az_q + 5'd1;
   assign fine_next_el = fine_row_wrap ? gen_el_q + 4'd1 : gen_el_q;
-  assign fine_next_last = (fine_next_az == window_az_high_q) && (fine_next_el == window_el_high_q);
+  assign fine_last = fine_row_wrap && (gen_el_q == window_el_high_q);
 
   // Generator next state
   always_comb begin
@@ -195,7 +190,6 @@ module scan_sequencer
     gen_el_d = gen_el_q;
     gen_fine_d = gen_fine_q;
     gen_first_d = gen_first_q;
-    gen_last_d = gen_last_q;
     new_point = 1'b0;
     direct_push = 1'b0;
     take_head = 1'b0;
@@ -218,7 +212,6 @@ module scan_sequencer
           gen_el_d = head_desc.el_min;
           gen_fine_d = 1'b0;
           gen_first_d = 1'b1;
-          gen_last_d = coarse_first_last;
         end
       end
 
@@ -229,11 +222,9 @@ module scan_sequencer
           if (gen_fine_q) begin
             gen_az_d = fine_next_az;
             gen_el_d = fine_next_el;
-            gen_last_d = fine_next_last;
           end else begin
             gen_az_d = coarse_next_az;
             gen_el_d = coarse_next_el;
-            gen_last_d = coarse_next_last;
           end
         end else if (swap && !gen_fine_q) begin
           gen_state_d = GEN_DRAIN;
@@ -250,7 +241,6 @@ module scan_sequencer
           gen_el_d = window_el_low;
           gen_fine_d = 1'b1;
           gen_first_d = 1'b1;
-          gen_last_d = (window_az_low == window_az_high) && (window_el_low == window_el_high);
         end
       end
 
@@ -275,7 +265,13 @@ module scan_sequencer
     gen_el_q <= gen_el_d;
     gen_fine_q <= gen_fine_d;
     gen_first_q <= gen_first_d;
-    gen_last_q <= gen_last_d;
+  end
+
+  // Last point of the coarse grid or of the fine window. The flag follows the
+  // point one cycle late, which is safe because the next swap waits for the
+  // point's prefetch, so it comes several cycles after fetch_start.
+  always_ff @(posedge clk) begin
+    gen_last_q <= gen_fine_q ? fine_last : coarse_last;
   end
 
   always_ff @(posedge clk) begin
@@ -478,16 +474,15 @@ module scan_sequencer
     end
   end
 
-`ifndef SYNTHESIS
-  // Handshake order, checked as the slot table itself samples it
+  // Handshake order and the settled last flag, checked as the slot table samples them
   always_ff @(posedge clk) begin
     if (!rst) begin
       claim_of_busy_slot: assert (!slot_claim || slot_state_q[alloc_ptr_q] == SLOT_FREE);
       done_of_idle_slot: assert (!slot_done || slot_state_q[slot_done_id] == SLOT_WRITING);
       release_of_idle_slot: assert (!slot_release || slot_state_q[slot_release_id] == SLOT_SCANNING);
       coarse_best_unexpected: assert (!coarse_valid || gen_state_q == GEN_DRAIN);
+      last_flag_unsettled: assert (!swap || !fetch_start);
     end
   end
-`endif
 
 endmodule
