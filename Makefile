@@ -1,4 +1,5 @@
-# Broadcloth-AOA block flow: synthesis, floorplan, scan swap and placement
+# Broadcloth-AOA block flow: synthesis, floorplan, placement, scan chains,
+# clock trees, routing, fill, GDS and the scan shift simulation
 
 NUM_THREADS ?= 8
 export NUM_THREADS
@@ -26,16 +27,22 @@ export NETLIST := $(BUILD_DIR)/synth/$(DESIGN_NAME).v
 export PLAN_TCL := $(BUILD_DIR)/floorplan/plan.tcl
 PLAN_JSON := $(BUILD_DIR)/floorplan/plan.json
 export PIN_TCL := $(BUILD_DIR)/floorplan/pins.tcl
+FINAL := $(BUILD_DIR)/final/$(DESIGN_NAME)
 CELL_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 COMMON := flow/load.tcl flow/save.tcl flow/settings.mk $(SDC_FILE)
 
-.PHONY: all synth floorplan place check picture clean FORCE
-all: place check picture
+.PHONY: all synth floorplan place cts global_route route final check picture scan_sim clean FORCE
+all: place check picture final scan_sim
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/2_4_pdn.odb
-place: $(BUILD_DIR)/3_2_detail_place.odb $(REPORT_DIR)/place_setup.rpt
+place: $(BUILD_DIR)/3_3_detail_place.odb $(REPORT_DIR)/place_setup.rpt
+cts: $(BUILD_DIR)/4_2_repair_timing.odb
+global_route: $(BUILD_DIR)/5_1_global_route.odb
+route: $(BUILD_DIR)/5_2_detail_route.odb
+final: $(FINAL).odb $(FINAL).gds $(REPORT_DIR)/func_summary.rpt $(REPORT_DIR)/shift_summary.rpt \
+  $(BUILD_DIR)/$(DESIGN_NAME)_route.png
 
 # Each stage reruns when the hash of its inputs changes, whatever the file dates.
 $(STAMPS)/%: FORCE
@@ -77,28 +84,92 @@ $(STAMPS)/global_place: flow/global_place.tcl $(COMMON) $(BUILD_DIR)/2_4_pdn.odb
 $(BUILD_DIR)/3_1_global_place.odb: $(STAMPS)/global_place
 	INPUT_DB=$(BUILD_DIR)/2_4_pdn.odb OUTPUT_DB=$@ $(PNR_RUN) flow/global_place.tcl 2>&1 | tee $(LOGS)/3_1_global_place.log
 
+# Scan chains stitched by location
+$(STAMPS)/scan_chains: flow/scan_chains.tcl $(COMMON) $(BUILD_DIR)/3_1_global_place.odb
+$(BUILD_DIR)/3_2_scan_chains.odb: $(STAMPS)/scan_chains
+	INPUT_DB=$(BUILD_DIR)/3_1_global_place.odb OUTPUT_DB=$@ $(PNR_RUN) flow/scan_chains.tcl 2>&1 | tee $(LOGS)/3_2_scan_chains.log
+
 # Detailed placement
-$(STAMPS)/detail_place: flow/detail_place.tcl $(COMMON) $(BUILD_DIR)/3_1_global_place.odb
-$(BUILD_DIR)/3_2_detail_place.odb: $(STAMPS)/detail_place
-	INPUT_DB=$(BUILD_DIR)/3_1_global_place.odb OUTPUT_DB=$@ $(PNR_RUN) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_2_detail_place.log
+$(STAMPS)/detail_place: flow/detail_place.tcl $(COMMON) $(BUILD_DIR)/3_2_scan_chains.odb
+$(BUILD_DIR)/3_3_detail_place.odb: $(STAMPS)/detail_place
+	INPUT_DB=$(BUILD_DIR)/3_2_scan_chains.odb OUTPUT_DB=$@ $(PNR_RUN) flow/detail_place.tcl 2>&1 | tee $(LOGS)/3_3_detail_place.log
 
 # Timing at the slow corner after placement
-$(STAMPS)/report_place: flow/report_place.tcl $(COMMON) $(BUILD_DIR)/3_2_detail_place.odb
+$(STAMPS)/report_place: flow/report_place.tcl $(COMMON) $(BUILD_DIR)/3_3_detail_place.odb
 $(REPORT_DIR)/place_setup.rpt: $(STAMPS)/report_place
-	INPUT_DB=$(BUILD_DIR)/3_2_detail_place.odb $(PNR_RUN) flow/report_place.tcl 2>&1 | tee $(LOGS)/3_3_report_place.log
+	INPUT_DB=$(BUILD_DIR)/3_3_detail_place.odb $(PNR_RUN) flow/report_place.tcl 2>&1 | tee $(LOGS)/3_4_report_place.log
+
+# Clock trees, and repair at both corners against them
+$(STAMPS)/cts: flow/cts.tcl $(COMMON) $(BUILD_DIR)/3_3_detail_place.odb
+$(BUILD_DIR)/4_1_cts.odb: $(STAMPS)/cts
+	INPUT_DB=$(BUILD_DIR)/3_3_detail_place.odb OUTPUT_DB=$@ $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
+
+$(STAMPS)/repair_timing: flow/repair_timing.tcl $(COMMON) $(BUILD_DIR)/4_1_cts.odb
+$(BUILD_DIR)/4_2_repair_timing.odb: $(STAMPS)/repair_timing
+	INPUT_DB=$(BUILD_DIR)/4_1_cts.odb OUTPUT_DB=$@ $(PNR_RUN) flow/repair_timing.tcl 2>&1 | tee $(LOGS)/4_2_repair_timing.log
+
+# Global route, with repair on its parasitics
+$(STAMPS)/global_route: flow/global_route.tcl $(COMMON) $(BUILD_DIR)/4_2_repair_timing.odb
+$(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/global_route
+	INPUT_DB=$(BUILD_DIR)/4_2_repair_timing.odb OUTPUT_DB=$@ $(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
+
+# Detailed route, fill and the final database
+$(STAMPS)/detail_route: flow/detail_route.tcl $(COMMON) $(BUILD_DIR)/5_1_global_route.odb
+$(BUILD_DIR)/5_2_detail_route.odb: $(STAMPS)/detail_route
+	INPUT_DB=$(BUILD_DIR)/5_1_global_route.odb OUTPUT_DB=$@ $(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
+
+$(STAMPS)/fill: flow/fill.tcl $(COMMON) $(BUILD_DIR)/5_2_detail_route.odb
+$(BUILD_DIR)/6_1_fill.odb: $(STAMPS)/fill
+	INPUT_DB=$(BUILD_DIR)/5_2_detail_route.odb OUTPUT_DB=$@ $(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOGS)/6_1_fill.log
+
+$(STAMPS)/final: flow/final.tcl $(COMMON) $(BUILD_DIR)/6_1_fill.odb $(BUILD_DIR)/3_2_scan_chains.odb
+$(FINAL).odb: $(STAMPS)/final
+	@mkdir -p $(dir $@)
+	INPUT_DB=$(BUILD_DIR)/6_1_fill.odb OUTPUT_DB=$@ SCAN_CHAINS_FILE=$(BUILD_DIR)/3_2_scan_chains.chains \
+	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/6_2_final.log
+
+# GDS: the final DEF with the cells' layouts, merged by KLayout
+$(STAMPS)/gds: flow/gds.py flow/settings.mk $(FINAL).odb
+$(FINAL).gds: $(STAMPS)/gds
+	$(GDS_RUN) flow/gds.py --def $(FINAL).def --top $(DESIGN_NAME) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --gds $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	  --allow-empty '$(GDS_ALLOW_EMPTY)' --out-lyt $(BUILD_DIR)/$(DESIGN_NAME).lyt --out $@ 2>&1 | tee $(LOGS)/6_3_gds.log
+
+# Timing of the final database on extracted parasitics, in both modes
+$(STAMPS)/report_func: flow/report_final.tcl $(COMMON) $(FINAL).odb
+$(REPORT_DIR)/func_summary.rpt: $(STAMPS)/report_func
+	INPUT_DB=$(FINAL).odb REPORT_PREFIX=func $(PNR_RUN) flow/report_final.tcl 2>&1 | tee $(LOGS)/6_4_report_func.log
+
+$(STAMPS)/report_shift: flow/report_final.tcl $(COMMON) constraints/shift.sdc $(FINAL).odb
+$(REPORT_DIR)/shift_summary.rpt: $(STAMPS)/report_shift
+	INPUT_DB=$(FINAL).odb REPORT_PREFIX=shift SDC_FILE=constraints/shift.sdc $(PNR_RUN) flow/report_final.tcl 2>&1 | tee $(LOGS)/6_5_report_shift.log
+
+# Picture of the routed design
+$(STAMPS)/route_picture: flow/picture.tcl $(FINAL).odb
+$(BUILD_DIR)/$(DESIGN_NAME)_route.png: $(STAMPS)/route_picture
+	INPUT_DEF=$(FINAL).def OUTPUT_IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/6_6_route_picture.log
 
 # Floorplan and scan targets of the placed design
-check: $(BUILD_DIR)/3_2_detail_place.odb
-	python3 flow/check_floorplan.py --def $(BUILD_DIR)/3_2_detail_place.def --plan $(PLAN_JSON) \
+check: $(BUILD_DIR)/3_3_detail_place.odb
+	python3 flow/check_floorplan.py --def $(BUILD_DIR)/3_3_detail_place.def --plan $(PLAN_JSON) \
 	  --settings flow/settings.mk --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # Picture of the placed design
 picture: $(BUILD_DIR)/$(DESIGN_NAME)_place.png
-$(STAMPS)/picture: flow/picture.tcl $(BUILD_DIR)/3_2_detail_place.odb
+$(STAMPS)/picture: flow/picture.tcl $(BUILD_DIR)/3_3_detail_place.odb
 $(BUILD_DIR)/$(DESIGN_NAME)_place.png: $(STAMPS)/picture
-	INPUT_DEF=$(BUILD_DIR)/3_2_detail_place.def OUTPUT_IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/3_4_picture.log
+	INPUT_DEF=$(BUILD_DIR)/3_3_detail_place.def OUTPUT_IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/3_5_picture.log
 
 FORCE:
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# Equivalence and four-state reset checks
+include tools/eqcheck.mk tools/xcheck.mk
+
+# The test command of the README
+.PHONY: ci
+ci:
+	bash .ci/checks.sh

@@ -32,9 +32,8 @@ step function signoff run signoff/aoa.toml --only lock,design,bench,mutants -j "
 # Flow at full size as far as it goes
 step flow make place NUM_THREADS="$threads"
 step floorplan make check NUM_THREADS="$threads"
-step early signoff run signoff/aoa.toml --early build/aoa/3_2_detail_place.def -j "$threads" --out build/signoff/ci-early
-step equivalence make eqcheck NUM_THREADS="$threads"
-step xcheck make xcheck NUM_THREADS="$threads"
+step early signoff run signoff/aoa.toml --early build/aoa/3_3_detail_place.def -j "$threads" --out build/signoff/ci-early
+step equivalence make eqcheck NUM_THREADS="$threads" EQCHECK_DB=build/aoa/3_3_detail_place.odb
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"

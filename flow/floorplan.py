@@ -223,35 +223,45 @@ def main():
             return covers_both_nets(x0, width - keepout)
         return covers_both_nets(x0 + keepout, width - keepout)
 
-    # Covariance banks: two columns in the west region whose pins face a
-    # channel, moved by the fewest sites that give each column both nets overhead.
+    # Covariance banks: a row along the north edge from its west end, in
+    # pairs whose pins face a channel, like the SRAM row in the south. The
+    # pair pitch is a whole number of band periods, so every pair sees the
+    # same straps. The first bank moves east and the second west by the
+    # fewest sites that give each bank and each channel both nets overhead.
     halo = setting("MACRO_ROWS_HALO_X")
-    cov_channel = setting("COV_CHANNEL_WIDTH")
-    reach = int(period / 2 / SITE_WIDTH)
-    shifts = sorted(range(-reach, reach + 1), key=abs)
-    column_x = None
+    keepout = setting("PDN_PIN_EDGE_KEEPOUT")
+    cov_step = snap_up(cov_w, SITE_WIDTH)
+    cov_pitch = setting("COV_PAIR_PERIODS", int) * period
+    inner = cov_w - keepout - halo
+    shifts = range(0, int(period / SITE_WIDTH) + 1)
+    row_start = None
     best = None
     for shift in shifts:
-        first = snap_up(west + setting("SRS_STRIP_WIDTH") + shift * SITE_WIDTH, SITE_WIDTH)
-        if not sram_has_both_nets(first, cov_w, "MY"):
+        first = snap_up(west + halo + shift * SITE_WIDTH, SITE_WIDTH)
+        # The banks of neighbouring pairs stand back to back, so a strap
+        # within a halo of a bank's back edge gets no stack to it.
+        if not covers_both_nets(first + halo, inner):
             continue
-        for channel_shift in shifts:
-            if best is not None and abs(shift) + abs(channel_shift) >= best:
+        for second_shift in shifts:
+            second = round(first + cov_pitch - cov_step - second_shift * SITE_WIDTH, 3)
+            if second - first - cov_w < 2 * halo + SITE_WIDTH:
                 break
-            second = snap_up(first + cov_w + cov_channel + channel_shift * SITE_WIDTH, SITE_WIDTH)
-            if sram_has_both_nets(second, cov_w, "R0"):
-                column_x = (first, second)
-                best = abs(shift) + abs(channel_shift)
+            if best is not None and shift + second_shift >= best:
                 break
-    if not column_x:
-        sys.exit("floorplan: no place in the west region gives the covariance banks both supply nets")
-    stack_height = 4 * cov_h
-    stack_y = on_track_y(core[1] + (core_height - stack_height) / 2, "R0", cov_h)
+            if covers_both_nets(second + keepout, inner) and \
+                    covers_both_nets(first + cov_w + halo, second - first - cov_w - 2 * halo):
+                row_start = (first, second)
+                best = shift + second_shift
+                break
+    if row_start is None:
+        sys.exit("floorplan: no place along the north edge gives the covariance banks both supply nets")
+    cov_y = snap_down(core[3] - cov_h, M4_PITCH, (0.012 - 0.06) % M4_PITCH)
     places["covariance"] = []
     for index, name in enumerate(groups["covariance"]):
-        column, level = divmod(index, 4)
-        orient = "MY" if column == 0 else "R0"
-        places["covariance"].append((name, column_x[column], round(stack_y + level * cov_h, 3), orient))
+        pair, side = divmod(index, 2)
+        orient = "MY" if side == 0 else "R0"
+        x = row_start[side] + pair * cov_pitch
+        places["covariance"].append((name, round(x, 3), round(cov_y, 3), orient))
 
     # Every SRAM and the rows of every channel need a strap of each net overhead
     for group, entries in places.items():

@@ -3,14 +3,28 @@
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 
-# Slow corner Liberty, the SRAMs last
-foreach vt $::env(VT_LIST) {
-  foreach family {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_SS_nldm_2*.lib*] 0]
-  }
+# Liberty, the SRAMs last
+# Stages up to placement time the slow corner alone. From the clock tree on, a
+# stage sets corners to {slow fast} before it sources this file. The SRAMs
+# have one view, which serves both corners.
+if {![info exists corners]} {
+  set corners slow
 }
-read_liberty $platform/lib/NLDM/fakeram_256x128.lib
-read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach corner $corners {
+  set process [dict get {slow SS fast FF typical TT} $corner]
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt $::env(VT_LIST) {
+    foreach family {INVBUF SIMPLE AO OA SEQ} {
+      set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}VT_${process}_nldm_2*.lib*]]
+      read_liberty {*}$corner_option [lindex $files 0]
+    }
+  }
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty {*}$corner_option $platform/lib/NLDM/fakeregfile_128x64.lib
+}
 
 if {[info exists ::env(INPUT_DB)]} {
   read_db $::env(INPUT_DB)
@@ -26,7 +40,13 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Port budgets follow the mean clock arrival once the tree stands, so the
+# stages after it set clock_tree_built before they source this file.
 read_sdc $::env(SDC_FILE)
+if {[info exists clock_tree_built] && $clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 
 set block [ord::get_db_block]

@@ -15,8 +15,7 @@ export CORE_UTILIZATION = 63
 export CORE_ASPECT_RATIO = 0.5
 export CORE_MARGIN = 2.16
 export WEST_REGION_WIDTH = 80
-export SRS_STRIP_WIDTH = 12
-export COV_CHANNEL_WIDTH = 25
+export COV_PAIR_PERIODS = 3
 export SRAM_CHANNEL_MIN = 6
 export SRAM_CHANNEL_MAX = 10
 export SRAM_CHANNEL_DENSITY = 50
@@ -40,3 +39,29 @@ export PDN_M8_PITCH = 10.8
 # Placement
 export PLACE_DENSITY = 0.70
 export SLVT_MAX_SHARE = 25
+
+# Scan chains: the last chain takes the register clock's flops, and flops
+# matching the head patterns (synchronizer inputs) start their chain
+export SCAN_CHAINS = 16
+export CORE_CLOCK_PORT = clk
+export REGISTER_CLOCK_PORT = reg_clk
+export SCAN_BAND_HEIGHT = 2.16
+export SCAN_HEAD_PATTERNS = *first_stage* *_rst_sync.stages*
+
+# Clock tree: trunks on M4 and above, estimated as M5 wire; skew and slew in
+# ps at the slow corner
+export MIN_CLOCK_ROUTING_LAYER = M4
+export CLOCK_WIRE_LAYER = M5
+export CTS_MAX_SKEW = 30
+export CTS_MAX_SLEW = 50
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+
+# Repair after the tree, in ps
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+
+# Fill: decap sizes, largest first, ahead of the fillers
+export DECAP_SIZES = 10 6 4 2 1
+
+# GDS: the SRAM views have no layout and stay empty cells
+export GDS_ALLOW_EMPTY = fake(ram|regfile)_.*
