@@ -140,6 +140,7 @@ module aoa
   logic ret_wr_half;
   logic [STREAM_BITS-1:0] ret_wr_data;
   logic ret_wr_grant;
+  logic fold_write_next;
   logic ret_retire;
   logic ret_retire_ctx;
   logic ret_retire_error;
@@ -185,6 +186,7 @@ module aoa
     .ret_wr_half(ret_wr_half),
     .ret_wr_data(ret_wr_data),
     .ret_wr_grant(ret_wr_grant),
+    .fold_write_next(fold_write_next),
     .ret_retire(ret_retire),
     .ret_retire_ctx(ret_retire_ctx),
     .ret_retire_error(ret_retire_error),
@@ -240,6 +242,7 @@ module aoa
     .ret_wr_half(ret_wr_half),
     .ret_wr_data(ret_wr_data),
     .ret_wr_grant(ret_wr_grant),
+    .fold_write_next(fold_write_next),
     .ret_retire(ret_retire),
     .ret_retire_ctx(ret_retire_ctx),
     .ret_retire_error(ret_retire_error),

@@ -43,6 +43,7 @@ module cov_accumulator
   input  logic                                    ret_wr_half,
   input  logic [STREAM_BITS-1:0]                  ret_wr_data,
   output logic                                    ret_wr_grant,
+  output logic                                    fold_write_next,
   input  logic                                    ret_retire,
   input  logic                                    ret_retire_ctx,
   input  logic                                    ret_retire_error,
@@ -324,16 +325,13 @@ module cov_accumulator
   assign close_empty = ue_close & ~ue_folded & ~take_snapshot;
 
   // A fold starts only when no pull or normalizer pass wants the read ports
-  // and no return beat waits for the write ports. The waiting return comes
-  // from a register, a cycle late, to keep the tag compare of the DSP port
-  // off the group hand-off.
+  // and no return beat waits for the write ports. The waiting return is taken
+  // from a register to keep the DSP port's tag compare off the group hand-off.
   //
-  // A fold writes five cycles behind its counter, so back-to-back folds hold
-  // the write ports without a break, and a beat that arrives just after the
-  // next start would wait for the tail of one fold and all of the next. While
-  // a context waits for its inverse, a fold therefore starts only after the
-  // counter of the previous one has finished, which leaves one free write
-  // cycle between the two.
+  // Folds write five cycles behind their counter, so back-to-back folds would
+  // hold the write ports for two folds without a break. While a context waits
+  // for its inverse, a fold starts only after the previous counter has ended,
+  // which leaves a free write cycle for a waiting return.
   assign inverse_due = (ctx_state[0] == CTX_DSP) | (ctx_state[1] == CTX_DSP);
   assign fold_free = ~fold_continue & ~(inverse_due & stage_valid[0]) & ~pull_active & ~norm_pending & ~return_waiting;
   assign zero_start = zero_pending & fold_free;
@@ -533,6 +531,7 @@ module cov_accumulator
 
   // Write port: the fold's new words, else a return beat on four banks
   assign ret_wr_grant = ret_wr_valid & ~stage_valid[5];
+  assign fold_write_next = stage_valid[4];
 
   always_ff @(posedge clk) begin
     if (rst) begin

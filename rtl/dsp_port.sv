@@ -39,6 +39,7 @@ module dsp_port
   output logic                                    ret_wr_half,
   output logic [STREAM_BITS-1:0]                  ret_wr_data,
   input  logic                                    ret_wr_grant,
+  input  logic                                    fold_write_next,
   output logic                                    ret_retire,
   output logic                                    ret_retire_ctx,
   output logic                                    ret_retire_error,
@@ -109,6 +110,8 @@ module dsp_port
   logic skid_valid;
   logic ready_q;
   logic beat_in;
+  logic last_pending;
+  logic last_next;
   logic head_pop;
   logic head_load;
   logic skid_load;
@@ -119,6 +122,7 @@ module dsp_port
   logic [6:0] write_beat;
   logic final_next;
   logic final_beat;
+  pull_entry_t check_entry;
   logic oldest_match;
   logic head_writes;
   logic write_end;
@@ -205,7 +209,8 @@ module dsp_port
   end
 
   // Output register. dsp_cov_tready reaches only the enable of its clock
-  // gate and the control registers below, and never a data select.
+  // gate and the control registers below, and never a data select. tlast
+  // is a control register with a reset, so it is never unknown after one.
   assign out_free = ~dsp_cov_tvalid | dsp_cov_tready;
   assign out_next = low_valid | high_valid | accept;
   assign out_load = out_free & out_next;
@@ -213,12 +218,16 @@ module dsp_port
   always_ff @(posedge clk) begin
     if (rst) begin
       dsp_cov_tvalid <= 1'b0;
+      dsp_cov_tlast <= 1'b0;
       low_valid <= 1'b0;
       high_valid <= 1'b0;
       stalled <= 1'b0;
       pull_done <= 1'b0;
     end else begin
       dsp_cov_tvalid <= ~out_free | out_next;
+      if (out_load) begin
+        dsp_cov_tlast <= ~low_valid & high_valid & high_last;
+      end
       low_valid <= (low_valid | accept) & ~out_free;
       high_valid <= accept | high_valid & (low_valid | ~out_free);
       stalled <= dsp_cov_tvalid & ~dsp_cov_tready;
@@ -236,13 +245,10 @@ module dsp_port
   always_ff @(posedge out_clk) begin
     if (low_valid) begin
       dsp_cov_tdata <= low_data;
-      dsp_cov_tlast <= 1'b0;
     end else if (high_valid) begin
       dsp_cov_tdata <= high_data;
-      dsp_cov_tlast <= high_last;
     end else begin
       dsp_cov_tdata <= cov_rd_capture[3:0];
-      dsp_cov_tlast <= 1'b0;
     end
   end
 
@@ -294,15 +300,23 @@ module dsp_port
   assign head_load = beat_in & (~head_valid | head_pop) | head_pop & skid_valid;
   assign skid_load = beat_in & head_valid & ~head_pop;
 
+  // While the fold takes the write ports, no beat is taken behind a tlast
+  // beat that has not left the head. A final beat that waits for the fold
+  // then holds the next return back at its first beat, and not in the
+  // middle, where a discard must flow.
+  assign last_next = beat_in & dsp_inv_tlast | last_pending & ~(head_pop & head.last);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid <= 1'b0;
       skid_valid <= 1'b0;
+      last_pending <= 1'b0;
       ready_q <= 1'b0;
     end else begin
       head_valid <= head_valid & ~head_pop | beat_in | skid_valid;
       skid_valid <= skid_valid & ~head_pop | skid_load;
-      ready_q <= ~(skid_valid & ~head_pop | skid_load);
+      last_pending <= last_next;
+      ready_q <= ~(skid_valid & ~head_pop | skid_load | last_next & fold_write_next);
     end
   end
 
@@ -328,14 +342,18 @@ module dsp_port
     skid <= port_beat;
   end
 
-  // Return check on the first beat, against the oldest outstanding pull
-  assign oldest_match = (outstanding_count != 2'd0) & (head.user == oldest.tag);
+  // Return check on the first beat, against the oldest outstanding pull.
+  // The count follows the last dsp_cov beat a cycle late, so a pull that
+  // ended in the previous cycle is checked from its own registers, which
+  // hold until the next pull is taken.
+  assign check_entry = (outstanding_count == 2'd0) ? '{ctx: pull_ctx_q, tag: pull_tag_q} : oldest;
+  assign oldest_match = ((outstanding_count != 2'd0) | pull_done) & (head.user == check_entry.tag);
   assign head_writes = head_valid & (ret_state == RET_WRITE | ret_state == RET_IDLE & oldest_match);
   assign write_beat = (ret_state == RET_WRITE) ? ret_beat : 7'd0;
   assign head_pop = head_valid & (~head_writes | ret_wr_grant);
 
   assign ret_wr_valid = head_writes;
-  assign ret_wr_addr = {oldest.ctx, write_beat[6:1]};
+  assign ret_wr_addr = {check_entry.ctx, write_beat[6:1]};
   assign ret_wr_half = write_beat[0];
   assign ret_wr_data = head.data;
 
@@ -384,7 +402,7 @@ module dsp_port
 
   always_ff @(posedge clk) begin
     if (retire_now) begin
-      ret_retire_ctx <= oldest.ctx;
+      ret_retire_ctx <= check_entry.ctx;
       ret_retire_error <= ~(head.last & final_beat);
     end
   end

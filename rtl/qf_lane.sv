@@ -73,7 +73,7 @@ module qf_lane
   if (WORD_PASSES == 1) begin : g_whole_word
     assign entry = entries;
   end else begin : g_part_word
-    assign entry = entries[(pass % WORD_PASSES)*SCAN_ENTRY_BITS +: SCAN_ENTRY_BITS];
+    assign entry = entries[(int'(pass) % WORD_PASSES)*SCAN_ENTRY_BITS +: SCAN_ENTRY_BITS];
   end
 
   assign column = row == 5'(int'(pass) * LANES + LANE);
