@@ -238,19 +238,17 @@ module manifold_store
     element_row <= element_select;
   end
 
-`ifndef SYNTHESIS
   // A fetch is requested only once the previous one has been swapped in, and
   // a granted write never meets a read of its bank.
-  fetch_while_busy: assert property (@(posedge clk) disable iff (rst)
+  fetch_while_busy: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     fetch_start |-> (words_left_q == '0) && !fetch_ready);
   logic write_bank_read;
 
   assign write_bank_read = read_enable_q[write_bank];
 
-  write_meets_read: assert property (@(posedge clk) disable iff (rst)
+  write_meets_read: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     write_fire |-> !write_bank_read);
-  swap_without_point: assert property (@(posedge clk) disable iff (rst)
+  swap_without_point: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     point_swap |-> fetch_ready);
-`endif
 
 endmodule

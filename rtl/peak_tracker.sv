@@ -241,13 +241,11 @@ module peak_tracker
     end
   end
 
-`ifndef SYNTHESIS
-  metric_without_record: assert property (@(posedge clk) disable iff (rst)
+  metric_without_record: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     take_metric |-> head_valid && !head.direct);
-  record_overflow: assert property (@(posedge clk) disable iff (rst)
+  record_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     point_valid |-> record_count_q != (RECORD_BITS + 1)'(RECORDS) || take_record);
-  buffer_overflow: assert property (@(posedge clk) disable iff (rst)
+  buffer_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push |-> !(res_tvalid && held_valid_q && !pop));
-`endif
 
 endmodule

@@ -176,7 +176,6 @@ module qf_array
     end
   end
 
-`ifndef SYNTHESIS
   // Latency check: a read that stage A issued in cycle t (seen here as a
   // stage M read without a registered stall) must be accumulated at the end
   // of the fifth unstalled cycle after t + 1, six unstalled edges after t.
@@ -213,10 +212,9 @@ module qf_array
 
   assign latency_ok = (stamp_write != stamp_read) && (unstalled_count - issue_stamp[stamp_read] == 32'd4);
 
-  accumulate_latency: assert property (@(posedge clk) disable iff (rst)
+  accumulate_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     lane_accumulate[0] |-> latency_ok);
-  lanes_in_step: assert property (@(posedge clk) disable iff (rst)
+  lanes_in_step: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     lane_accumulate == {LANES{lane_accumulate[0]}});
-`endif
 
 endmodule
