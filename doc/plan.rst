@@ -297,7 +297,12 @@ snapshot boundary. The normalizer and a pull use read ports only and a
 return uses write ports only. A pull that dsp_cov back-pressure stalls gives
 up the read ports between beats, and a pending normalizer or active pull
 goes ahead of the start of a new fold, so that neither waits for SRS
-traffic to stop.
+traffic to stop. A return beat that waits for the write ports also goes ahead
+of a new fold. A fold writes five cycles behind its counter, so while a
+context waits for its inverse a new fold starts only once the previous
+fold's counter has finished, which leaves one free write cycle between folds
+(65 cycles a snapshot in that time). A return therefore waits at most for the
+fold that is running.
 
 Lane array pipeline and the stall
 ---------------------------------
@@ -364,7 +369,7 @@ with 8, and placement adds about 6%, so 8 lanes come nearest the estimate of
 80,000 placed cells and the block is built with 8 (run record
 *Lane count from the first synthesis*). A full-grid UE has 128 coarse and 25
 fine points, 19,584 cycles of scanning at 8 lanes, plus 64 cycles of
-normalizer writes for the next matrix and about 35 cycles of drain between
+normalizer writes for the next matrix and about 36 cycles of drain between
 the coarse and fine searches, about 128.6 cycles a point against the limit
 of 132. The next matrix is already in its slot and its first point's
 elements are prefetched, so UEs follow each other without a gap. The workload figure cycles_per_point is the
