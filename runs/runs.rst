@@ -27,3 +27,13 @@ setup at the slow corner unless stated; "ideal" means before the clock tree.
      - not routed
      - 32,875 with macros
      - First placement at 709.2 ps
+   * - place_2
+     - 5367f9b (8 lanes)
+     - detailed placement, scan chains stitched
+     - -76.4 (ideal)
+     - -1.73
+     - -3.6 (SS, ideal)
+     - not routed
+     - not routed
+     - 78,336 standard cells
+     - CI run of commit 04988ff
