@@ -11,3 +11,7 @@ PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash
 
 # GDS merge: KLayout's Python module reads the DEF and the cells' GDS
 GDS_RUN = python3
+
+# Scan shift simulation: Poppy runs the bench on the final netlist with the
+# kit's cell models, their timing left out; the files and plusargs follow
+SCAN_SIM_RUN = poppy sim -nospecify --top scan_shift_tb --seed 1
