@@ -40,9 +40,10 @@ floorplan: $(BUILD_DIR)/2_4_pdn.odb
 place: $(BUILD_DIR)/3_3_detail_place.odb $(REPORT_DIR)/place_setup.rpt
 cts: $(BUILD_DIR)/4_2_repair_timing.odb
 global_route: $(BUILD_DIR)/5_1_global_route.odb
-route: $(BUILD_DIR)/5_2_detail_route.odb
+route: $(BUILD_DIR)/5_3_repair_routed.odb
 final: $(FINAL).odb $(FINAL).gds $(REPORT_DIR)/func_summary.rpt $(REPORT_DIR)/shift_summary.rpt \
   $(BUILD_DIR)/$(DESIGN_NAME)_route.png
+scan_sim: $(BUILD_DIR)/scan_sim/passed
 
 # Each stage reruns when the hash of its inputs changes, whatever the file dates.
 $(STAMPS)/%: FORCE
@@ -113,14 +114,18 @@ $(STAMPS)/global_route: flow/global_route.tcl $(COMMON) $(BUILD_DIR)/4_2_repair_
 $(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/global_route
 	INPUT_DB=$(BUILD_DIR)/4_2_repair_timing.odb OUTPUT_DB=$@ $(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
 
-# Detailed route, fill and the final database
+# Detailed route, repair on its extracted parasitics, fill and the final database
 $(STAMPS)/detail_route: flow/detail_route.tcl $(COMMON) $(BUILD_DIR)/5_1_global_route.odb
 $(BUILD_DIR)/5_2_detail_route.odb: $(STAMPS)/detail_route
 	INPUT_DB=$(BUILD_DIR)/5_1_global_route.odb OUTPUT_DB=$@ $(PNR_RUN) flow/detail_route.tcl 2>&1 | tee $(LOGS)/5_2_detail_route.log
 
-$(STAMPS)/fill: flow/fill.tcl $(COMMON) $(BUILD_DIR)/5_2_detail_route.odb
+$(STAMPS)/repair_routed: flow/repair_routed.tcl $(COMMON) $(BUILD_DIR)/5_2_detail_route.odb
+$(BUILD_DIR)/5_3_repair_routed.odb: $(STAMPS)/repair_routed
+	INPUT_DB=$(BUILD_DIR)/5_2_detail_route.odb OUTPUT_DB=$@ $(PNR_RUN) flow/repair_routed.tcl 2>&1 | tee $(LOGS)/5_3_repair_routed.log
+
+$(STAMPS)/fill: flow/fill.tcl $(COMMON) $(BUILD_DIR)/5_3_repair_routed.odb
 $(BUILD_DIR)/6_1_fill.odb: $(STAMPS)/fill
-	INPUT_DB=$(BUILD_DIR)/5_2_detail_route.odb OUTPUT_DB=$@ $(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOGS)/6_1_fill.log
+	INPUT_DB=$(BUILD_DIR)/5_3_repair_routed.odb OUTPUT_DB=$@ $(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOGS)/6_1_fill.log
 
 $(STAMPS)/final: flow/final.tcl $(COMMON) $(BUILD_DIR)/6_1_fill.odb $(BUILD_DIR)/3_2_scan_chains.odb
 $(FINAL).odb: $(STAMPS)/final
@@ -139,16 +144,36 @@ $(FINAL).gds: $(STAMPS)/gds
 # Timing of the final database on extracted parasitics, in both modes
 $(STAMPS)/report_func: flow/report_final.tcl $(COMMON) $(FINAL).odb
 $(REPORT_DIR)/func_summary.rpt: $(STAMPS)/report_func
-	INPUT_DB=$(FINAL).odb REPORT_PREFIX=func $(PNR_RUN) flow/report_final.tcl 2>&1 | tee $(LOGS)/6_4_report_func.log
+	rm -f $@
+	for corner in $(REPORT_CORNERS); do \
+	  INPUT_DB=$(FINAL).odb REPORT_PREFIX=func REPORT_CORNER=$$corner $(PNR_RUN) flow/report_final.tcl || exit 1; \
+	done 2>&1 | tee $(LOGS)/6_4_report_func.log
 
 $(STAMPS)/report_shift: flow/report_final.tcl $(COMMON) constraints/shift.sdc $(FINAL).odb
 $(REPORT_DIR)/shift_summary.rpt: $(STAMPS)/report_shift
-	INPUT_DB=$(FINAL).odb REPORT_PREFIX=shift SDC_FILE=constraints/shift.sdc $(PNR_RUN) flow/report_final.tcl 2>&1 | tee $(LOGS)/6_5_report_shift.log
+	rm -f $@
+	for corner in $(REPORT_CORNERS); do \
+	  INPUT_DB=$(FINAL).odb REPORT_PREFIX=shift REPORT_CORNER=$$corner SDC_FILE=constraints/shift.sdc \
+	    $(PNR_RUN) flow/report_final.tcl || exit 1; \
+	done 2>&1 | tee $(LOGS)/6_5_report_shift.log
 
 # Picture of the routed design
 $(STAMPS)/route_picture: flow/picture.tcl $(FINAL).odb
 $(BUILD_DIR)/$(DESIGN_NAME)_route.png: $(STAMPS)/route_picture
 	INPUT_DEF=$(FINAL).def OUTPUT_IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/6_6_route_picture.log
+
+# Scan shift through every chain of the final netlist
+SCAN_SIM_DIR := $(BUILD_DIR)/scan_sim
+SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
+$(STAMPS)/scan_sim: tests/scan_shift/scan_shift_tb.sv tests/scan_shift/cell_models.py tools/tools.mk \
+  $(SRAM_MODELS) $(FINAL).odb
+$(SCAN_SIM_DIR)/passed: $(STAMPS)/scan_sim
+	@mkdir -p $(SCAN_SIM_DIR)
+	python3 tests/scan_shift/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --vt $(VT_LIST) \
+	  --out $(SCAN_SIM_DIR)/cells.v
+	$(SCAN_SIM_RUN) $(SCAN_SIM_DIR)/cells.v $(SRAM_MODELS) $(FINAL).v tests/scan_shift/scan_shift_tb.sv \
+	  +chains=$(BUILD_DIR)/3_2_scan_chains.chains 2>&1 | tee $(LOGS)/7_1_scan_sim.log
+	touch $@
 
 # Floorplan and scan targets of the placed design
 check: $(BUILD_DIR)/3_3_detail_place.odb

@@ -1,13 +1,14 @@
 Broadcloth-AOA physical design
 ==============================
 
-The block is one flat ASAP7 macro, 321.84 um wide and 160.92 um high, with
+The block is one flat ASAP7 macro, 308.88 um wide and 154.44 um high, with
 its eleven 256 x 128 SRAMs in one row along the south edge and the eight
-covariance register files in two columns at the west end. Everything north of
-the SRAM row is logic. The floorplan is computed from the synthesized netlist
-by ``flow/floorplan.py`` and ``flow/pins.py``, so the sizes below follow the
-netlist when it changes. The figures in this document come from run place-1,
-the first placement of the full RTL (90,501 cells after synthesis).
+covariance register files in a row along the west half of the north edge.
+Everything else is logic. The floorplan is computed from the synthesized
+netlist by ``flow/floorplan.py`` and ``flow/pins.py``, so the sizes below
+follow the netlist when it changes. The figures in this document come from
+run route-1, the first run of the whole flow to a GDS (71,162 cells after
+synthesis, 17,065 of them registers).
 
 Outline
 -------
@@ -31,13 +32,14 @@ plus the SRAMs. The SRAM area is fixed:
      - 8
      - 2,247
 
-With 13,559 um2 of standard cells in place-1 the core needs
-(13,559 + 17,696) / 0.63 = 49,611 um2. The core sits 2.16 um (eight rows)
+With 11,153 um2 of standard cells in route-1 the core needs
+(11,153 + 17,696) / 0.63 = 45,792 um2. The core sits 2.16 um (eight rows)
 inside the die on every side, so a die of width 2H has a core of
 (2H - 4.32) x (H - 4.32). Solving for the core area and rounding the core
-height to whole pairs of rows gives a core of 317.52 x 156.60 um (580 rows)
-and a die of 321.84 x 160.92 um. The core is then 62.9% utilized. Scan flops,
-taps and repair buffers bring this to 67.4% after placement.
+height to whole pairs of rows gives a core of 304.56 x 150.12 um (556 rows)
+and a die of 308.88 x 154.44 um. The core is then 63.1% utilized. Scan flops,
+taps, port buffers and repair buffers bring this to 67.8% after placement,
+and the clock trees and the hold buffers to 70% at the end.
 
 SRAM row
 --------
@@ -58,61 +60,109 @@ by 90 degrees.
      - orientation
      - pins face
    * - u_scan_bank[0]
-     - 86.940
+     - 82.620
      - MX
      - west
    * - u_scan_bank[1]
-     - 103.680
+     - 99.414
      - R180
      - east (channel)
    * - u_scan_bank[2]
-     - 130.140
+     - 124.092
      - MX
      - west (channel)
    * - u_mfd.u_mfd_bank[0]
-     - 146.880
+     - 140.886
      - MY
      - east (channel)
    * - u_mfd.u_mfd_bank[1]
-     - 173.340
+     - 165.564
      - R0
      - west (channel)
    * - u_mfd.u_mfd_bank[2] to [7]
-     - 190.080 to 302.940
+     - 182.358 to 289.980
      - MY, R0 in turn
      - channels as above
 
-Macros step by 16.74 um (the width rounded up to whole sites). The pitch of a
-pair, two macros and one channel, is a whole number of M7 band periods (see
-below), so the channel width follows from the core width: the largest pair
-pitch on a 0.576 um grid that fits is 43.2 um, which leaves channels of
-43.2 - 2 x 16.74 = 9.72 um. The row ends flush with the east edge of the core,
-because a sliver of rows there would fall under a band and get no supply
-strap. What the rounding frees, 4.8 um, goes to the west region, which is
-84.8 um wide.
+Macros step by 16.794 um, the width plus the 72 nm that wide M4 needs to
+its neighbour, rounded up to whole sites. Macros that stand back to back
+keep that gap: with 20 nm between them, as a step of whole sites alone gave,
+the router flagged M4 spacing between the obstructions of every such pair.
+The pitch of a pair, two macros and one channel, is a whole number of M7
+band periods (see below), so the channel width follows from the core width:
+the largest pair pitch on a 0.576 um grid that fits is 41.47 um, which leaves
+channels of 41.47 - 2 x 16.794 = 7.88 um. The row ends flush with the east
+edge of the core, because a sliver of rows there would fall under a band and
+get no supply strap. What the rounding frees goes to the west region, which
+is 80.5 um wide.
 
 A channel holds the capture registers of rd_out and the hold buffers of the
 inputs. The read and write buses climb to M5 at the pins and leave over the
 macro bodies, which block M1 to M4 only.
 
-Covariance columns
-------------------
+Covariance row
+--------------
 
-The eight fakeregfile_128x64 stand in two columns of four in the west region,
-banks 0 to 3 at x = 14.202 um (MY, pins east) and banks 4 to 7 at
-x = 46.440 um (R0, pins west). The channel between their pin edges is
-23.88 um wide and holds the accumulator's eight read-modify-write
-datapaths. The columns are 134.4 um tall and centred, with mouths of about
-11.1 um at the south and north ends for the normalizer and DSP read data.
-The 12 um strip between the west edge of the core and the first column holds
-the SRS ingest. The column
-positions are the nearest to a 12 um strip and a 25 um channel at which each
-column has a VDD and a VSS strap overhead (see Power grid).
+The eight fakeregfile_128x64 stand in a row along the north edge, from its
+west end, in four pairs whose pins face a channel, as the SRAMs do in the
+south. The pair pitch is three band periods (41.47 um), so that every pair
+sees the same straps overhead. Each bank needs both supply nets overhead
+outside its pin strip and outside a halo at its back, where the bank of the
+next pair stands 1.47 um away, and the rows of each channel need both nets
+too. The first bank moves east and the second west by the fewest sites that
+give all of that, which puts the pairs at x = 3.402 um (MY, pins east) and
+35.046 um (R0, pins west), and channels of 23.28 um. The banks stand flush
+with the north edge of the core, and the row ends at x = 167.8 um. Each
+channel holds the read-modify-write datapaths of its two banks.
+
+The banks first stood in two columns of four in the west region, facing a
+channel of 25 um, with the SRS ingest in a 12 um strip west of them. That
+region could not hold the accumulator, and the placer put the datapaths of
+banks 4 to 7 east of their column. The column then had to be crossed by their
+pin nets, by the read data on its way to the normalizer and the DSP port and
+by the returns, over M5 and M6 alone. On the netlist of that day (74,454
+cells), with the router's own layer capacities, global routing ended with
+overflow: 2,264 nets had to leave the area west of x = 51.3 um across 2,476
+tracks. With a quarter of the tracks held back the route finished, but with
+long detours, and setup after repair on the global routes was far off. The
+same netlist with the banks placed three ways:
+
+.. list-table::
+   :header-rows: 1
+
+   * - covariance banks
+     - global route, own capacities
+     - setup WNS after repair on the global routes
+   * - two columns facing a channel
+     - overflow on 18 gcell edges
+     - -498 ps
+   * - two columns, the east one turned to face east
+     - no overflow
+     - -166 ps
+   * - one row along the north edge
+     - no overflow
+     - -94 ps
+
+The row takes the banks out of the way of the traffic between the west
+region and the rest, since nothing has to cross them but the register port
+and scan pins above them, which reach the logic over them on M5.
 
 Keep-outs
 ---------
 
-Rows stop 1.08 um (four rows, twenty sites) short of every macro. During
+Rows stop 1.08 um (four rows, twenty sites) short of every macro.
+
+The pins of both SRAM kinds are 24 nm squares on M4 at the very edge of the
+macro, with the macro's own M4 supply shapes 48 nm inside. A via that the
+router drops onto such a pin from M5 brings an M4 enclosure that breaks the
+end-of-line rule to those shapes. The first detailed route left 2,139
+violations, nearly all at the pin edges of the banks whose pins a M5 track
+happened to cross. M5 is therefore closed over the outer 0.1 um of every pin
+edge (``SRAM_PIN_STRIP``), so that the router enters each pin along M4. The
+next route left only the five markers between SRAMs standing back to back
+(see SRAM row), and the one after that closed.
+
+During
 global placement each SRAM channel carries a partial placement blockage of
 50% over its rows, between the end caps, so that the placer does not fill the
 channels with unrelated logic. The legalizer treats every placement blockage
@@ -125,10 +175,10 @@ M7 bands for the top level
 
 A third of the M7 tracks is reserved for the top level as vertical bands,
 held by routing blockages over the whole height of the die. A band period is
-a third of the SRAM pair pitch (14.4 um, 225 tracks) and a band is a third of
-a period (4.8 um, 75 tracks), so every SRAM channel sits in the middle of a
-free stretch of 9.6 um. Place-1 has 23 bands, the first starting at
-x = 0.496 um. Nothing of the power grid touches M7 inside a band.
+a third of the SRAM pair pitch (13.824 um, 216 tracks) and a band is a third
+of a period (4.608 um, 72 tracks), so every SRAM channel sits in the middle
+of a free stretch of 9.216 um. Route-1 has 23 bands, the first starting at
+x = 0.368 um. Nothing of the power grid touches M7 inside a band.
 
 Power grid
 ----------
@@ -197,7 +247,8 @@ Buses are in bit order, south to north on the side edges and west to east on
 the north edge. On the north edge the register port takes 2% to 26% of the
 core width (over the register interface), scan ports, clock and reset 30% to
 52%, and the result stream 58% to 96% (over the final stage and peak
-tracker). The DSP pins keep to the stretch above the SRAM row because the
+tracker). The register port, the scan ports, the clock and the resets stand
+above the covariance row. The DSP pins keep to the stretch above the SRAM row because the
 DSP port stands there. On an earlier netlist, moving them there from the
 whole edge cut the placed TNS from -3.55 ns to -2.29 ns.
 
@@ -206,73 +257,281 @@ Scan flops
 
 After the floorplan every DFFHQN flop is replaced by the SDFH flop of the same
 size and Vt. Both have only QN, so the data path keeps its polarity and the
-chains will invert at every stage. SE joins scan_en, and SI stays open until
-the chains are stitched by location after a first global placement.
-Synthesis never uses DFFHQx4, which has no scan twin. In place-1 19,098 flops
-were swapped, and no plain flop is left.
+chains invert at every stage. SE joins scan_en, and SI stays open until the
+chains are stitched. Synthesis never uses DFFHQx4, which has no scan twin. In
+route-1 17,065 flops were swapped, and no plain flop is left.
 
 Placement
 ---------
 
 Global placement is timing and routing driven at a target density of 0.70.
-Electrical repair and legalization follow. In place-1 the legalizer moved
-cells by 0.2 um on average and 19.5 um at most. No setup repair runs before
+A buffer then goes on every port that switches, as the sign-off rules ask,
+and electrical repair and legalization follow. No setup repair runs before
 the clock tree.
 
-Results of place-1
-------------------
+Each mode's SDC holds scan_en at a constant, and the repairs see no slew at
+all on a constant net, while the sign-off timer still checks it. With the
+constant kept, a layout ended with 118 SE pins over the slew limit of
+320 ps at the slow corner. The layout stages therefore take scan_en as free
+and false (``set_false_path -from scan_en``), so that its buffer tree gets
+slew repair and no path from it is timed. The reports of the final layout
+keep each mode's constant. Freeing scan_en without the false path is no
+choice: the functional budget of scan_en (354.6 ps) and the tree behind it
+left 15,000 SE pins short of setup.
 
-Timing is at the slow corner with the functional constraints, ideal clocks
-and wires estimated from placement.
+Scan chains
+-----------
+
+The chains are stitched by ``flow/scan_chains.tcl`` right after global
+placement, so that legalization and repair see their nets. Each flop is
+traced back to its clock port through clock gates, buffers and inverters.
+Chain 15 takes the 81 flops of reg_clk (u_rif and u_reg_rst_sync), and
+chains 0 to 14 share the flops of clk, 1,132 or 1,133 each. The clk flops are
+sorted by x into fifteen strips of equal count, one for each chain. A chain
+runs south through the west half of its strip and back north through the
+east half, in bands 2.16 um high that it crosses west and east in turn, so
+it starts and ends near the north edge where its scan ports are.
+
+Every flop is clocked on the rising edge, so no chain changes edge and none
+needs a lockup latch. The stitch would put any falling-edge flop at the head
+of its chain, where the step to the rising-edge flops behind it takes half a
+cycle. The first stages of the synchronizers (``*first_stage*``) and the
+stages of the reset synchronizers (``*_rst_sync.stages*``) go to the head of
+their chain as well, so that no chain ends on a flop that samples an
+asynchronous signal.
+
+scan_in[n] drives the SI of the first flop. The RTL ties every scan output
+low through a buffer, and the stitch moves that buffer's input from the tie
+cell to the QN of the last flop. The stitch records each chain's length in
+``3_2_scan_chains.chains``. The final stage traces the chains again through
+buffers and inverters, and stops if a length differs or if an odd number of
+inverters has come in.
+
+Neither SDC leaves anything unconstrained after stitching. In the
+functional mode the SI pins keep the library's unconditional setup and hold
+checks, so the shift paths are timed at 709.2 ps and get hold repair with
+the rest. In the shift mode scan_en is 1 and the chains are timed at 10 ns.
+``check_setup -unconstrained_endpoints`` reports nothing in either mode at
+any corner.
+
+``make scan_sim`` shifts 256 random bits through every chain of the final
+netlist with scan_en high, both clocks together, and compares what comes out
+with what went in after exactly the chain's length, inverted once per flop.
+Bits that leave before a chain is flushed are not compared. In route-1 all
+sixteen chains passed. To see that the bench can fail, the SI of one flop of
+chain 3 was tied to 0 in a copy of a netlist: chain 3 then failed from its
+second bit on and the run exited with 1.
+
+Clock trees
+-----------
+
+The tree builder would put the SRAMs on a macro tree of their own and clock
+them well before the flops around them. ``flow/cts.tcl`` therefore takes
+their clock pins off before the trees are built and hangs them on the
+register tree after. Each SRAM gets a BUFx12f at its clock pin. The buffer
+tries the leaf net of the nearest flop of the same clock net and the two
+nets above it, and stays on the one at which the SRAM is clocked nearest to
+that flop at the slow corner, on placement estimates.
+
+Both trees are built in one call, with the skew bounded to 30 ps
+(``-max_skew``) and a slew aim of 50 ps at the register clock pins at the
+slow corner, so that the typical corner stays well inside the 60 ps of the
+sign-off rules. Branches behind clock gates are balanced with the rest.
+Clock wires are estimated as M5 wire, which has 19 ohm/um against the
+platform's 51 ohm/um for clocks. Trunks that reach no register may use M4 to
+M7.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure
-     - value
-   * - cells after synthesis
-     - 90,501 (19,098 registers, 19 SRAMs)
-   * - standard cells after placement
-     - 96,328 without taps (29,339 LVT, 66,989 RVT, no SLVT)
-   * - utilization
-     - 62.9% synthesized, 67.4% placed
-   * - setup WNS, TNS
-     - -92.4 ps, -3.43 ns (136 endpoints)
-   * - hold WNS (slow corner, ideal clocks)
-     - -4.0 ps (153 endpoints)
+   * - figure (slow corner)
+     - clk
+     - reg_clk
+   * - registers
+     - 16,984 and 19 SRAMs
+     - 81
+   * - clock buffers
+     - 849 and 19 at the SRAMs
+     - 17
+   * - insertion delay, tree builder's estimate
+     - 267 to 287 ps
+     - 232 to 236 ps
+   * - skew, tree builder's estimate
+     - 20 ps
+     - 4 ps
+   * - clock arrival at the registers, extracted, end of the flow
+     - 251 to 287 ps, mean 264 ps
+     - not measured
+   * - clock arrival at the SRAMs, extracted, end of the flow
+     - 259 to 291 ps
+     - none
 
-.. list-table:: Worst setup paths
+Setup and hold repair
+---------------------
+
+From the tree on, every stage loads the SS and the FF Liberty of the LVT and
+RVT cells as two corners, slow and fast, with the single view of each SRAM
+in both. Setup is repaired at the slow corner, hold at the fast one, and
+each repair keeps an eye on the other corner. The port budgets of the SDC
+count from the mean clock arrival at the registers, which the helper of the
+sign-off command finds only once the tree is built. The stages after the
+tree therefore set ``clock_tree_built``, estimate or extract the parasitics
+first and only then read the SDC. Hold is repaired with a margin of 10 ps
+(``HOLD_SLACK_MARGIN``), setup with none.
+
+Repair runs three times: on placement estimates right after the tree, on
+the global routes, and on the extracted detailed routes with
+``repair_routed_timing``, which routes again after each round. The last one
+is needed because the routes differ from their estimates: in route-1 the
+extracted routes started it at -40 ps of setup and +3.2 ps of hold, and it
+left them at +2.1 and +10.0 ps. The three repairs added 5,088, 3,331 and 100
+hold buffers.
+
+On the extracted routes the registers' clock arrivals first spread over
+about 65 ps, twice the tree builder's estimate, and on an earlier layout
+three registers on port paths ended up to 44 ps from the mean arrival,
+where the sign-off rules allow 35.5 ps (5% of the period). The last stage
+therefore evens out the routed trees with ``repair_clock_tree`` and the
+same 30 ps bound before its timing repair. In route-1 the registers of clk
+then spread over 35 ps at the slow corner. Most of them
+sit on inputs, whose minimum delay of 0 counts from the mean arrival, and on
+scan links between flops of different branches.
+
+Routing
+-------
+
+Global routing uses M2 to M7 with the router's own layer capacities, around
+the reserved M7 bands and the closed M5 strips at the SRAM pins. It ends
+without overflow, or the router stops the stage. The antenna check runs on
+the global routes and again after detailed routing. The kit's technology LEF
+states no antenna rules, so it finds nothing, and no diode cell exists.
+
+Detailed routing takes about nine minutes on 8 threads. Fill follows the
+routing: decaps from DECAPx10 down to DECAPx1 first, then fillers in the gaps
+that no decap fits, in both Vt flavours. The final stage joins every supply
+pin to VDD or VSS and writes the database, the DEF and the netlist to
+``final/``, and ``flow/gds.py`` merges the DEF with the platform's GDS of the
+cells in KLayout. The SRAMs have no layout in the platform and stay empty
+cells in the GDS, which the merge allows for them alone
+(``GDS_ALLOW_EMPTY``). The merge reads the DEF through a copy of the
+platform's KLayout technology with absolute LEF paths.
+
+Timing reports
+--------------
+
+The final timing is taken on parasitics extracted from the routed wires
+with the platform's rules, at each corner in a session of its own, since
+several corners in one session mix their clock latencies. Extraction drops
+the router's patches, so it runs only in the report stage, on the database
+saved before. On a first routed layout these reports agreed with the
+sign-off command's within 3 ps of setup and hold slack at the slow corner.
+
+Results of route-1
+------------------
+
+.. list-table::
    :header-rows: 1
 
-   * - start
-     - end
-     - logic cells
-     - slack (ps)
-   * - dsp_cov_tready (input, 390.1 ps budget)
-     - u_dsp.issue_addr[4]
-     - 14
-     - -92.4
-   * - u_fin.operand_a_q[10]
-     - u_fin.product_low_q[29]
-     - 18
-     - -60.9
-   * - u_qfa.u_lane[4].lane.c2_element_q[9]
-     - u_qfa.u_lane[4].lane.c3_im_low_q[16]
-     - 20
-     - -52.1
+   * - stage
+     - figure
+     - value
+   * - synthesis
+     - cells, registers
+     - 71,162, 17,065
+   * - placement
+     - utilization
+     - 67.8%
+   * - placement
+     - setup WNS, TNS (slow, ideal clocks)
+     - -38.8 ps, -0.42 ns
+   * - clock trees
+     - setup WNS, TNS before repair (slow)
+     - -335.7 ps, -6.34 ns
+   * - clock trees
+     - largest clock pin slew, typical corner, end of the flow
+     - 41.7 ps (clk), 26.6 ps (reg_clk)
+   * - global route
+     - overflow
+     - none
+   * - global route
+     - setup WNS, TNS after its repair (slow)
+     - -54.0 ps, -0.86 ns
+   * - detailed route
+     - router violations
+     - 15,716 after the first pass, 0 at the end
+   * - final
+     - utilization (cells and SRAMs over the core)
+     - 70%
+   * - final
+     - signal wire length
+     - 972,966 um (M2 12%, M3 20%, M4 20%, M5 18%, M6 20%, M7 7%)
+   * - final, extracted
+     - setup WNS, TNS at SS, functional mode
+     - +2.1 ps, 0
+   * - final, extracted
+     - hold WNS, TNS at FF, functional mode
+     - +9.8 ps, 0
+   * - final, extracted
+     - hold WNS at SS and TT
+     - +20.5 ps, +16.0 ps
+   * - final, extracted
+     - setup WNS at SS, shift mode
+     - +72.8 ps
+   * - scan shift simulation
+     - chains passed
+     - 16 of 16
 
-The dsp_cov_tready paths have 298 ps left after the port budget and pass
-fourteen cells to the address registers of the covariance reads, which are
-placed near the banks in the west half. The u_fin and lane paths are logic
-depth (multiplier partial products and their sums) with little wire. A trial
-setup repair outside the flow, on the placement of an earlier netlist, left
-the u_fin path at about -59 ps.
+.. list-table:: Run time of each stage on 8 threads
+   :header-rows: 1
+
+   * - stage
+     - seconds
+   * - synthesis to placement
+     - 40
+   * - clock trees and repair
+     - 55
+   * - global route and repair
+     - 20
+   * - detailed route
+     - 526
+   * - repair on the extracted routes
+     - 71
+   * - fill, final database, GDS
+     - 17
+   * - timing reports, picture, scan shift simulation
+     - 36
+
+The whole flow took 13 minutes from synthesis to the scan shift simulation.
+The worst setup paths at the end run inside the accumulator's datapaths,
+from the capture registers of the covariance read to the write data
+(``u_acc.g_bank[1]``) and from the row pairs to the pair registers
+(``u_acc.g_bank[6]``), with 2.1 to 4.5 ps to spare. The worst hold ends have
+9.8 to 10.1 ps at FF, at the limit that the hold margin leaves.
+
+The sign-off command's slack, clocks, electrical, constrained and routing
+checks passed on route-1. It read setup slack of +8.3 ps, hold slack of
++7.0 ps and a signal wire length of 971,640 um. The layout of the run
+before, without the last evening of the trees, passed them too, with +7.9 ps
+of setup and hold slack.
 
 What is not done
 ----------------
 
-The chains are not stitched, so 19,098 SI pins are open and unconstrained.
-The fast corner is not loaded in these stages, and neither clock tree,
-routing, IR drop nor DRC of the grid has been run. The grid passes the
-connectivity check of every supply shape, and the cut pitch is chosen from
-the rules, not from a DRC run.
+- The full sign-off run has not been made. Of its checks only slack, clocks,
+  electrical, constrained and routing were run, not drc, lvs, power or IR
+  drop.
+- The tree is not locked after the clock stage, and the later repairs may
+  change it for timing.
+- The clock reaches the clock gates up to 171 ps before the last register
+  behind them, so a path to a gate's enable has that much less time than its
+  neighbours. In route-1 they met.
+- Hold buffers (8,530 in all, 705 um2) take 1.5% of the core and 5.0% of the
+  cell area.
+- The scan chains are ordered by placement, not by the clock tree, so
+  neighbouring flops of a chain often sit on different branches and need hold
+  buffers.
+- The fast corner's Liberty of the RVT SIMPLE cells in the platform is a
+  newer release under the old name, and the timer passes by its XOR and XNOR
+  arcs that the slow corner has and it lacks (STA-1122), so hold through
+  those cells at FF rests on the other arcs.
+- IR drop and the grid's DRC have not been run.

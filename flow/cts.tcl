@@ -1,13 +1,7 @@
 # Clock trees of both clocks, with the SRAMs hung on the register tree
 set corners {slow fast}
+set parasitics placement
 source [file dirname [info script]]/load.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-# The platform estimates clock wires at 51 ohm/um, while the trunks are
-# routed on the middle layers, which have less than half of that.
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-estimate_parasitics -placement
 
 # SRAM clock pins off the tree
 # The tree builder puts the SRAMs on a macro tree of their own, which clocks

@@ -2,6 +2,8 @@
 source [file dirname [info script]]/load.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# A buffer at every port, as the sign-off rules ask of each port that switches
+buffer_ports
 estimate_parasitics -placement
 repair_design
 

@@ -16,7 +16,7 @@ proc next_stage {net} {
     set queue [lassign $queue item]
     lassign $item net parity
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[string match scan_out* [$bterm getName]]} {
         lappend found [list port [$bterm getName] $parity]
       }
     }

@@ -21,6 +21,8 @@ M4_PITCH = 0.048
 M7_PITCH = 0.064
 M7_OFFSET = 0.016
 RAIL_PITCH = 2 * ROW_HEIGHT
+# SRAMs that stand back to back keep the spacing of wide M4 between their obstructions
+WIDE_M4_SPACING = 0.072
 
 SCAN_MASTER = "fakeram_256x128"
 COV_MASTER = "fakeregfile_128x64"
@@ -138,7 +140,7 @@ def main():
     pair_grid = bands_per_pair * reserved_share * M7_PITCH
     west = core[0]
     row_x = snap_up(west + setting("WEST_REGION_WIDTH"), SITE_WIDTH)
-    step = snap_up(scan_w, SITE_WIDTH)
+    step = snap_up(scan_w + WIDE_M4_SPACING, SITE_WIDTH)
     free = core[2] - row_x - 10 * step - scan_w
     channel = min(max(free / 5, setting("SRAM_CHANNEL_MIN")), setting("SRAM_CHANNEL_MAX"))
     pair_pitch = snap_down(2 * step + channel, pair_grid)
@@ -230,7 +232,7 @@ def main():
     # fewest sites that give each bank and each channel both nets overhead.
     halo = setting("MACRO_ROWS_HALO_X")
     keepout = setting("PDN_PIN_EDGE_KEEPOUT")
-    cov_step = snap_up(cov_w, SITE_WIDTH)
+    cov_step = snap_up(cov_w + WIDE_M4_SPACING, SITE_WIDTH)
     cov_pitch = setting("COV_PAIR_PERIODS", int) * period
     inner = cov_w - keepout - halo
     shifts = range(0, int(period / SITE_WIDTH) + 1)

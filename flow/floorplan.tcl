@@ -25,6 +25,22 @@ dict for {group entry} $macro_places {
   puts "$group: placed [llength $names] $master"
 }
 
+# The SRAM pins are 24 nm squares on M4 at the very edge, with the SRAM's
+# own M4 supply shapes 48 nm inside. A via dropped onto a pin from M5 brings
+# an M4 enclosure that breaks the end-of-line rule to those shapes, so M5 is
+# closed over the pin edge and the router enters each pin along M4.
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_strip [expr {round($::env(SRAM_PIN_STRIP) * $dbu)}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] in {MY R180}} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $pin_strip}] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $pin_strip}] [$box yMax]
+  }
+}
+
 # Rows stop short of the SRAMs by the halo, and every piece gets taps
 set tap_cell TAPCELL_ASAP7_75t_[lindex $::env(VT_LIST) 0]
 tapcell -distance $::env(TAP_DISTANCE) -tapcell_master $tap_cell -endcap_master $tap_cell \

@@ -1,9 +1,8 @@
 # Global route on M2 to M7, then repair on the routes' parasitics
 set corners {slow fast}
 set clock_tree_built 1
+set parasitics placement
 source [file dirname [info script]]/load.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir

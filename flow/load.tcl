@@ -5,8 +5,8 @@ set_thread_count $::env(NUM_THREADS)
 
 # Liberty, the SRAMs last
 # Stages up to placement time the slow corner alone. From the clock tree on, a
-# stage sets corners to {slow fast} before it sources this file. The SRAMs
-# have one view, which serves both corners.
+# stage names its corners before it sources this file. The SRAMs have one
+# view, which serves every corner.
 if {![info exists corners]} {
   set corners slow
 }
@@ -40,14 +40,37 @@ if {[info exists ::env(INPUT_DB)]} {
 }
 
 set_dont_use $::env(DONT_USE_CELLS)
+source $platform/setRC.tcl
 
 # Port budgets follow the mean clock arrival once the tree stands, so the
-# stages after it set clock_tree_built before they source this file.
+# stages after it set clock_tree_built before they source this file. The mean
+# is taken when the SDC is read, so such a stage names its parasitics too,
+# and they are in place by then.
+if {[info exists parasitics]} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  # The platform estimates clock wires at 51 ohm/um, while the trunks are
+  # routed on the middle layers, which have less than half of that.
+  set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+  switch $parasitics {
+    placement {estimate_parasitics -placement}
+    global_routing {estimate_parasitics -global_routing}
+    extracted {extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing}
+  }
+}
 read_sdc $::env(SDC_FILE)
 if {[info exists clock_tree_built] && $clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-source $platform/setRC.tcl
+
+# The layout stages take scan_en as free and false, in place of the constant
+# that each mode's SDC gives it. Held constant, its buffer tree shows the
+# repairs no slew at all, while sign-off still finds slews over the limit
+# there. The reports of the final layout keep the mode's constant.
+if {![info exists report_mode]} {
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+  set_false_path -from [get_ports $::env(SCAN_ENABLE_PORT)]
+}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -2,11 +2,8 @@
 # the port budgets of the built tree
 set corners {slow fast}
 set clock_tree_built 1
+set parasitics placement
 source [file dirname [info script]]/load.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLOCK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
-estimate_parasitics -placement
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir

@@ -22,6 +22,7 @@ export SRAM_CHANNEL_DENSITY = 50
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export TAP_DISTANCE = 25
+export SRAM_PIN_STRIP = 0.1
 
 # Routing layers and the top level's share of M7
 export MIN_ROUTING_LAYER = M2
@@ -45,6 +46,7 @@ export SLVT_MAX_SHARE = 25
 export SCAN_CHAINS = 16
 export CORE_CLOCK_PORT = clk
 export REGISTER_CLOCK_PORT = reg_clk
+export SCAN_ENABLE_PORT = scan_en
 export SCAN_BAND_HEIGHT = 2.16
 export SCAN_HEAD_PATTERNS = *first_stage* *_rst_sync.stages*
 
@@ -58,10 +60,13 @@ export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
 # Repair after the tree, in ps
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = 10
 
 # Fill: decap sizes, largest first, ahead of the fillers
 export DECAP_SIZES = 10 6 4 2 1
+
+# Reports of the final layout: one session for each corner
+export REPORT_CORNERS = slow fast typical
 
 # GDS: the SRAM views have no layout and stay empty cells
 export GDS_ALLOW_EMPTY = fake(ram|regfile)_.*

@@ -48,7 +48,7 @@ module scan_shift_tb;
   );
 
   int length [CHAINS];
-  bit sent [CHAINS][MAX_LENGTH + CHECKED];
+  bit sent [CHAINS][MAX_LENGTH + CHECKED + 1];
   int errors [CHAINS];
   int ones [CHAINS];
 
