@@ -1,7 +1,7 @@
 # Equivalence check of the last stage's netlist against the RTL
 
 # The database of the last stage of the flow
-EQCHECK_DB ?= $(BUILD_DIR)/3_3_detail_place.odb
+EQCHECK_DB ?= $(BUILD_DIR)/final/$(DESIGN_NAME).odb
 EQCHECK_CLOCKS ?= clk reg_clk
 EQCHECK_CONSTANTS ?= scan_en=0
 EQCHECK_REMOVED_PORTS ?= scan_out
