@@ -33,7 +33,8 @@ step function signoff run signoff/aoa.toml --only lock,design,bench,mutants -j "
 step flow make place NUM_THREADS="$threads"
 step floorplan make check NUM_THREADS="$threads"
 step early signoff run signoff/aoa.toml --early build/aoa/3_3_detail_place.def -j "$threads" --out build/signoff/ci-early
-step equivalence make eqcheck NUM_THREADS="$threads" EQCHECK_DB=build/aoa/3_3_detail_place.odb
+step route make final scan_sim NUM_THREADS="$threads"
+step equivalence make eqcheck NUM_THREADS="$threads" EQCHECK_DB=build/aoa/final/aoa.odb
 step xcheck make xcheck NUM_THREADS="$threads"
 
 if [ "$failed" -gt 0 ]; then
