@@ -27,14 +27,17 @@ foreach {net offset} $pdn_m9_sets {
 
 # The default cut pitch of the stacks leaves 34 nm between V6 cuts, under the
 # deck's 45 nm, and too little between V8 cuts. 0.114 um suits every layer.
+# Five cuts across a 0.6 um M9 strap make the stack's M5 pads 480 nm wide,
+# an even multiple of the M5 width that the deck forbids (M5.W.3), so the
+# arrays stop at four cuts (366 nm on M5, 374 nm on M7).
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114 -max_columns 4
 
 # SRAMs take their supply from the M9 straps that cross them.
 define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeregfile_128x64} -voltage_domains CORE \
   -halo "$::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)"
-add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114
+add_pdn_connect -grid srams -layers {M4 M9} -cut_pitch 0.114 -max_columns 4
 
 pdngen -failed_via_report [file rootname $::env(OUTPUT_DB)]_failed_vias.rpt
 

@@ -28,3 +28,47 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Clock-domain crossings: the register handshake and the two resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_rst_sync.stages"]
+modes = ["func"]
+reason = "asynchronous core reset, asserted at once and released through a two-stage chain in the clk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_rst_sync.stages"]
+modes = ["func"]
+reason = "asynchronous register-port reset, asserted at once and released through a two-stage chain in the reg_clk domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rif.rif_req"]
+to = ["u_regs.u_req_sync.first_stage"]
+reason = "request level of the four-phase register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.regs_ack"]
+to = ["u_rif.u_ack_sync.first_stage"]
+reason = "acknowledge level of the four-phase register handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst_tree.rst_out[10]"]
+to = ["u_rif.u_core_rst_sync.first_stage"]
+reason = "core reset level, read by the register side so that it starts no access while the core is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rif.rif_addr", "u_rif.rif_we", "u_rif.rif_wdata"]
+reason = "held from the request's rise until the acknowledge falls, and used only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.regs_rdata"]
+to = ["u_rif.reg_rdata"]
+reason = "held while the acknowledge is high, and sampled only in the cycle that the synchronized acknowledge finishes the access"
