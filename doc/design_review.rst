@@ -1,11 +1,17 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it and worked concrete cases through it. A
-second review of the plan added the cases marked R2. Each row gives the
+The plan's review worked concrete cases through the architecture before any
+design work, and found the twelve failing cases below. The cases marked R2
+came from a second pass over the interface. Each row gives the
 failing case, how serious it was, what the plan now does about it, and the
-test or run that covers it. Bench runs are named by their plusargs.
+test or run that covers it. Bench runs are named by their plusargs, and
+layout runs as in *Broadcloth-AOA physical design*.
+
+Rows 7 to 9 assumed the first floorplan, with the covariance banks in two
+columns in the west region. The layout has since moved the banks to a row
+along the north edge, so those rows now say what changed, why, and which run
+covers the arrangement that is built.
 
 .. list-table::
    :header-rows: 1
@@ -73,10 +79,21 @@ test or run that covers it. Bench runs are named by their plusargs.
        one channel with a 15 um mouth, and the accumulator beyond it could
        cross only on M6.
      - serious
-     - The eight read-modify-write datapaths stand inside a channel about
-       25 um wide, each beside its bank, and traffic across uses M5 to M7 over
-       the macros, which block M1 to M4 only.
-     - first placement and global route, congestion map
+     - The first fix widened the channel to about 25 um for the eight
+       datapaths. On a netlist of 74,454 cells that floorplan overflowed in
+       global routing, with 2,264 nets to take out of the area west of
+       x = 51.3 um across 2,476 tracks, and setup after repair on the global
+       routes was -498 ps. The banks now stand in one row along the
+       west half of the north edge, in four pairs whose pins face channels of
+       23.28 um, so that no traffic has to cross them. On the same netlist
+       that routed without overflow at -94 ps. Only the layout changed, not
+       the RTL.
+     - route-1: global route without overflow, setup +2.1 ps at SS after
+       repair on the extracted routes. The three arrangements are compared
+       in *Broadcloth-AOA physical design*, section *Covariance row*. Not
+       covered: in route-1 the median register positions of the datapaths
+       of banks 1, 3, 5 and 7 lie 31 to 153 um east of their channel
+       centres.
    * - 8
      - The large-macro channels were sized for 256 signals where a facing
        pair brings 534, plus three to five hold buffers on each of 276
@@ -85,15 +102,20 @@ test or run that covers it. Bench runs are named by their plusargs.
      - rd_out and wd_in climb to M5 at the pins and leave over the macro
        bodies, a channel holds only capture registers and hold buffers, and
        power via stacks keep off those tracks.
-     - first placement and global route, hold at the fast corner
+     - route-1: channels of 7.88 um, global route without overflow, hold
+       +9.8 ps at FF after repair on the extracted routes
    * - 9
      - Sixteen lanes need about 5,400 flops and 64 small multipliers, about
        3,200 um2 before the clock tree and repair, against 4,000 um2 north
        of the three scan banks.
      - serious
-     - The lanes get about 6,000 um2 over the scan banks and the first
-       manifold pair.
-     - placement density map of the lane region
+     - The block is built with 8 lanes, about half that area. The
+       covariance row now stands along the north edge above the scan banks,
+       so the lanes have the strip between the two macro rows (y = 86.2 to
+       118.7 um) and the west region.
+     - route-1: the lane registers were placed in the west region (10% to
+       90% of them within x = 22 to 71 um and y = 13 to 64 um), and setup
+       was met (+2.1 ps at SS). No density map of the lane region was made.
    * - 10
      - The sustained rate depends on the settings: the fixed overhead of
        about 94 cycles a UE needs at least 47 points, and above about 140

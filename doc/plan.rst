@@ -415,3 +415,223 @@ u_regs drops the acknowledge. After a core reset u_regs takes a request level
 that is already high as stale: it acknowledges without carrying it out, which
 gives the outcome stated in the interface document. u_rif starts no request
 while its synchronized copy of the core reset is high.
+
+Floorplan
+---------
+
+The block is a 2:1 rectangle with its eleven 256 x 128 SRAMs in one row
+along the south edge and the eight covariance register files in one row
+along the west half of the north edge. Standard cells fill the strip
+between the two rows, the west region (x below 82.6 um) and the north edge
+east of the covariance row. The floorplan script computes every size from
+the synthesized netlist, so the figures below move with it. They are those
+of route-1 (71,162 cells after synthesis), taken from the floorplan the flow
+writes and from the final layout.
+
+Outline
+~~~~~~~
+
+The core is sized for 63% utilization of the synthesized cells plus the
+SRAMs and sits 2.16 um (eight rows) inside the die on every side. In route-1
+that is (11,153 + 17,696) / 0.63 = 45,792 um2. A die of width 2H has a core
+of (2H - 4.32) x (H - 4.32), and the core height is rounded to whole pairs
+of rows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 308.88 x 154.44 um
+   * - core
+     - 304.56 x 150.12 um, from (2.16, 2.16) to (306.72, 152.28)
+   * - rows
+     - 556 of 0.27 um
+   * - utilization after synthesis
+     - 63.1%
+   * - utilization of the final layout
+     - 70% (31,882 um2 of cells and SRAMs)
+
+Macro rows
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - edge
+     - x (um)
+     - y (um)
+     - orientation
+     - pins face
+   * - u_scan_bank[0]
+     - south
+     - 82.620
+     - 2.184
+     - MX
+     - west, into the west region
+   * - u_scan_bank[1], u_scan_bank[2]
+     - south
+     - 99.414, 124.092
+     - 2.184
+     - R180, MX
+     - the channel between them
+   * - u_mfd_bank[2k], u_mfd_bank[2k+1], k = 0 to 3
+     - south
+     - 140.886 + 41.472 k, 165.564 + 41.472 k
+     - 2.160
+     - MY, R0
+     - the channel between them
+   * - u_cov_bank[2k], u_cov_bank[2k+1], k = 0 to 3
+     - north
+     - 3.402 + 41.472 k, 35.046 + 41.472 k
+     - 118.656
+     - MY, R0
+     - the channel between them
+
+In both rows the macros pair up with their pin edges facing a shared
+channel, and the pair pitch is 41.472 um, three M7 band periods, so that
+every channel has the same place between two bands and the same straps
+overhead. No macro is turned by 90 degrees.
+
+In the south row a macro steps by 16.794 um, its width plus the 72 nm that
+wide M4 needs to a neighbour, rounded up to whole sites. That leaves five
+channels of 41.472 - 2 x 16.794 = 7.884 um. The row ends flush with the east
+edge of the core, and what the rounding frees goes to the west region, which
+is 80.46 um wide. The scan banks are mirrored about the x axis so that
+rd_out is at their north end, next to the lane array. They stand 24 nm
+higher than the manifold banks, which puts their mirrored pins on the M4
+tracks.
+
+The covariance banks stand flush with the north edge of the core, from
+y = 118.656 to 152.256 um, and the row ends at x = 167.82 um. Each pair
+faces a channel of 23.284 um, and the backs of neighbouring pairs are
+1.468 um apart. Within a pair the banks are moved off the pitch by the
+fewest sites that put a strap of each net over every bank and over the rows
+of every channel. A channel is meant for the read-modify-write datapaths of
+its two banks. Note that in route-1 the placer put the datapaths of banks
+1, 3, 5 and 7 well away from it, with their median register positions 31
+to 153 um east of the channel centres, and setup was met all the same.
+Between the two rows a strip of rows 32.5 um high (y = 86.18 to 118.66 um)
+runs across the core.
+
+The first floorplan had the covariance banks in two columns of four in the
+west region, facing a channel of 25 um. Global routing of that arrangement
+overflowed, because 2,264 nets had to leave the area west of x = 51.3 um
+across 2,476 tracks, and setup after repair on the global routes was
+-498 ps. On the same netlist (74,454 cells) the north row routed without
+overflow and reached -94 ps after the same repair, and in route-1 it met
+setup after repair on the routed database. The three arrangements that were
+tried are compared in *Broadcloth-AOA physical design*, section *Covariance
+row*.
+
+Keep-outs
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - where
+     - keep-out
+   * - around every macro
+     - rows stop 1.08 um (four rows, twenty sites) short
+   * - south channels
+     - partial placement blockage of 50% over the channel rows between the
+       end caps, in global placement only, soft afterwards
+   * - every macro pin edge
+     - M5 closed over the outer 0.1 um, so the router enters each pin along
+       M4
+   * - every macro pin edge
+     - no power stack within 3 um, where the read and write buses climb to
+       M5
+   * - M7 bands
+     - kept for the top level (see below)
+
+The covariance channels carry no placement blockage.
+
+Pins
+~~~~
+
+Buses run in bit order, south to north on the side edges and west to east
+on the north edge. On a side edge the pins alternate between M4 and M6,
+except beside a macro row, where M4 is blocked and every pin is on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - layers
+     - span (um)
+   * - west
+     - srs_*
+     - 267
+     - M4 and M6 in turn, M6 alone beside the covariance row (y above 117.6)
+     - y = 3.18 to 151.31
+   * - east
+     - dsp_cov_*, dsp_inv_*
+     - 534
+     - M6 alone beside the SRAM row (y below 87.2), M4 and M6 in turn above
+     - y = 3.15 to 151.26
+   * - north
+     - reg_*, with reg_clk and reg_rst_n
+     - 77
+     - M5
+     - x = 8.27 to 81.32 (2% to 26% of the core width)
+   * - north
+     - clk, rst_n, scan_en, scan_in, scan_out
+     - 35
+     - M5
+     - x = 93.52 to 160.52 (30% to 52%)
+   * - north
+     - res_*
+     - 66
+     - M5
+     - x = 178.81 to 294.54 (58% to 96%)
+
+M7 bands for the top level
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A third of M7 is kept free of the block's wiring, as vertical bands over
+the whole height of the die, for the top level's fronthaul bus. Routing
+blockages hold them. The band period is a third of the pair pitch,
+13.824 um (216 tracks of 64 nm), and a band is a third of a period,
+4.608 um (72 tracks). That leaves free stretches of 9.216 um, and each south
+channel is centred on one. There are 23 bands, the first starting at
+x = 0.368 um and the last, cut by the east edge, running from 304.496 to
+308.88 um. Together they hold 1,652 of the 4,826 vertical M7 tracks.
+Nothing of the power grid touches M7 inside a band.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - direction
+     - width (um)
+     - placement
+   * - M1, M2
+     - horizontal
+     - 0.018
+     - rails on every row boundary
+   * - M8
+     - horizontal
+     - 0.08
+     - one strap of each net every 10.8 um, midway between two rails (VDD
+       at y = 4.995 + 10.8 k, VSS 5.4 um above), over the standard cells
+       only
+   * - M9
+     - vertical
+     - 0.6
+     - four straps in every free stretch, 2.304 um apart, VDD and VSS in
+       turn, 88 in all over the height of the core
+
+Via stacks run from M2 to M9 wherever an M9 strap crosses a rail of its net,
+and from the macros' M4 supply pins to M9 wherever a strap crosses a macro,
+all with a cut pitch of 0.114 um. The floorplan script stops if a macro or
+the rows of a south channel lack a strap of either net. The M9 straps are
+the block's supply pins.
