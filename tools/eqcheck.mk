@@ -18,7 +18,10 @@ EQCHECK_LIBS := $(foreach vt,$(VT_LIST),\
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
   $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
-.PHONY: eqcheck
+.PHONY: eqcheck equivalence
+
+# Tool-neutral name of the check for the Makefile and CI
+equivalence: eqcheck
 
 # eqcheck refuses paths through links and inputs in its own folder, so it runs
 # in the real build folder with every input one folder down.
