@@ -33,7 +33,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakere
 COMMON := flow/load.tcl flow/save.tcl flow/settings.mk $(SDC_FILE)
 
 .PHONY: all synth floorplan place cts global_route route final check picture scan_sim clean FORCE
-all: place check picture final scan_sim
+all: place check picture final scan_sim handoff clock_report
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/2_4_pdn.odb
@@ -185,6 +185,93 @@ picture: $(BUILD_DIR)/$(DESIGN_NAME)_place.png
 $(STAMPS)/picture: flow/picture.tcl $(BUILD_DIR)/3_3_detail_place.odb
 $(BUILD_DIR)/$(DESIGN_NAME)_place.png: $(STAMPS)/picture
 	INPUT_DEF=$(BUILD_DIR)/3_3_detail_place.def OUTPUT_IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/3_5_picture.log
+
+# Hand-off views for the top level, each corner and mode in a session of its
+# own, then read back. The timing models come from a copy of the functional
+# SDC without set_driving_cell, whose cell delay would enter every arc.
+export HANDOFF_DIR := $(BUILD_DIR)/handoff
+export HANDOFF_BANDS := $(REPORT_DIR)/handoff_m7_bands.txt
+HANDOFF_MODEL_SDC := $(BUILD_DIR)/handoff_model.sdc
+HANDOFF_REPORT := $(REPORT_DIR)/handoff_check.rpt
+
+.PHONY: handoff clock_report route_check route_check_test signoff
+handoff: $(HANDOFF_REPORT)
+
+$(STAMPS)/handoff: flow/handoff.tcl flow/check_handoff.tcl $(COMMON) constraints/shift.sdc $(FINAL).odb $(FINAL).gds
+$(HANDOFF_REPORT): $(STAMPS)/handoff
+	rm -rf $(HANDOFF_DIR) $@ $@.tmp
+	mkdir -p $(HANDOFF_DIR)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_MODEL_SDC)
+	INPUT_DB=$(FINAL).odb HANDOFF_CORNER=slow HANDOFF_VIEWS="netlist abstract" \
+	  $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/8_1_handoff.log
+	for corner in $(REPORT_CORNERS); do \
+	  INPUT_DB=$(FINAL).odb HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_VIEWS="sdc spef" \
+	    $(PNR_RUN) flow/handoff.tcl && \
+	  INPUT_DB=$(FINAL).odb HANDOFF_CORNER=$$corner HANDOFF_VIEWS=model SDC_FILE=$(HANDOFF_MODEL_SDC) \
+	    $(PNR_RUN) flow/handoff.tcl && \
+	  INPUT_DB=$(FINAL).odb HANDOFF_CORNER=$$corner HANDOFF_MODE=shift HANDOFF_VIEWS=sdc SDC_FILE=constraints/shift.sdc \
+	    $(PNR_RUN) flow/handoff.tcl || exit 1; \
+	done 2>&1 | tee -a $(LOGS)/8_1_handoff.log
+	cp $(FINAL).gds $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+	for part in views netlist; do \
+	  HANDOFF_CHECK=$$part HANDOFF_REPORT=$@.tmp $(PNR_RUN) flow/check_handoff.tcl || exit 1; \
+	done 2>&1 | tee $(LOGS)/8_2_handoff_check.log
+	mv $@.tmp $@
+
+# Clock arrival at every sink and the utilization, one session for each corner
+CLOCK_REPORT := $(REPORT_DIR)/clock_report.rpt
+clock_report: $(CLOCK_REPORT)
+
+$(STAMPS)/clock_report: flow/clock_report.tcl $(COMMON) $(FINAL).odb
+$(CLOCK_REPORT): $(STAMPS)/clock_report
+	rm -f $@.tmp
+	for corner in $(REPORT_CORNERS); do \
+	  INPUT_DB=$(FINAL).odb REPORT_CORNER=$$corner CLOCK_REPORT=$@.tmp $(PNR_RUN) flow/clock_report.tcl || exit 1; \
+	done 2>&1 | tee $(LOGS)/8_3_clock_report.log
+	mv $@.tmp $@
+
+# Routed-design gate: layout figures of the final database, and timing in each
+# mode at each corner, held against the open items of signoff/pending
+ROUTED_MODES := func shift
+ROUTED_TIMING := $(foreach mode,$(ROUTED_MODES),$(foreach corner,$(REPORT_CORNERS),$(REPORT_DIR)/routed_timing_$(mode)_$(corner).rpt))
+ROUTED_LOG = $(LOGS)/8_5_routed_timing_$(1)_$(2).log
+
+$(STAMPS)/routed_layout: flow/check_routed_layout.tcl $(FINAL).odb
+$(REPORT_DIR)/routed_layout.rpt: $(STAMPS)/routed_layout
+	INPUT_DB=$(FINAL).odb $(PNR_RUN) flow/check_routed_layout.tcl 2>&1 | tee $(LOGS)/8_4_routed_layout.log
+
+$(STAMPS)/routed_timing: flow/check_routed_timing.tcl $(COMMON) constraints/shift.sdc $(FINAL).odb
+$(ROUTED_TIMING) &: $(STAMPS)/routed_timing
+	rm -f $(ROUTED_TIMING)
+	for mode in $(ROUTED_MODES); do \
+	  for corner in $(REPORT_CORNERS); do \
+	    INPUT_DB=$(FINAL).odb REPORT_MODE=$$mode REPORT_CORNER=$$corner SDC_FILE=constraints/$$mode.sdc \
+	      ROUTED_TIMING_REPORT=$(REPORT_DIR)/routed_timing_$${mode}_$$corner.rpt \
+	      $(PNR_RUN) flow/check_routed_timing.tcl 2>&1 | tee $(call ROUTED_LOG,$${mode},$${corner}) || exit 1; \
+	  done; \
+	done
+
+route_check: $(REPORT_DIR)/routed_layout.rpt $(ROUTED_TIMING)
+	python3 flow/check_routed.py --layout $(REPORT_DIR)/routed_layout.rpt --pending signoff/pending \
+	  $(foreach mode,$(ROUTED_MODES),$(foreach corner,$(REPORT_CORNERS),\
+	    --timing $(REPORT_DIR)/routed_timing_$(mode)_$(corner).rpt $(call ROUTED_LOG,$(mode),$(corner)))) \
+	  2>&1 | tee $(LOGS)/8_6_route_check.log
+
+# The gate failing on small reports with a negative slack, a warning, an
+# empty or a missing file
+route_check_test:
+	python3 -m pytest -q -p no:cacheprovider tests/test_check_routed.py
+
+# Everything, the project's own checks, then the sign-off command. Its output
+# stays in its log, and only SIGNOFF PASS as its last line passes.
+SIGNOFF_OUT ?= $(BUILD_DIR)/../signoff/$(DESIGN_NAME)
+.NOTPARALLEL: signoff
+signoff: all handoff scan_sim xcheck clock_report route_check_test route_check equivalence
+	@mkdir -p $(LOGS)
+	signoff run signoff/aoa.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) > $(LOGS)/9_1_signoff.log 2>&1; \
+	  last=$$(tail -n 1 $(LOGS)/9_1_signoff.log); \
+	  echo "sign-off: $$last (log in $(LOGS)/9_1_signoff.log)"; \
+	  case "$$last" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
 
 FORCE:
 

@@ -26,15 +26,19 @@ step() {
 # Reference model
 step model python3 -m pytest -q -p no:cacheprovider model
 
-# Function on the RTL: the specification's lock, the design description, the bench and its mutants
-step function signoff run signoff/aoa.toml --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci-function
+# The routed-design gate on small reports that must fail it
+step gate-test make route_check_test
+
+# Function on the RTL: the specification's lock, the design description, the bench, its coverage and its mutants
+step function signoff run signoff/aoa.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
 # Flow at full size as far as it goes
 step flow make place NUM_THREADS="$threads"
 step floorplan make check NUM_THREADS="$threads"
 step early signoff run signoff/aoa.toml --early build/aoa/3_3_detail_place.def -j "$threads" --out build/signoff/ci-early
 step route make final scan_sim NUM_THREADS="$threads"
-step equivalence make eqcheck NUM_THREADS="$threads" EQCHECK_DB=build/aoa/final/aoa.odb
+step routed-gate make route_check NUM_THREADS="$threads"
+step equivalence make equivalence NUM_THREADS="$threads"
 step xcheck make xcheck NUM_THREADS="$threads"
 
 if [ "$failed" -gt 0 ]; then

@@ -20,10 +20,11 @@ route-1's slacks.
 Hand-off views
 --------------
 
-``make handoff`` writes the views below to ``build/aoa/handoff/``. The
-target is new, and no hand-off set has been checked yet against the final
-layout or the final timing, so the figures in these notes come from the
-layout and the reports instead.
+``make handoff`` writes the views below to ``build/aoa/handoff/`` and reads
+each one back (the abstract, every timing model, the parasitics on the
+netlist and every SDC). The timing models have not been compared with flat
+timing of the block, so the figures in these notes come from the layout and
+the block's own timing reports.
 
 .. list-table::
    :header-rows: 1
@@ -36,10 +37,13 @@ layout and the reports instead.
      - timing models at the SS, TT and FF corners
    * - aoa_slow.spef, aoa_typical.spef, aoa_fast.spef
      - parasitics of the routed block at the same three corners
-   * - aoa.v
-     - final netlist
-   * - aoa_func.sdc, aoa_shift.sdc
-     - the block's constraints in the functional and the scan shift mode
+   * - aoa.v, aoa_pg.v
+     - final netlist, without and with supply pins
+   * - aoa_func_slow.sdc, aoa_func_typical.sdc, aoa_func_fast.sdc,
+       aoa_shift_slow.sdc, aoa_shift_typical.sdc, aoa_shift_fast.sdc
+     - the block's constraints in the functional and the scan shift mode,
+       written after the clock tree at each corner, since each port delay
+       already names the register whose clock arrival it follows
    * - aoa.gds
      - layout
 

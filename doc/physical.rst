@@ -47,8 +47,8 @@ SRAM row
 All eleven fakeram_256x128 stand flush with the south edge. Their pins are on
 one edge (M4), so they pair up with the pin edges facing a shared channel and
 the backs of neighbouring pairs abutting. Scan bank 0 stands alone at the west
-end of the row with its pins facing west, into the open area where the
-normalizer sits. The scan banks are mirrored about the x axis (MX or R180) so
+end of the row with its pins facing west, into the open west region. The
+scan banks are mirrored about the x axis (MX or R180) so
 that rd_out is at their north end, next to the lane array. No macro is turned
 by 90 degrees.
 
@@ -203,14 +203,16 @@ The mesh is on M8 and M9 and reaches the rails by via stacks.
    * - M9
      - vertical
      - 0.6
-     - four straps per free stretch, 2.4 um apart, VDD and VSS in turn
+     - four straps per free stretch, 2.304 um apart, VDD and VSS in turn
 
 The M8 straps run between rails and are narrow, because a strap over a rail
 of the other net would shadow every stack to that rail across the full width
 of the block. Stacks run from M2 to M9 wherever an M9 strap crosses a rail of
 its net, and from the SRAMs' M4 supply pins to M9 wherever a strap crosses a
 macro. Every stack uses a cut pitch of 0.114 um, because the default leaves
-V6 cuts 34 nm apart, under the 45 nm rule. Since the M9 straps keep out of
+V6 cuts 34 nm apart, under the 45 nm rule. The arrays stop at four cuts
+across a strap, since five make 480 nm pads on M5, an even multiple of the
+M5 width, which the deck forbids (M5.W.3). Since the M9 straps keep out of
 the bands, so do their stacks.
 
 Over each SRAM the stacks keep 3 um away from the pin edge, where the buses
@@ -237,7 +239,8 @@ Pins
    * - east
      - dsp_cov_*, dsp_inv_*
      - 534
-     - M4 and M6 in turn, above the SRAM row (y = 88.4 to 157.8 um)
+     - M4 and M6 in turn along the whole edge (y = 3.15 to 151.26 um), M6
+       alone beside the SRAMs
    * - north
      - reg_*, scan_*, clk, rst_n, res_*
      - 178
@@ -425,6 +428,149 @@ several corners in one session mix their clock latencies. Extraction drops
 the router's patches, so it runs only in the report stage, on the database
 saved before. On a first routed layout these reports agreed with the
 sign-off command's within 3 ps of setup and hold slack at the slow corner.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout for the top level to
+``handoff/`` in the build folder, and then reads each of them back in a fresh
+session. Every corner has sessions of its own with only that corner's
+Liberty loaded, since with several corners in one session the fast model
+takes the slow clock-to-output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - view
+     - size
+   * - aoa.lef
+     - abstract of the block
+     - 3.7 MB
+   * - aoa_slow.lib, aoa_typical.lib, aoa_fast.lib
+     - timing model at SS, TT and FF, functional mode
+     - 2.5 to 2.6 MB
+   * - aoa_slow.spef, aoa_typical.spef, aoa_fast.spef
+     - parasitics extracted with the platform's rules
+     - 81 MB each
+   * - aoa.v, aoa_pg.v
+     - final netlist, and the same with the supply pins of every cell
+     - 15.5 and 20.6 MB
+   * - aoa_func_slow.sdc to aoa_shift_fast.sdc
+     - constraints of each mode at each corner
+     - 0.4 MB each
+   * - aoa.gds
+     - copy of the final GDS
+     - 147 MB
+
+The abstract has the 979 signal pins on M4, M5 and M6 at the edges, and VDD
+and VSS as pins on their 44 M9 straps each. The M8 straps and everything
+below are obstructions. The M7 bands must stay free for the top level, but
+the routing blockages that keep the block's own router out of them would be
+written as obstructions over each whole band. The session therefore removes
+them from its copy of the database before it writes the abstract, and the
+check confirms that no M7 obstruction falls inside any of the 23 bands.
+
+The timing models are written from a copy of the functional SDC without
+``set_driving_cell``. With the driving cell in place, its delay on the clock
+port enters every arc of the model and makes hold at the top look better
+than it is. The models leave out the exceptions that have ``-to`` (the
+crossings between clk and reg_clk), which only concern paths inside the
+block.
+
+ASAP7 has a single set of extraction rules, so the three SPEF files come from
+the same extraction and differ only in the node order and the last digits of
+a few hundred lines. Of the drivers, 337 carry no parasitics when the SPEF
+is read back. All of them are unused CON outputs of adder cells, and the
+check fails if any driver with a load lacks parasitics.
+
+The constraints are written with ``write_sdc`` after the tree, rather than
+handed over as the files in ``constraints/``. Those files source the sign-off
+command's helper to find the mean clock arrival, which a user of the views
+may not have, while the written files hold every port delay with its
+reference pin already chosen. That pin depends on the corner (at SS it is a
+register of lane 7, at FF one of the manifold capture registers), hence one
+file for each mode and corner. The written files lose the comments and the
+reasons for the exceptions, so ``constraints/`` stays the source.
+
+The read-back fails on a pin that is off the edge or off M4 to M6, on a
+supply net without an M9 pin, on an obstruction inside a band, on a model
+that lacks a pin of the abstract, and on any warning while an SDC is read
+on the netlist. Its results are in ``reports/handoff_check.rpt``.
+
+Clock report
+------------
+
+``make clock_report`` writes ``reports/clock_report.rpt`` from the final
+database, with one session for each corner in the functional mode on
+extracted parasitics. It counts the sinks itself: the clock pin of every
+flop, every clock pin of the SRAMs (the register files have two, wclk and
+rclk, so there are 27 pins on 19 macros) and the clock pin of every clock
+gate. An arrival is taken midway between its early and its late value,
+which takes the 5% derates back out, and the spread is the latest arrival
+less the earliest. The insertion delay is given from the earliest early to
+the latest late arrival, derates included, so that it can be compared with
+the timer's own latency report. The clock-pin slew is the largest rise or
+fall at any sink of the group.
+
+.. list-table:: Clock arrival at SS on the current final database
+   :header-rows: 1
+
+   * - clock, sinks
+     - count
+     - arrival (ps)
+     - spread (ps)
+     - largest slew (ps)
+   * - clk, flops
+     - 16,984
+     - 251.5 to 286.7, mean 264.2
+     - 35.3
+     - 55.3
+   * - clk, SRAM clock pins
+     - 27
+     - 259.3 to 291.4, mean 280.5
+     - 32.0
+     - 48.0
+   * - clk, clock gates
+     - 175
+     - 106.2 to 243.1
+     - 136.9
+     - 65.1
+   * - reg_clk, flops
+     - 81
+     - 220.0 to 232.0, mean 224.7
+     - 12.0
+     - 34.6
+
+Taken together, the flops and SRAMs of clk spread over 39.9 ps at SS, 31.8 ps
+at TT and 30.3 ps at FF, and their largest clock-pin slew at TT is 41.7 ps.
+The insertion delay of clk at SS runs from 229.3 ps (early) to 314.3 ps
+(late), which matches the timer's latency report.
+
+The report computes the utilization too, because the sign-off command's
+figure counts other things. The core is 45,720 um2, of which the 19 macros
+take 17,696 um2 and the macros with their row halos of 1.08 um take
+19,542 um2. The rest, 26,179 um2, is where rows are, and it is what the
+cell figures are taken against.
+
+.. list-table:: Utilization of the current final database
+   :header-rows: 1
+
+   * - cells counted
+     - area (um2)
+     - share
+   * - cells without fill and taps (88,571)
+     - 13,987
+     - 53.4% of the free core
+   * - cells and taps (6,782 taps)
+     - 14,185
+     - 54.2% of the free core
+   * - cells, taps, fillers and decaps
+     - 26,107
+     - 99.7% of the free core
+   * - cells, taps and macros
+     - 31,882
+     - 69.7% of the whole core
 
 Results of route-1
 ------------------
