@@ -453,6 +453,13 @@ of rows.
    * - utilization of the final layout
      - 70% (31,882 um2 of cells and SRAMs)
 
+The RTL is frozen at commit 86ec054. Its synthesis gives 71,143 cells with
+11,153 um2 of standard cells and 17,696 um2 of SRAMs, and 63% utilization on
+a 2:1 rectangle then gives the die of 308.88 x 154.44 um (47,703 um2) in
+the table. From the freeze on, the flow holds that outline fixed instead of
+deriving it from the netlist, and every later RTL change names in its commit
+the report, review finding or failing test that calls for it.
+
 Macro rows
 ~~~~~~~~~~
 

@@ -126,6 +126,14 @@ def main():
     core_height = round(core_height / RAIL_PITCH) * RAIL_PITCH
     core_width = core_height / aspect + extra
     core_width = round(core_width / SITE_WIDTH) * SITE_WIDTH
+    print(f"floorplan: 63% of this netlist gives a die of {core_width + 2 * margin:.2f} x "
+          f"{core_height + 2 * margin:.2f} um")
+
+    # The outline fixed at RTL freeze takes the place of the derived one
+    frozen = os.environ.get("FROZEN_DIE", "").split()
+    if frozen:
+        core_width = round(float(frozen[0]) - 2 * margin, 3)
+        core_height = round(float(frozen[1]) - 2 * margin, 3)
     die = (0.0, 0.0, round(core_width + 2 * margin, 3), round(core_height + 2 * margin, 3))
     core = (margin, margin, round(margin + core_width, 3), round(margin + core_height, 3))
 

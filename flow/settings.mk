@@ -13,6 +13,9 @@ export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFL* DFFASRHQN* DHL* DLL* *x1p*_ASA
 # Floorplan
 export CORE_UTILIZATION = 63
 export CORE_ASPECT_RATIO = 0.5
+# Die width and height in um, fixed at RTL freeze from the synthesis of the
+# frozen RTL at 63% utilization (47,703 um2)
+export FROZEN_DIE = 308.88 154.44
 export CORE_MARGIN = 2.16
 export WEST_REGION_WIDTH = 80
 export COV_PAIR_PERIODS = 3
