@@ -214,7 +214,8 @@ rising edge of clk at which tvalid and tready are both high, and a master
 holds tvalid and its data until the beat moves. The block's own masters
 (dsp_cov and res) never withdraw a beat. tready may be low for any number of
 cycles. scan_en is held low in functional operation. The RTL ties scan_out
-low, and the layout stitches the chains.
+low, and the layout stitches the chains, so that each scan_out then follows
+the last flop of its chain. Its value is not specified while scan_en is low.
 
 Clocks and resets
 -----------------

@@ -20,6 +20,15 @@ module aoa_tb;
   // Port to counter delay allowed for reads of ERRORS and RESULTS
   localparam real COUNTER_DELAY_CYCLES = 12.0;
 
+  // A UE whose matrix, and every matrix before it, has been complete this
+  // long holds a scan slot unless all four are taken. Ahead of it are at most
+  // one fold and two normalizer runs of about 200 cycles each, which a pull
+  // sharing the read ports can stretch to twice that.
+  localparam real SCAN_DUE_CYCLES = 1000.0;
+
+  // Margin for a result to leave on res once formed, with res_tready high
+  localparam real RESULT_EXIT_CYCLES = 10.0;
+
   // A return beat waits at most for one fold of 64 cycles. Two cycles more
   // cover the registered ready on either side.
   localparam int RETURN_STALL_LIMIT = 66;
@@ -241,6 +250,8 @@ module aoa_tb;
   int dsp_long_percent = 0;
   int dsp_unpulled_percent = 0;
   int dsp_stray_min = 1;
+  int dsp_tail_gap_max = 0;
+  int dsp_trailing_percent = 0;
   bit dsp_random_users = 1'b0;
 
   // Directed cases of the reference model, read from tests/cases
@@ -294,6 +305,15 @@ module aoa_tb;
       if (t < DSP_BEATS) data = dsp_transform(held.beat[t], dsp_kind);
       else data = {8{rng_dsp.next()}};
       queue_inverse_beat(data, other_user(held.tag, t), t == length - 1, MARK_RETURN);
+    end
+
+    // A pause before the last beat lets a fold take the write ports, and a
+    // stray return straight behind it must not stall once it is accepted
+    if (dsp_tail_gap_max > 0) inv_queue[inv_queue.size() - 1].gap = 16'(rng_dsp.range(0, dsp_tail_gap_max));
+    if (rng_dsp.chance(dsp_trailing_percent)) begin
+      int first = inv_queue.size();
+      queue_stray(unused_tag(), MARK_STRAY, rng_dsp.range(dsp_stray_min, DSP_BEATS + 8));
+      inv_queue[first].gap = 16'd0;
     end
     dsp_returning = 1'b1;
   endfunction
@@ -441,6 +461,20 @@ module aoa_tb;
   real last_activity = 0.0;
   real last_idle = 0.0;
 
+  // A tag that no UE in process and no held matrix carries
+  function automatic bit [7:0] unused_tag();
+    bit [7:0] tag;
+    bit taken;
+    do begin
+      tag = 8'(rng_dsp.next());
+      taken = 1'b0;
+      foreach (ue_order[k]) if (ue_order[k].tag == tag) taken = 1'b1;
+      foreach (dsp_held[k]) if (dsp_held[k].tag == tag) taken = 1'b1;
+      if (dsp_receiving != null && dsp_receiving.tag == tag) taken = 1'b1;
+    end while (taken);
+    return tag;
+  endfunction
+
   // Throughput figure
   real first_result_time = -1.0;
   real last_result_time = -1.0;
@@ -452,6 +486,7 @@ module aoa_tb;
   bit [31:0] config_value [$];
   bit [31:0] config_register = CONFIG_RESET;
   bit config_uncertain = 1'b0;
+  host_access config_in_flight;
   bit [MFD_ADDR_BITS-1:0] mfd_address = '0;
   bit [31:0] mfd_staging [4];
   real last_commit_done = -1.0;
@@ -478,7 +513,9 @@ module aoa_tb;
                      value[40:36], value[35:32], value[31:0]);
   endfunction
 
-  // CONFIG values that a UE opening at time t may latch
+  // CONFIG values that a UE opening at time t may latch: the last write
+  // acknowledged before t, or one whose request started before t and whose
+  // acknowledgement came later or has not come yet
   function automatic void config_options(real t, ue_record ue);
     ue_config_t base = CONFIG_RESET;
     ue_config_t middle;
@@ -489,6 +526,10 @@ module aoa_tb;
         middle = config_value[k];
         have_middle = 1'b1;
       end
+    end
+    if (config_in_flight != null && config_in_flight.request_time <= t) begin
+      middle = config_in_flight.wdata;
+      have_middle = 1'b1;
     end
     ue.options.delete();
     ue.options.push_back(base);
@@ -507,6 +548,7 @@ module aoa_tb;
       if (k == 0) ue.points = found.points;
     end
     ue.ready = 1'b1;
+    ue.time_ready = now_ns();
   endfunction
 
   function automatic void open_new_ue(bit [7:0] tag, real t);
@@ -570,6 +612,7 @@ module aoa_tb;
     return_taken = 1'b0;
     return_ue = null;
     return_stall = 0;
+    scan_claims.delete();
     reset_register_shadows(core_fall_time, now_ns());
   endfunction
 
@@ -582,6 +625,8 @@ module aoa_tb;
   bit res_stalled = 1'b0;
   logic [63:0] res_held_data;
   int monitor_fall_seen = 0;
+  real res_low_time = 0.0;
+  scan_claim scan_claims [$];
 
   always @(posedge clk) begin : core_monitor
     real t;
@@ -612,7 +657,6 @@ module aoa_tb;
         fail("unknown dsp_cov beat");
       if (res_tvalid === 1'b1 && $isunknown(res_tdata)) fail($sformatf("unknown result word %h", res_tdata));
     end
-    if (core_checks && scan_out !== '0) fail($sformatf("scan_out is %h, not tied low", scan_out));
 
     // Masters hold a beat until it moves, except across a reset
     if (core_checks && monitor_fall_seen == core_fall_count && rst_n === 1'b1) begin
@@ -736,6 +780,20 @@ module aoa_tb;
           end
         end
       end
+
+      // STATUS reads that showed no scan while a UE was due for one
+      if (res_tready !== 1'b1) res_low_time = t;
+      while (scan_claims.size() > 0 && scan_claims[0].deadline <= t) begin
+        scan_claim claim;
+        claim = scan_claims.pop_front();
+        if (res_low_time < claim.request_time - RESULT_EXIT_CYCLES * period_ns) begin
+          foreach (ue_order[k]) begin
+            if (ue_order[k].number == claim.number)
+              fail($sformatf("STATUS read at %0.3f ns shows %h, no scan running, while UE %0d waits for its scan",
+                             claim.request_time, claim.status, claim.number));
+          end
+        end
+      end
     end
   end
 
@@ -823,6 +881,7 @@ module aoa_tb;
       reg_addr = access.address;
       reg_wdata = access.write ? access.wdata : rng_host.next();
       access.request_time = now_ns();
+      if (access.write && access.address == REG_CONFIG) config_in_flight = access;
       falls_before = core_fall_count;
       cycles = 0;
       -> host_started;
@@ -841,6 +900,7 @@ module aoa_tb;
       access.done_time = now_ns();
       access.core_reset = core_fall_count != falls_before ||
                           core_fall_time >= access.request_time - CORE_REACTION_CYCLES * period_ns;
+      config_in_flight = null;
       host_model_update(access);
       if (!access.acked && access.expect_ack)
         fail($sformatf("%s of register %02h not acknowledged", access.write ? "write" : "read", access.address));
@@ -874,6 +934,22 @@ module aoa_tb;
            srs_queue.size() == 0 && group_beats == 0;
   endfunction
 
+  // Latest UE in process that has been ready since the limit, together with
+  // every UE before it, and that has a grid to scan
+  function automatic ue_record scan_due_ue(real limit);
+    ue_record due;
+    foreach (ue_order[k]) begin
+      bit inverted = 1'b0;
+      if (!ue_order[k].ready || ue_order[k].time_ready > limit) break;
+      foreach (ue_order[k].options[n]) begin
+        if (ue_order[k].options[n].az_min > ue_order[k].options[n].az_max ||
+            ue_order[k].options[n].el_min > ue_order[k].options[n].el_max) inverted = 1'b1;
+      end
+      if (!inverted) due = ue_order[k];
+    end
+    return due;
+  endfunction
+
   // Expected value of a register read, from the access's own window
   function automatic void check_read(host_access access);
     bit [31:0] value = access.rdata;
@@ -896,6 +972,21 @@ module aoa_tb;
           fail($sformatf("STATUS reads %h with the block idle", value));
         if (open_ue != null && open_ue.time_open < access.request_time - delay && value[0] !== 1'b1)
           fail($sformatf("STATUS reads %h while UE %0d is open", value, open_ue.number));
+
+        // Bit 2 must be up if a due UE still has no result once the read is
+        // done, as long as res_tready stays high
+        if (value[2] !== 1'b1) begin
+          ue_record due;
+          due = scan_due_ue(access.request_time - SCAN_DUE_CYCLES * period_ns);
+          if (due != null) begin
+            scan_claim claim = new();
+            claim.number = due.number;
+            claim.status = value;
+            claim.request_time = access.request_time;
+            claim.deadline = access.done_time + RESULT_EXIT_CYCLES * period_ns;
+            scan_claims.push_back(claim);
+          end
+        end
       end
       REG_ERRORS: begin
         // The interface gives no delay for the drop counter, and a dropped
@@ -1139,11 +1230,13 @@ module aoa_tb;
     dsp_capacity = 1;
     dsp_latency_min = 0;
     dsp_latency_max = 300;
+    dsp_tail_gap_max = 70;
+    dsp_trailing_percent = 100;
     res_mode = 0;
     write_manifold(0, 9, 0, 4);
-    set_config(make_config(1'b1, 0, 5, 0, 3, 2));
-    for (int k = 0; k < 8; k++) begin
-      for (int s = 0; s < 2; s++) queue_snapshot(random_snapshot(rng_test.range(100, 2048)), 8'h60 + 8'(k), 0);
+    set_config(make_config(1'b1, 0, 5, 0, 3, 6));
+    for (int k = 0; k < 10; k++) begin
+      for (int s = 0; s < 6; s++) queue_snapshot(random_snapshot(rng_test.range(100, 2048)), 8'h60 + 8'(k), 0);
     end
     wait_idle(200000);
     check_all_registers();
@@ -1404,7 +1497,10 @@ module aoa_tb;
       wait_moved(first);
       wait_cycles(rng_test.range(0, 400));
     end
-    while (srs_queue.size() > 0 || srs_presenting) @(posedge clk);
+
+    // A dropped group of four beats counts twice, so the last tag can leave
+    // a UE open
+    close_open_ue();
     register_traffic = 1'b0;
     wait_idle(300000);
     wait_reg_cycles(100);
@@ -1420,6 +1516,50 @@ module aoa_tb;
     reg_read(REG_ERRORS, value);
     if (value !== '0) fail($sformatf("ERRORS reads %h after a clear", value));
     check_all_registers();
+
+    // STATUS as results leave
+    res_mode = 0;
+    set_config(make_config(1'b0, 0, 4, 0, 1, 1));
+    status_at_results(80);
+    wait_idle(100000);
+    check_all_registers();
+  endtask
+
+  // Keeps exactly two UEs in process, so that as one UE's result leaves the
+  // next has been ready for a whole scan and is alone in the scan slots, and
+  // reads STATUS so that its sample falls within about half a reg_clk cycle
+  // of that moment. The next result is predicted from the UE's point count
+  // and the overhead of the last UE.
+  task automatic status_at_results(int count);
+    int queued = 0;
+    int seen = results_checked;
+    int finish = results_checked + count;
+    int points_before = 0;
+    real latest = -1.0;
+    real overhead;
+    bit have_overhead = 1'b0;
+    real aim;
+    for (; queued < 2; queued++) queue_snapshot(random_snapshot(rng_test.range(100, 2048)), 8'(queued), 0);
+    while (results_checked < finish) begin
+      while (results_checked == seen) @(posedge clk);
+      seen = results_checked;
+      if (queued < count) begin
+        queue_snapshot(random_snapshot(rng_test.range(100, 2048)), 8'(queued), 0);
+        queued++;
+      end
+      if (latest >= 0.0 && points_before > 0) begin
+        overhead = (last_result_time - latest) / period_ns - real'(PASSES * ROWS * points_before);
+        have_overhead = 1'b1;
+      end
+      latest = last_result_time;
+      points_before = 0;
+      if (ue_order.size() == 0 || !ue_order[0].ready) continue;
+      points_before = ue_order[0].points;
+      if (!have_overhead) continue;
+      aim = latest + (real'(PASSES * ROWS * points_before) + overhead - 2.5) * period_ns - REG_PERIOD_NS;
+      while (now_ns() < aim && results_checked == seen) @(posedge clk);
+      if (results_checked == seen) void'(reg_post(1'b0, REG_STATUS, 32'h0, 1'b1));
+    end
   endtask
 
   // A register access with a reset pulse at a chosen delay after its request.
@@ -1680,6 +1820,10 @@ module aoa_tb;
     list.push_back(make_config(1'b1, 31, 0, 15, 0, 1));
     list.push_back(make_config(1'b0, 27, 31, 12, 13, 1));
     list.push_back(make_config(1'b1, 0, 3, 0, 3, 1));
+
+    // Two elevation rows in each manifold bank, so that every bank's words
+    // decide a result
+    for (int bank = 0; bank < MFD_BANKS; bank++) list.push_back(make_config(bank[0], 12, 12, 2 * bank, 2 * bank + 1, 1));
     foreach (list[k]) begin
       int count = (list[k].count == 0) ? 1 : int'(list[k].count);
       send_ue(list[k], 8'h90 + 8'(k), count, rng_test.range(100, 2048), 1);

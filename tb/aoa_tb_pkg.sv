@@ -428,6 +428,7 @@ package aoa_tb_pkg;
     bit [63:0] expected_words [$];
     int points;
     real time_open;
+    real time_ready;
 
     function new();
       matrix = new();
@@ -437,6 +438,15 @@ package aoa_tb_pkg;
       ready = 1'b0;
       points = 0;
     endfunction
+  endclass
+
+  // A UE that a read of STATUS found idle although its scan was due, checked
+  // once the result stream shows whether it was still waiting
+  class scan_claim;
+    int number;
+    bit [31:0] status;
+    real request_time;
+    real deadline;
   endclass
 
   // A matrix held by the DSP model between its pull and its return
