@@ -4,6 +4,10 @@ Runs
 One row for each run of the layout flow that decided something. Times are
 setup at the slow corner unless stated; "ideal" means before the clock tree.
 
+``signoff.csv`` is generated: the sign-off command wrote it with
+``signoff run signoff/aoa.toml --record`` in the run of ``signoff_2.rst``,
+and its record check compares later runs with it.
+
 .. list-table::
    :header-rows: 1
 
@@ -37,3 +41,33 @@ setup at the slow corner unless stated; "ideal" means before the clock tree.
      - not routed
      - 78,336 standard cells
      - CI run of commit 04988ff
+   * - place_3
+     - scratch build on 8b1bc22 with two RTL rewrites
+     - detailed placement
+     - -46.7 and -58.0 (ideal)
+     - -0.75 and -0.60
+     - not timed
+     - not routed
+     - not routed
+     - 30,959 with macros
+     - Third attempt at the placed setup bar, not taken
+   * - route_1
+     - 8b1bc22
+     - GDS
+     - +2.1 routed (-38.8 ideal placed)
+     - 0
+     - +9.8 (FF)
+     - none reported
+     - 0
+     - 31,882 with macros
+     - First full sign-off run (on this layout)
+   * - route_2
+     - 1238bc9 (RTL frozen at 86ec054)
+     - GDS
+     - +6.4 routed (-36.4 ideal placed)
+     - 0
+     - +8.1 (FF)
+     - 863 on four nets before the last reroute passes, final not read
+     - 0
+     - 31,826 with macros
+     - Routed layout at RTL freeze

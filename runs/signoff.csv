@@ -1,0 +1,17 @@
+name,figure,value
+aoa,bench_cycles_per_point,128.34
+aoa,bench_lanes,8
+aoa,cell_area_um2,13931.9
+aoa,core_area_um2,45720.5
+aoa,cycles_per_point_at_16_lanes,64.17
+aoa,die_area_um2,47703.4
+aoa,excepted_endpoints,1132
+aoa,exceptions,14
+aoa,hold_slack_ns,0.008145
+aoa,max_delays_ns,0.7092
+aoa,period_ns,0.7092
+aoa,power_mw,163.52
+aoa,setup_slack_ns,0.00758
+aoa,synth_cells,71143
+aoa,timed_endpoints,73250
+aoa,wire_length_um,968350
