@@ -307,7 +307,9 @@ through a few gates, so no path runs from an input to an output
 
 In route-1 the functional mode met setup with +2.1 ps at SS and hold with
 +9.8 ps at FF, and the shift mode met setup with +72.8 ps at SS, all on the
-extracted routes.
+extracted routes. In route-2, the layout at RTL freeze, the sign-off run
+read +7.6 ps of setup at SS and +8.1 ps of hold at FF over both modes, and
+18.5 ps of skew at the port registers.
 
 Modes and scan
 --------------
@@ -363,11 +365,10 @@ What the top must provide
 Open items
 ----------
 
-- No hand-off set has been checked yet.
-- The full sign-off run has not been made. On route-1 the slack, clocks,
-  electrical, constrained and routing checks passed, and DRC, LVS, power and
-  IR drop were not run.
-- The SRAMs have no layout and one timing view.
-- The platform's FF Liberty of the RVT SIMPLE cells lacks some XOR and XNOR
-  arcs, so hold at FF through those cells is not fully checked
-  (*Broadcloth-AOA physical design*, section *What is not done*).
+- ``make handoff`` reads every view back, but the timing models have not
+  been compared with flat timing of the block, and the abstract's pins have
+  not been compared with the DEF.
+- The sign-off run of route-2 passed. Its IR drop (2.42% on each rail) was
+  fed over the block's M9 pins as ideal supplies, so the top's own drop adds
+  to it, and the SRAMs' power and timing are estimates from their typical
+  views.
