@@ -33,7 +33,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakere
 COMMON := flow/load.tcl flow/save.tcl flow/settings.mk $(SDC_FILE)
 
 .PHONY: all synth floorplan place cts global_route route final check picture scan_sim clean FORCE
-all: place check picture final scan_sim handoff clock_report
+all: place check picture final scan_sim handoff clock_report design_mix
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/2_4_pdn.odb
@@ -228,6 +228,21 @@ $(CLOCK_REPORT): $(STAMPS)/clock_report
 	for corner in $(REPORT_CORNERS); do \
 	  INPUT_DB=$(FINAL).odb REPORT_CORNER=$$corner CLOCK_REPORT=$@.tmp $(PNR_RUN) flow/clock_report.tcl || exit 1; \
 	done 2>&1 | tee $(LOGS)/8_3_clock_report.log
+	mv $@.tmp $@
+
+# Vt mix, die area, scan chain and clock gate shares of the final netlist.
+# It runs every time, since a stamp would not see a limit given on the
+# command line. Where a check fails the report stays as .tmp.
+.PHONY: design_mix
+DESIGN_MIX := $(REPORT_DIR)/design_mix.rpt
+design_mix: $(DESIGN_MIX)
+
+$(DESIGN_MIX): flow/design_mix.py flow/netlist.py $(FINAL).odb $(BUILD_DIR)/3_2_scan_chains.odb FORCE
+	@mkdir -p $(LOGS) $(REPORT_DIR)
+	rm -f $@ $@.tmp
+	python3 flow/design_mix.py --netlist $(FINAL).v --def $(FINAL).def --chains $(BUILD_DIR)/3_2_scan_chains.chains \
+	  --lef $(CELL_LEFS) $(MACRO_LEFS) --clocks $(CORE_CLOCK_PORT) $(REGISTER_CLOCK_PORT) --slvt-max $(SLVT_MAX_SHARE) \
+	  --out $@.tmp 2>&1 | tee $(LOGS)/8_7_design_mix.log
 	mv $@.tmp $@
 
 # Routed-design gate: layout figures of the final database, and timing in each
