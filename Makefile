@@ -33,7 +33,7 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakere
 COMMON := flow/load.tcl flow/save.tcl flow/settings.mk $(SDC_FILE)
 
 .PHONY: all synth floorplan place cts global_route route final check picture scan_sim clean FORCE
-all: place check picture final scan_sim handoff clock_report design_mix
+all: place check picture final scan_sim handoff clock_report units_picture design_mix
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/2_4_pdn.odb
@@ -230,10 +230,19 @@ $(CLOCK_REPORT): $(STAMPS)/clock_report
 	done 2>&1 | tee $(LOGS)/8_3_clock_report.log
 	mv $@.tmp $@
 
+# Standard cells by RTL unit, without supplies, wires and fill
+.PHONY: units_picture design_mix
+units_picture: $(BUILD_DIR)/$(DESIGN_NAME)_units.png
+
+$(STAMPS)/units_picture: flow/unit_picture.py flow/netlist.py $(FINAL).odb
+$(BUILD_DIR)/$(DESIGN_NAME)_units.png: $(STAMPS)/units_picture
+	@mkdir -p $(LOGS)
+	python3 flow/unit_picture.py --netlist $(FINAL).v --def $(FINAL).def --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  --out $@ 2>&1 | tee $(LOGS)/8_8_units_picture.log
+
 # Vt mix, die area, scan chain and clock gate shares of the final netlist.
 # It runs every time, since a stamp would not see a limit given on the
 # command line. Where a check fails the report stays as .tmp.
-.PHONY: design_mix
 DESIGN_MIX := $(REPORT_DIR)/design_mix.rpt
 design_mix: $(DESIGN_MIX)
 
