@@ -8,6 +8,9 @@ setup at the slow corner unless stated; "ideal" means before the clock tree.
 ``signoff run signoff/aoa.toml --record`` in the run of ``signoff_2.rst``,
 and its record check compares later runs with it.
 
+``aoa_units.png`` is generated as well: ``make units_picture`` drew it from
+the route_2 layout, and ``design_mix.rst`` tells how its cells were coloured.
+
 .. list-table::
    :header-rows: 1
 
