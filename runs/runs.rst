@@ -9,7 +9,8 @@ setup at the slow corner unless stated; "ideal" means before the clock tree.
 and its record check compares later runs with it.
 
 ``aoa_units.png`` is generated as well: ``make units_picture`` drew it from
-the route_2 layout, and ``design_mix.rst`` tells how its cells were coloured.
+the route_2 layout, and the record "Design mix and the picture by unit"
+(section "Picture by unit") tells how its cells were coloured.
 
 .. list-table::
    :header-rows: 1
