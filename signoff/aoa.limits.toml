@@ -84,3 +84,8 @@ load_ff = 10
 figure = "cycles_per_point_at_16_lanes"
 value = "bench_cycles_per_point * bench_lanes / 16"
 max = 66
+
+# Outline fixed at RTL freeze: 308.88 x 154.44 um, a 2:1 rectangle at 63% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 47704
