@@ -101,7 +101,7 @@ $(REPORT_DIR)/place_setup.rpt: $(STAMPS)/report_place
 	INPUT_DB=$(BUILD_DIR)/3_3_detail_place.odb $(PNR_RUN) flow/report_place.tcl 2>&1 | tee $(LOGS)/3_4_report_place.log
 
 # Clock trees, and repair at both corners against them
-$(STAMPS)/cts: flow/cts.tcl $(COMMON) $(BUILD_DIR)/3_3_detail_place.odb
+$(STAMPS)/cts: flow/cts.tcl flow/scan_order.tcl $(COMMON) $(BUILD_DIR)/3_3_detail_place.odb
 $(BUILD_DIR)/4_1_cts.odb: $(STAMPS)/cts
 	INPUT_DB=$(BUILD_DIR)/3_3_detail_place.odb OUTPUT_DB=$@ $(PNR_RUN) flow/cts.tcl 2>&1 | tee $(LOGS)/4_1_cts.log
 
@@ -110,9 +110,10 @@ $(BUILD_DIR)/4_2_repair_timing.odb: $(STAMPS)/repair_timing
 	INPUT_DB=$(BUILD_DIR)/4_1_cts.odb OUTPUT_DB=$@ $(PNR_RUN) flow/repair_timing.tcl 2>&1 | tee $(LOGS)/4_2_repair_timing.log
 
 # Global route, with repair on its parasitics
-$(STAMPS)/global_route: flow/global_route.tcl $(COMMON) $(BUILD_DIR)/4_2_repair_timing.odb
+$(STAMPS)/global_route: flow/global_route.tcl flow/route_overflow.py $(COMMON) $(BUILD_DIR)/4_2_repair_timing.odb
 $(BUILD_DIR)/5_1_global_route.odb: $(STAMPS)/global_route
 	INPUT_DB=$(BUILD_DIR)/4_2_repair_timing.odb OUTPUT_DB=$@ $(PNR_RUN) flow/global_route.tcl 2>&1 | tee $(LOGS)/5_1_global_route.log
+	python3 flow/route_overflow.py --log $(LOGS)/5_1_global_route.log --out $(REPORT_DIR)/global_route_overflow.rpt
 
 # Detailed route, repair on its extracted parasitics, fill and the final database
 $(STAMPS)/detail_route: flow/detail_route.tcl $(COMMON) $(BUILD_DIR)/5_1_global_route.odb
@@ -127,10 +128,10 @@ $(STAMPS)/fill: flow/fill.tcl $(COMMON) $(BUILD_DIR)/5_3_repair_routed.odb
 $(BUILD_DIR)/6_1_fill.odb: $(STAMPS)/fill
 	INPUT_DB=$(BUILD_DIR)/5_3_repair_routed.odb OUTPUT_DB=$@ $(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOGS)/6_1_fill.log
 
-$(STAMPS)/final: flow/final.tcl $(COMMON) $(BUILD_DIR)/6_1_fill.odb $(BUILD_DIR)/3_2_scan_chains.odb
+$(STAMPS)/final: flow/final.tcl $(COMMON) $(BUILD_DIR)/6_1_fill.odb $(BUILD_DIR)/4_1_cts.odb
 $(FINAL).odb: $(STAMPS)/final
 	@mkdir -p $(dir $@)
-	INPUT_DB=$(BUILD_DIR)/6_1_fill.odb OUTPUT_DB=$@ SCAN_CHAINS_FILE=$(BUILD_DIR)/3_2_scan_chains.chains \
+	INPUT_DB=$(BUILD_DIR)/6_1_fill.odb OUTPUT_DB=$@ SCAN_CHAINS_FILE=$(BUILD_DIR)/4_1_cts.chains \
 	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/6_2_final.log
 
 # GDS: the final DEF with the cells' layouts, merged by KLayout
@@ -172,7 +173,7 @@ $(SCAN_SIM_DIR)/passed: $(STAMPS)/scan_sim
 	python3 tests/scan_shift/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --vt $(VT_LIST) \
 	  --out $(SCAN_SIM_DIR)/cells.v
 	$(SCAN_SIM_RUN) $(SCAN_SIM_DIR)/cells.v $(SRAM_MODELS) $(FINAL).v tests/scan_shift/scan_shift_tb.sv \
-	  +chains=$(BUILD_DIR)/3_2_scan_chains.chains 2>&1 | tee $(LOGS)/7_1_scan_sim.log
+	  +chains=$(BUILD_DIR)/4_1_cts.chains 2>&1 | tee $(LOGS)/7_1_scan_sim.log
 	touch $@
 
 # Floorplan and scan targets of the placed design
@@ -218,16 +219,22 @@ $(HANDOFF_REPORT): $(STAMPS)/handoff
 	done 2>&1 | tee $(LOGS)/8_2_handoff_check.log
 	mv $@.tmp $@
 
-# Clock arrival at every sink and the utilization, one session for each corner
+# Clock arrival at every sink and the utilization, one session for each
+# corner and mode. A spread of the register arrivals over CTS_MAX_SKEW fails
+# it, and the report then stays as .tmp.
 CLOCK_REPORT := $(REPORT_DIR)/clock_report.rpt
 clock_report: $(CLOCK_REPORT)
 
-$(STAMPS)/clock_report: flow/clock_report.tcl $(COMMON) $(FINAL).odb
+$(STAMPS)/clock_report: flow/clock_report.tcl $(COMMON) constraints/shift.sdc $(FINAL).odb
 $(CLOCK_REPORT): $(STAMPS)/clock_report
-	rm -f $@.tmp
-	for corner in $(REPORT_CORNERS); do \
-	  INPUT_DB=$(FINAL).odb REPORT_CORNER=$$corner CLOCK_REPORT=$@.tmp $(PNR_RUN) flow/clock_report.tcl || exit 1; \
+	rm -f $@ $@.tmp
+	for mode in func shift; do \
+	  for corner in $(REPORT_CORNERS); do \
+	    INPUT_DB=$(FINAL).odb REPORT_CORNER=$$corner REPORT_MODE=$$mode SDC_FILE=constraints/$$mode.sdc \
+	      CLOCK_REPORT=$@.tmp $(PNR_RUN) flow/clock_report.tcl || exit 1; \
+	  done; \
 	done 2>&1 | tee $(LOGS)/8_3_clock_report.log
+	! grep -q '^FAIL' $@.tmp
 	mv $@.tmp $@
 
 # Standard cells by RTL unit, without supplies, wires and fill
@@ -246,10 +253,10 @@ $(BUILD_DIR)/$(DESIGN_NAME)_units.png: $(STAMPS)/units_picture
 DESIGN_MIX := $(REPORT_DIR)/design_mix.rpt
 design_mix: $(DESIGN_MIX)
 
-$(DESIGN_MIX): flow/design_mix.py flow/netlist.py $(FINAL).odb $(BUILD_DIR)/3_2_scan_chains.odb FORCE
+$(DESIGN_MIX): flow/design_mix.py flow/netlist.py $(FINAL).odb $(BUILD_DIR)/4_1_cts.odb FORCE
 	@mkdir -p $(LOGS) $(REPORT_DIR)
 	rm -f $@ $@.tmp
-	python3 flow/design_mix.py --netlist $(FINAL).v --def $(FINAL).def --chains $(BUILD_DIR)/3_2_scan_chains.chains \
+	python3 flow/design_mix.py --netlist $(FINAL).v --def $(FINAL).def --chains $(BUILD_DIR)/4_1_cts.chains \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --clocks $(CORE_CLOCK_PORT) $(REGISTER_CLOCK_PORT) --slvt-max $(SLVT_MAX_SHARE) \
 	  --out $@.tmp 2>&1 | tee $(LOGS)/8_7_design_mix.log
 	mv $@.tmp $@

@@ -129,7 +129,8 @@ if {$first} {
 # Arrival, spread and slew of each group
 # Each arrival is midway between the early and the late one, which takes the
 # derates back out.
-puts $report "Clock arrival, $::env(REPORT_CORNER) corner, functional mode, extracted parasitics (ps)"
+set mode_name [dict get {func functional shift "scan shift"} $::env(REPORT_MODE)]
+puts $report "Clock arrival, $::env(REPORT_CORNER) corner, $mode_name mode, extracted parasitics (ps)"
 puts $report ""
 set clocks [lsort -unique [lmap key [array names sinks] {lindex [split $key ,] 0}]]
 foreach clock $clocks {
@@ -175,12 +176,16 @@ foreach clock $clocks {
     puts $report [format "  %-18s %7d %8.1f %8.1f %8.1f %8.1f %8.1f" $label [llength $pins] \
       $first_time $last_time $mean [expr {$last_time - $first_time}] $slew]
     if {$kind eq "registers"} {
+      set spread [expr {$last_time - $first_time}]
       set extremes [list [lindex $times 0 1] [lindex $times end 1] $slow_pin]
       set insertion [list [expr {$early - $source}] $mean [expr {$late - $source}]]
     }
   }
   if {[llength $sinks($clock,registers)]} {
     puts $report [format "  insertion delay from the clock port to the flops and SRAMs: %.1f earliest (early derate), %.1f mean, %.1f latest (late derate)" {*}$insertion]
+    set verdict [expr {$spread > $::env(CTS_MAX_SKEW) ? "FAIL" : "PASS"}]
+    puts $report [format "%s %s %s %s: spread of the flops and SRAMs %.1f ps, limit %s ps" $verdict $clock \
+      $::env(REPORT_CORNER) $::env(REPORT_MODE) $spread $::env(CTS_MAX_SKEW)]
     puts $report "  first: [lindex $extremes 0]"
     puts $report "  last: [lindex $extremes 1]"
     puts $report "  largest slew: [lindex $extremes 2]"

@@ -6,7 +6,9 @@ source [file dirname [info script]]/load.tcl
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
-global_route -congestion_report_file $report_dir/congestion.rpt
+# Verbose routes print the congestion table by layer, which the make rule
+# reads into the overflow report.
+global_route -verbose -congestion_report_file $report_dir/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max > $report_dir/global_route_slack.rpt
 report_tns >> $report_dir/global_route_slack.rpt
@@ -15,11 +17,11 @@ report_worst_slack -min >> $report_dir/global_route_slack.rpt
 # Repair on the global routes
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(PREROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/congestion_repaired.rpt
+global_route -end_incremental -verbose -congestion_report_file $report_dir/congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 report_worst_slack -max >> $report_dir/global_route_slack.rpt

@@ -18,6 +18,8 @@ repair_routed_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::en
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
-detailed_route -check_only -output_drc $report_dir/repair_routed_drc.rpt
+# The repairs route their changes in rounds that can end with a few
+# violations left, and a further call goes on from those wires.
+detailed_route -output_drc $report_dir/repair_routed_drc.rpt
 
 source [file dirname [info script]]/save.tcl

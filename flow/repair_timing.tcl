@@ -15,7 +15,7 @@ report_tns >> $report_dir/cts_slack.rpt
 report_worst_slack -min >> $report_dir/cts_slack.rpt
 
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -setup -setup_margin $::env(PREROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -61,9 +61,16 @@ export CTS_MAX_SKEW = 30
 export CTS_MAX_SLEW = 50
 export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 
-# Repair after the tree, in ps
+# Repair after the tree, in ps. The SDC already holds the specification's
+# 8 ps of hold uncertainty. The hold margin covers what flat timing at the
+# top level adds inside a block (4 to 6 ps), while the last repair runs on
+# extracted parasitics that match the sign-off's.
 export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
+# Setup lost 13 to 43 ps between the repair on global routes and the
+# extracted detailed routes (route_2, route_3), mostly in the routed clock
+# tree, so the repairs before detailed routing aim 25 ps above zero.
+export PREROUTE_SETUP_MARGIN = 25
 
 # Fill: decap sizes, largest first, ahead of the fillers
 export DECAP_SIZES = 10 6 4 2 1
