@@ -52,8 +52,13 @@ def number(figures, key, path, kind=float):
 
 
 def read_pending(path):
+    # An empty list is valid: nothing is open
+    try:
+        text = open(path).read()
+    except OSError as error:
+        raise Unreadable(f"{path} cannot be read ({error.strerror})")
     pending = {}
-    for line in read_text(path).splitlines():
+    for line in text.splitlines():
         words = line.split(None, 1)
         if words and not words[0].startswith("#"):
             pending[words[0]] = words[1].strip() if len(words) > 1 else ""

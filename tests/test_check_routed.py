@@ -112,3 +112,19 @@ def test_log_without_constraints_fails(tmp_path):
                          project_pending(tmp_path))
     assert code == 1
     assert f"FAIL  report: {log} shows no constraints read" in out
+
+
+def test_empty_pending_list_passes_clean_reports(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("")
+    code, out = run_gate(clean("routed_layout.rpt"), clean("routed_timing_func_slow.rpt"),
+                         clean("routed_timing_func_slow.log"), pending)
+    assert code == 0, out
+
+
+def test_empty_pending_list_lists_nothing(tmp_path):
+    pending = tmp_path / "pending"
+    pending.write_text("")
+    code, out = run_gate(clean("routed_layout.rpt"), FIXTURES / "routed_timing_negative.rpt",
+                         clean("routed_timing_func_slow.log"), pending)
+    assert code != 0, out
