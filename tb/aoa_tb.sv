@@ -1632,7 +1632,12 @@ module aoa_tb;
     longint first;
 
     // From a random start state, both resets at their minimum lengths, and
-    // a register access and a return in the first cycle after each ends
+    // a register access and a return in the first cycle after each ends.
+    // The block's assertions hold only for a state that has been reset, so
+    // they are off until the first core reset has reached every unit. In
+    // four states the start state is unknown, and in two states it is
+    // arbitrary, and either fails them before that.
+    $assertoff;
     wait_cycles(40);
     random_drive = 1'b0;
     res_mode = 1;
@@ -1644,6 +1649,7 @@ module aoa_tb;
       pulse_reg_reset(8.0);
       begin
         wait_core_in_reset();
+        $asserton;
         queue_stray(8'h99, MARK_UNPULLED, 1);
       end
       begin
