@@ -266,18 +266,35 @@ While the register domain is in reset, reg_ack is low.
 A reset of one domain alone affects an access of the register port as
 follows.
 
-- rst_n alone: an access that the core carried out before it entered reset
-  is acknowledged normally, and the acknowledge can reach the host up to 4
-  reg_clk cycles after the core entered reset, because it still has to cross
-  back. An access that is in flight but not yet carried out when the core
-  enters reset is acknowledged after the core leaves reset. A read then
-  returns 0, and a write is not carried out. An access whose request starts
-  while the core is in reset waits, and is carried out normally after the
-  core leaves reset. A request that starts within the reaction delay of
-  rst_n falling plus 2 reg_clk cycles may be treated in any of these ways.
+- rst_n alone: an access whose request starts more than one reg_clk cycle
+  before rst_n falls is carried out before the core enters reset and is
+  acknowledged normally. The acknowledge can reach the host up to 4 reg_clk
+  cycles after the core entered reset, because it still has to cross back.
+  An access that is in flight but not yet carried out when the core enters
+  reset is acknowledged after the core leaves reset. A read then returns 0,
+  and a write is not carried out. An access whose request starts while the
+  core is in reset waits, and is carried out normally after the core leaves
+  reset. A request that starts from one reg_clk cycle before rst_n falls
+  until the reaction delay plus 2 reg_clk cycles after it may be treated in
+  any of these ways.
 - reg_rst_n alone: an access in flight is abandoned. A write may or may not
   take effect in the core. The core domain is otherwise unaffected, and the
   next access after the register domain leaves reset is carried out normally.
+
+The window of rst_n opens one reg_clk cycle before the fall because the
+core's acknowledge and its reset state cross to the register side through
+equal synchronizers. When the core carries out an access less than one
+reg_clk cycle before it enters reset, both can arrive in the same reg_clk
+cycle. The register side then holds the acknowledge back, as it does for
+one that comes from before a reset, and the core answers the request again
+as in flight once it leaves reset.
+
+When both resets fall together, an access that the register port has not
+acknowledged when it enters reset is abandoned, and the core is reset as
+for rst_n alone. An abandoned write whose request starts before the window
+of rst_n has no effect, and one that starts in the window or later may take
+effect after the core leaves reset. The next access after both domains
+leave reset is carried out normally.
 
 SRS stream
 ----------
@@ -573,7 +590,7 @@ Concurrent requests
    * - ERRORS written while a counter increments
      - the write clears the counter and the increment of that same cycle is
        lost.
-   * - reset of one domain during a register access
+   * - reset of one or both domains during a register access
      - as given under *Clocks and resets*.
 
 Throughput

@@ -1562,67 +1562,187 @@ module aoa_tb;
     end
   endtask
 
-  // A register access with a reset pulse at a chosen delay after its request.
-  // The core reset is either the minimum or long enough that an
-  // acknowledgement inside it can be told from the late one of an access
-  // carried out just before it.
-  task automatic access_under_reset(bit write, bit core, real delay_ns, real low_cycles,
+  // Register accesses under reset, with the figures of the interface. The
+  // window of free outcomes runs from WINDOW_BEFORE_FALL reg_clk cycles
+  // before rst_n falls to the reaction delay plus 2 reg_clk cycles after it.
+  localparam real CORE_ENTRY_CYCLES = 4.0;
+  localparam real REG_ENTRY_CYCLES = 3.0;
+  localparam real WINDOW_BEFORE_FALL = 1.0;
+  localparam real WINDOW_AFTER_ENTRY = 2.0;
+  localparam real LATE_ACK_CYCLES = 4.0;
+  localparam real SWEEP_FIRST_NS = -16.0;
+  localparam int SWEEP_STEPS = 68;
+
+  typedef enum int {RESET_CORE, RESET_CORE_LONG, RESET_REG, RESET_BOTH} reset_kind_t;
+
+  // Outcomes of the sweep by kind of reset
+  int sweep_cases [4] = '{0, 0, 0, 0};
+  int sweep_late [4] = '{0, 0, 0, 0};
+  int sweep_abandoned [4] = '{0, 0, 0, 0};
+  int sweep_took_effect [4] = '{0, 0, 0, 0};
+
+  // Time at which reg_ack last rose, the moment the acknowledge reaches the host
+  real ack_rise_time = -1.0;
+
+  always @(posedge reg_ack) ack_rise_time = now_ns();
+
+  function automatic string reset_kind_name(reset_kind_t kind);
+    case (kind)
+      RESET_CORE: return "rst_n";
+      RESET_CORE_LONG: return "rst_n (48 cycles)";
+      RESET_REG: return "reg_rst_n";
+      default: return "rst_n and reg_rst_n";
+    endcase
+  endfunction
+
+  function automatic bit [31:0] sweep_config();
+    bit [31:0] value;
+    do value = make_config(rng_test.chance(50), rng_test.range(0, 31), rng_test.range(0, 31),
+                           rng_test.range(0, 15), rng_test.range(0, 15), rng_test.range(1, 8191));
+    while (value == CONFIG_RESET);
+    return value;
+  endfunction
+
+  // A CONFIG access with a reset falling offset_ns after its request starts
+  // (a negative offset lets the reset fall first). The core reset is either
+  // the minimum or long enough that an acknowledgement inside it can be told
+  // from the late one of an access carried out just before it.
+  task automatic access_under_reset(reset_kind_t kind, bit write, real offset_ns,
                                     bit [31:0] old_value, bit [31:0] new_value);
     host_access access;
-    real fall;
-    real rise;
-    real late_limit;
+    bit core = kind != RESET_REG;
+    bit port = kind == RESET_REG || kind == RESET_BOTH;
+    real core_low = kind == RESET_CORE_LONG ? 48.0 : 16.0;
+    real planned;
     real start;
-    bit either;
+    real fall;
+    real ack_time;
+    real core_entry;
+    real core_leave;
+    real late_limit;
+    real settle;
+    bit early;
+    bit late;
     bit [31:0] value;
-    access = reg_post(write, REG_CONFIG, new_value, 1'b0);
-    access.expect_ack = core;
-    @(host_started);
-    #(delay_ns * ns_unit);
-    fall = now_ns();
-    if (core) pulse_core_reset(low_cycles);
-    else pulse_reg_reset(low_cycles);
-    rise = now_ns();
-    reg_wait(access);
-    if (core) begin
-      // The host raises reg_req on a falling edge, so the request starts at
-      // the rising edge after it. One that starts in the reaction delay of
-      // the fall plus 2 reg_clk cycles may take any of the outcomes.
-      start = access.request_time + 0.5 * REG_PERIOD_NS;
-      late_limit = fall + CORE_REACTION_CYCLES * period_ns + 4.0 * REG_PERIOD_NS;
-      either = start >= fall - 0.001 && start <= fall + CORE_REACTION_CYCLES * period_ns + 2.0 * REG_PERIOD_NS;
-      if (either) begin
-        if (!write && access.rdata !== old_value && access.rdata !== '0 && access.rdata !== CONFIG_RESET)
-          fail($sformatf("read started as a core reset fell (%0.3f ns) returns %h", fall, access.rdata));
-      end else begin
-        if (access.acked && access.done_time > late_limit && access.done_time <= rise)
-          fail($sformatf("access acknowledged at %0.3f ns while the core was in reset (%0.3f to %0.3f ns)",
-                         access.done_time, fall, rise));
-        if (!write && access.acked && access.done_time <= rise && access.rdata !== old_value)
-          fail($sformatf("read acknowledged at %0.3f ns during a core reset (%0.3f to %0.3f ns) returns %h, expected %h",
-                         access.done_time, fall, rise, access.rdata, old_value));
-        if (!write && access.acked && access.done_time > late_limit && access.rdata !== '0)
-          fail($sformatf("read acknowledged at %0.3f ns after a core reset (%0.3f to %0.3f ns) returns %h, not 0",
-                         access.done_time, fall, rise, access.rdata));
-        if (!write && access.acked && access.done_time > rise && access.done_time <= late_limit &&
-            access.rdata !== '0 && access.rdata !== old_value)
-          fail($sformatf("read acknowledged at %0.3f ns around a core reset returns %h", access.done_time, access.rdata));
+    bit [31:0] allowed [$];
+    bit found;
+    string label;
+
+    // The host takes the access at the falling edge of reg_clk after it is
+    // posted, and the request starts at the rising edge after that
+    @(posedge reg_clk);
+    planned = now_ns() + 4.0 * REG_PERIOD_NS;
+    fork
+      begin
+        wait_reg_cycles(3);
+        access = reg_post(write, REG_CONFIG, new_value, 1'b0);
+        access.expect_ack = !port;
       end
-      reg_read(REG_CONFIG, value);
-      if (value !== CONFIG_RESET && !(either && write && value === new_value))
-        fail($sformatf("CONFIG reads %h after a core reset at %0.3f ns during an access started at %0.3f ns",
-                       value, fall, start));
+      begin
+        #((planned + offset_ns - now_ns()) * ns_unit);
+        fork
+          if (core) pulse_core_reset(core_low);
+          if (port) pulse_reg_reset(8.0);
+        join
+      end
+    join
+    reg_wait(access);
+    ack_time = ack_rise_time;
+    start = access.request_time + 0.5 * REG_PERIOD_NS;
+    fall = port ? reg_fall_time : core_fall_time;
+    label = $sformatf("%s of CONFIG starting at %0.3f ns, %s falling at %0.3f ns", write ? "write" : "read",
+                      start, reset_kind_name(kind), fall);
+    if (start < planned - 0.001 || start > planned + 0.001)
+      fail($sformatf("bench: %s, planned to start at %0.3f ns", label, planned));
+
+    // The next access starts once both domains have left reset and the window has closed
+    core_entry = fall + CORE_ENTRY_CYCLES * period_ns;
+    core_leave = core_rise_time + CORE_ENTRY_CYCLES * period_ns;
+    late_limit = core_entry + LATE_ACK_CYCLES * REG_PERIOD_NS;
+    settle = port ? fall + (8.0 + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS : fall;
+    if (core && settle < core_leave + WINDOW_AFTER_ENTRY * REG_PERIOD_NS)
+      settle = core_leave + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
+    while (now_ns() < settle) @(posedge reg_clk);
+
+    if (!port) begin
+      // rst_n alone: normal before the window, any outcome in it, waits after it
+      early = access.acked && ack_time <= late_limit;
+      late = access.acked && ack_time > core_leave;
+      if (access.acked && !early && !late)
+        fail($sformatf("%s: acknowledged at %0.3f ns while the core was in reset until %0.3f ns",
+                       label, ack_time, core_leave));
+      if (start < fall - WINDOW_BEFORE_FALL * REG_PERIOD_NS) begin
+        if (access.acked && !early)
+          fail($sformatf("%s: acknowledged at %0.3f ns with %h, after the core left reset, not by %0.3f ns",
+                         label, ack_time, access.rdata, late_limit));
+        else if (!write && access.rdata !== old_value)
+          fail($sformatf("%s: returns %h, expected %h", label, access.rdata, old_value));
+        allowed.push_back(CONFIG_RESET);
+      end else if (start <= core_entry + WINDOW_AFTER_ENTRY * REG_PERIOD_NS) begin
+        if (!write && early && access.rdata !== old_value)
+          fail($sformatf("%s: acknowledged before the reset with %h, expected %h", label, access.rdata, old_value));
+        if (!write && late && access.rdata !== '0 && access.rdata !== CONFIG_RESET)
+          fail($sformatf("%s: acknowledged after the reset with %h, expected 0 or %h", label, access.rdata, CONFIG_RESET));
+        allowed.push_back(CONFIG_RESET);
+        if (write && late) allowed.push_back(new_value);
+      end else begin
+        if (access.acked && !late)
+          fail($sformatf("%s: acknowledged at %0.3f ns, before the core left reset at %0.3f ns",
+                         label, ack_time, core_leave));
+        if (!write && access.rdata !== CONFIG_RESET)
+          fail($sformatf("%s: returns %h, expected %h", label, access.rdata, CONFIG_RESET));
+        allowed.push_back(write ? new_value : CONFIG_RESET);
+      end
     end else begin
-      // The next access starts as the register port leaves reset
-      if (reg_rst_n !== 1'b1) @(posedge reg_rst_n);
-      reg_read(REG_CONFIG, value);
-      if (write && value !== old_value && value !== new_value)
-        fail($sformatf("CONFIG reads %h after a register-port reset during its write", value));
-      if (!write && value !== old_value)
-        fail($sformatf("CONFIG reads %h after a register-port reset during a read", value));
+      // reg_rst_n, alone or with rst_n: an access that the register domain
+      // has not acknowledged when it enters reset is abandoned
+      if (access.acked && ack_time > fall + REG_ENTRY_CYCLES * REG_PERIOD_NS)
+        fail($sformatf("%s: acknowledged at %0.3f ns, after the register port entered reset", label, ack_time));
+      if (!write && access.acked && access.rdata !== old_value)
+        fail($sformatf("%s: returns %h, expected %h", label, access.rdata, old_value));
+      if (!core) begin
+        allowed.push_back(write && access.acked ? new_value : old_value);
+        if (write && !access.acked) allowed.push_back(new_value);
+      end else begin
+        allowed.push_back(CONFIG_RESET);
+        if (write && !access.acked && start >= fall - WINDOW_BEFORE_FALL * REG_PERIOD_NS) allowed.push_back(new_value);
+      end
     end
+
+    reg_read(REG_CONFIG, value);
+    found = 1'b0;
+    foreach (allowed[n]) if (value === allowed[n]) found = 1'b1;
+    if (!found)
+      fail($sformatf("%s: CONFIG reads %h afterwards, expected one of %p", label, value, allowed));
+    sweep_cases[kind]++;
+    if (!port && late) sweep_late[kind]++;
+    if (!access.acked) sweep_abandoned[kind]++;
+    if (write && value === new_value) sweep_took_effect[kind]++;
     config_register = value;
     config_uncertain = 1'b0;
+  endtask
+
+  // Each kind of reset falling in each clk cycle from 16 ns before the
+  // request starts, through the request's crossing, the core's answer and
+  // the acknowledge's crossing back, to the end of the four-phase return
+  task automatic reset_sweep();
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+        for (int write = 0; write < 2; write++) begin
+          bit [31:0] old_value = sweep_config();
+          bit [31:0] new_value;
+          real offset = SWEEP_FIRST_NS + (real'(step) + real'(rng_test.range(0, 999)) / 1000.0) * period_ns;
+          do new_value = sweep_config(); while (new_value == old_value);
+          reg_write(REG_CONFIG, old_value);
+          wait_reg_cycles(rng_test.range(0, 3));
+          access_under_reset(reset_kind_t'(kind), write[0], offset, old_value, new_value);
+        end
+      end
+    end
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++)
+      note($sformatf("reset sweep, %s: %0d accesses, %0d acknowledged after the core reset, %0d abandoned, %0d writes in effect afterwards",
+                     reset_kind_name(reset_kind_t'(kind)), sweep_cases[kind], sweep_late[kind],
+                     sweep_abandoned[kind], sweep_took_effect[kind]));
   endtask
 
   task automatic test_resets();
@@ -1738,23 +1858,7 @@ module aoa_tb;
     check_all_registers();
 
     // A reset in each cycle of an access
-    for (int k = 0; k <= 6; k++) begin
-      bit [31:0] old_value = make_config(1'b0, k, 7, 0, 3, 5);
-      bit [31:0] new_value = make_config(1'b1, 0, 7 - k, 1, 3, 9);
-      for (int write = 0; write < 2; write++) begin
-        reg_write(REG_CONFIG, old_value);
-        access_under_reset(write[0], 1'b0, k * REG_PERIOD_NS + (write[0] ? 0.3 : 1.9), 8.0, old_value, new_value);
-      end
-    end
-    for (int k = 0; k <= 36; k++) begin
-      bit [31:0] old_value = make_config(1'b0, 3, 7, 0, 3, 5);
-      bit [31:0] new_value = make_config(1'b1, 0, 6, 1, 3, 9);
-      for (int variant = 0; variant < 4; variant++) begin
-        reg_write(REG_CONFIG, old_value);
-        access_under_reset(variant[0], 1'b1, (k + (variant[0] ? 0.25 : 0.6)) * period_ns,
-                           variant[1] ? 48.0 : 16.0, old_value, new_value);
-      end
-    end
+    reset_sweep();
 
     // Traffic still runs
     send_ue(make_config(1'b0, 0, 7, 0, 3, 2), 8'h6D, 2, 2048, 0);
