@@ -1,4 +1,4 @@
-# Four-state reset check of the synthesized netlist in Poppy
+# Four-state runs in Poppy: the reset check of the netlist and the bench on the RTL
 
 XCHECK_DIR := $(BUILD_DIR)/xcheck
 XCHECK_THREADS ?= 4
@@ -24,3 +24,34 @@ xcheck: $(NETLIST) tests/xcheck_tb.sv tools/xcheck.mk $(XCHECK_MACRO_MODELS)
 	  $(XCHECK_MACRO_MODELS) > $(XCHECK_DIR)/files.f
 	poppy sim -f $(XCHECK_DIR)/files.f --top xcheck_tb --seed 1 -nospecify --threads $(XCHECK_THREADS) \
 	  2>&1 | tee $(LOGS)/xcheck.log
+
+# The bench's runs on the RTL in Poppy, in four states, with the plusargs and
+# clock period that design.json gives the sign-off bench
+
+FOUR_STATE_DIR := $(BUILD_DIR)/four_state
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.lstrip("+").replace(" +", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# Poppy exits 1 on a failed assertion even where the bench's own last line
+# is BENCH PASS, so a run passes only with both, and the target only when
+# every run of the list has passed.
+.PHONY: four_state_bench
+four_state_bench: $(RTL_FILES) $(BENCH_FILES) tb/models/ICGx2_ASAP7_75t_R.sv $(XCHECK_MACRO_MODELS) tools/xcheck.mk design.json
+	@mkdir -p $(FOUR_STATE_DIR) $(LOGS)
+	rm -f $(FOUR_STATE_DIR)/*.log
+	printf '%s\n' tb/models/ICGx2_ASAP7_75t_R.sv $(RTL_FILES) $(XCHECK_MACRO_MODELS) $(BENCH_FILES) \
+	  > $(FOUR_STATE_DIR)/files.f
+	for run in $(BENCH_RUNS); do \
+	  plusargs="+$${run//,/ +}"; \
+	  if poppy sim -f $(FOUR_STATE_DIR)/files.f --top aoa_tb --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps \
+	       $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(FOUR_STATE_DIR)/$$run.log 2>&1 \
+	     && grep -qx 'BENCH PASS' $(FOUR_STATE_DIR)/$$run.log \
+	     && ! grep -q 'BENCH FAIL' $(FOUR_STATE_DIR)/$$run.log; then \
+	    echo "four-state $$run: pass"; \
+	  else \
+	    echo "four-state $$run: FAIL"; grep -m 10 '^ERROR' $(FOUR_STATE_DIR)/$$run.log; \
+	  fi; \
+	done 2>&1 | tee $(LOGS)/four_state_bench.log; \
+	test $(words $(BENCH_RUNS)) -gt 0
+	test $$(grep -c ': pass$$' $(LOGS)/four_state_bench.log) -eq $(words $(BENCH_RUNS))
