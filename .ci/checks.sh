@@ -32,6 +32,9 @@ step gate-test make route_check_test
 # Function on the RTL: the specification's lock, the design description, the bench, its coverage and its mutants
 step function signoff run signoff/aoa.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
 
+# The bench's runs again in four states, with the block's assertions
+step four-state make four_state_bench
+
 # Flow at full size as far as it goes
 step flow make place NUM_THREADS="$threads"
 step floorplan make check NUM_THREADS="$threads"
