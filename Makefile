@@ -27,6 +27,7 @@ export NETLIST := $(BUILD_DIR)/synth/$(DESIGN_NAME).v
 export PLAN_TCL := $(BUILD_DIR)/floorplan/plan.tcl
 PLAN_JSON := $(BUILD_DIR)/floorplan/plan.json
 export PIN_TCL := $(BUILD_DIR)/floorplan/pins.tcl
+PIN_ORDER := flow/pin_order.csv
 FINAL := $(BUILD_DIR)/final/$(DESIGN_NAME)
 CELL_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -69,9 +70,9 @@ $(BUILD_DIR)/2_2_scan.odb: $(STAMPS)/scan
 	INPUT_DB=$(BUILD_DIR)/2_1_floorplan.odb OUTPUT_DB=$@ $(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_2_scan.log
 
 # Pins
-$(STAMPS)/pins: flow/pins.py flow/pins.tcl $(COMMON) $(BUILD_DIR)/2_2_scan.odb
+$(STAMPS)/pins: flow/pins.py flow/pin_order.py $(PIN_ORDER) flow/pins.tcl $(COMMON) $(BUILD_DIR)/2_2_scan.odb
 $(BUILD_DIR)/2_3_pins.odb: $(STAMPS)/pins
-	python3 flow/pins.py --netlist $(NETLIST) --plan $(PLAN_JSON) --top $(DESIGN_NAME) \
+	python3 flow/pins.py --netlist $(NETLIST) --plan $(PLAN_JSON) --top $(DESIGN_NAME) --order $(PIN_ORDER) \
 	  --out-tcl $(PIN_TCL) 2>&1 | tee $(LOGS)/2_3_pins.log
 	INPUT_DB=$(BUILD_DIR)/2_2_scan.odb OUTPUT_DB=$@ $(PNR_RUN) flow/pins.tcl 2>&1 | tee -a $(LOGS)/2_3_pins.log
 

@@ -1,16 +1,19 @@
 #!/usr/bin/env python3
-"""Pin order and places of the block's ports, written as place_pin commands.
+"""Places of the block's ports from the pin order, written as place_pin commands.
 
-Streams enter where their logic stands: SRS on the west edge, the DSP
-streams on the east edge, and the result stream, register port, scan ports,
-clock and reset on the north edge. Buses keep their bit order along an
-edge, south to north and west to east.
+The pin order (flow/pin_order.csv) gives each port bit its edge, layer and
+place along the edge. Streams enter where their logic stands: SRS on the
+west edge, the DSP streams on the east edge, and the result stream, register
+port, scan ports, clock and reset on the north edge. This script spreads
+each edge's pins evenly over the stretch that the floorplan leaves them.
 """
 
 import argparse
 import json
 import re
 import sys
+
+from pin_order import by_edge, read_order
 
 TRACKS = {"M4": (0.012, 0.048), "M5": (0.012, 0.048), "M6": (0.016, 0.064)}
 EDGE_CLEARANCE = 1.0
@@ -21,6 +24,8 @@ MIN_SIDE_STEP = 0.12
 
 # North edge: share of the core width for each group, west to east
 NORTH_REGIONS = [("reg", 0.02, 0.26), ("control", 0.30, 0.52), ("res", 0.58, 0.96)]
+REGION_OF = {"reg": "reg", "clock": "control", "reset": "control", "scan": "control", "res": "res"}
+EDGE_LAYERS = {"west": ("M4", "M6"), "east": ("M4", "M6"), "north": ("M5",)}
 
 
 def ports_in_order(netlist, top):
@@ -41,38 +46,20 @@ def ports_in_order(netlist, top):
     return bits
 
 
-def edge_of(bit):
-    if bit.startswith("srs_"):
-        return "west", None
-    if bit.startswith("dsp_"):
-        return "east", None
-    if bit.startswith("res_"):
-        return "north", "res"
-    if bit.startswith("reg_"):
-        return "north", "reg"
-    if bit.startswith("scan_") or bit in ("clk", "rst_n"):
-        return "north", "control"
-    sys.exit(f"pins: no edge for port {bit}")
-
-
 def snap(value, layer):
     offset, pitch = TRACKS[layer]
     return offset + round((value - offset) / pitch) * pitch
 
 
-def side_slots(count, low, high, m4_blocked):
-    """Places along a west or east edge: M4 and M6 alternate, M6 alone where an SRAM blocks M4."""
-    if count == 0:
-        return []
-    step = (high - low) / max(count - 1, 1)
+def side_slots(rows, low, high, m4_blocked):
+    """Places along a west or east edge, on each pin's layer; M4 is closed where an SRAM lines the edge."""
+    step = (high - low) / max(len(rows) - 1, 1)
     slots = []
-    use_m4 = True
-    for index in range(count):
+    for index, row in enumerate(rows):
         y = low + index * step
-        blocked = any(start <= y <= end for start, end in m4_blocked)
-        layer = "M4" if use_m4 and not blocked else "M6"
-        use_m4 = not use_m4 if not blocked else use_m4
-        slots.append((layer, snap(y, layer)))
+        if row["layer"] == "M4" and any(start <= y <= end for start, end in m4_blocked):
+            sys.exit(f"pins: {row['port']} is on M4 where an SRAM lines the {row['edge']} edge (y = {y:.2f} um)")
+        slots.append((row["layer"], snap(y, row["layer"])))
     return slots
 
 
@@ -90,20 +77,44 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--top", default="aoa")
+    parser.add_argument("--order", required=True)
     parser.add_argument("--out-tcl", required=True)
     args = parser.parse_args()
 
     plan = json.load(open(args.plan))
     die = plan["die"]
     core = plan["core"]
-    bits = ports_in_order(args.netlist, args.top)
-    edges = {"west": [], "east": [], "north": {"reg": [], "control": [], "res": []}}
-    for bit in bits:
-        edge, region = edge_of(bit)
-        if region:
-            edges[edge][region].append(bit)
-        else:
-            edges[edge].append(bit)
+
+    # The pin order against the netlist's ports
+    try:
+        order = read_order(args.order)
+    except ValueError as error:
+        sys.exit(f"pins: {error}")
+    bits = set(ports_in_order(args.netlist, args.top))
+    listed = {row["port"] for row in order}
+    if bits != listed:
+        sys.exit(f"pins: ports without a place in {args.order}: {sorted(bits - listed)[:5]}, "
+                 f"places without a port: {sorted(listed - bits)[:5]}")
+    edges = by_edge(order)
+    if edges["south"]:
+        sys.exit(f"pins: the south edge takes no pins, and {args.order} puts {len(edges['south'])} there")
+    for edge, layers in EDGE_LAYERS.items():
+        wrong = [row["port"] for row in edges[edge] if row["layer"] not in layers]
+        if wrong:
+            sys.exit(f"pins: the {edge} edge takes {' and '.join(layers)} only, and {len(wrong)} of its pins "
+                     f"are on other layers: {', '.join(wrong[:5])}")
+
+    # North groups follow each other along the edge in the order of their regions
+    north = {region: [] for region, _, _ in NORTH_REGIONS}
+    sequence = []
+    for row in edges["north"]:
+        region = REGION_OF[row["interface"]]
+        north[region].append(row)
+        if not sequence or sequence[-1] != region:
+            sequence.append(region)
+    if sequence != [region for region, _, _ in NORTH_REGIONS if north[region]]:
+        sys.exit(f"pins: the north edge runs {' '.join(sequence)}, not "
+                 f"{' '.join(region for region, _, _ in NORTH_REGIONS)} from west to east")
 
     # SRAMs next to a side edge leave that stretch to M6
     sram_boxes = []
@@ -122,17 +133,17 @@ def main():
         start = max([low] + [end + EDGE_CLEARANCE for begin, end in blocked])
         if (high - start) / max(len(edges[edge]) - 1, 1) < MIN_SIDE_STEP:
             start = low
-        for bit, (layer, y) in zip(edges[edge], side_slots(len(edges[edge]), start, high, blocked)):
-            places[edge].append((bit, layer, round(y, 3)))
+        for row, (layer, y) in zip(edges[edge], side_slots(edges[edge], start, high, blocked)):
+            places[edge].append((row["port"], layer, round(y, 3)))
 
     width = core[2] - core[0]
     for region, start, end in NORTH_REGIONS:
-        names = edges["north"][region]
+        rows = north[region]
         left = core[0] + start * width
         right = core[0] + end * width
-        step = (right - left) / max(len(names) - 1, 1)
-        for index, bit in enumerate(names):
-            places["north"].append((bit, "M5", round(snap(left + index * step, "M5"), 3)))
+        step = (right - left) / max(len(rows) - 1, 1)
+        for index, row in enumerate(rows):
+            places["north"].append((row["port"], row["layer"], round(snap(left + index * step, row["layer"]), 3)))
 
     for edge in places:
         check_spacing(places[edge])
