@@ -178,9 +178,9 @@ $(SCAN_SIM_DIR)/passed: $(STAMPS)/scan_sim
 	touch $@
 
 # Floorplan and scan targets of the placed design
-check: $(BUILD_DIR)/3_3_detail_place.odb
+check: $(BUILD_DIR)/3_3_detail_place.odb $(PIN_ORDER)
 	python3 flow/check_floorplan.py --def $(BUILD_DIR)/3_3_detail_place.def --plan $(PLAN_JSON) \
-	  --settings flow/settings.mk --lef $(CELL_LEFS) $(MACRO_LEFS)
+	  --order $(PIN_ORDER) --settings flow/settings.mk --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # Picture of the placed design
 picture: $(BUILD_DIR)/$(DESIGN_NAME)_place.png

@@ -7,6 +7,8 @@ import re
 import sys
 from collections import Counter
 
+from pin_order import compare, read_def_pins, read_order
+
 ROTATED = {"W", "E", "FW", "FE"}
 MIRRORED_X = {"FS", "S"}
 SIDE_LAYERS = {"M4", "M6"}
@@ -100,6 +102,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--order", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
@@ -234,6 +237,17 @@ def main():
     disordered = [base for base, bits in buses.items()
                   if [a for _, a in sorted(bits)] != sorted(a for _, a in bits)]
     check("buses in bit order", not disordered, ", ".join(disordered) or f"{len(buses)} buses")
+    # Pins as the pin order has them
+    try:
+        units, die_area, def_pins = read_def_pins(args.def_file)
+        order = read_order(args.order)
+        differences = compare(order, units, die_area, def_pins)
+    except ValueError as error:
+        differences = [str(error)]
+        order = []
+    check("pins on the edge, layer and place of the pin order", not differences and len(order) > 0,
+          "; ".join(differences[:3]) + (f" and {len(differences) - 3} more" if len(differences) > 3 else "")
+          or f"{len(order)} pins as ordered")
     sides = Counter("west" if n.startswith("srs_") else "east" if n.startswith("dsp_") else "north"
                     for n, _, _, _ in pins)
 
