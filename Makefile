@@ -220,6 +220,23 @@ $(HANDOFF_REPORT): $(STAMPS)/handoff
 	done 2>&1 | tee $(LOGS)/8_2_handoff_check.log
 	mv $@.tmp $@
 
+# The pin order with the final pin coordinates, and the abstract held to the
+# final layout
+PIN_TABLE := $(HANDOFF_DIR)/$(DESIGN_NAME)_pins.csv
+ABSTRACT_REPORT := $(REPORT_DIR)/abstract_check.rpt
+handoff: $(PIN_TABLE) $(ABSTRACT_REPORT)
+
+$(STAMPS)/pin_table: flow/pin_order.py $(PIN_ORDER) $(FINAL).odb
+$(PIN_TABLE): $(STAMPS)/pin_table $(HANDOFF_REPORT)
+	python3 flow/pin_order.py table --def $(FINAL).def --order $(PIN_ORDER) --out $@ 2>&1 | tee $(LOGS)/8_9_pin_table.log
+
+$(STAMPS)/abstract_check: flow/check_abstract.py flow/pin_order.py tools/abstract.mk $(FINAL).odb
+$(ABSTRACT_REPORT): $(STAMPS)/abstract_check $(HANDOFF_REPORT)
+	$(ABSTRACT_CHECK_RUN) flow/check_abstract.py --def $(FINAL).def --abstract $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) --plan $(PLAN_JSON) \
+	  --top $(DESIGN_NAME) --report $@.tmp 2>&1 | tee $(LOGS)/8_10_abstract_check.log
+	mv $@.tmp $@
+
 # Clock arrival at every sink and the utilization, one session for each
 # corner and mode. A spread of the register arrivals over CTS_MAX_SKEW fails
 # it, and the report then stays as .tmp.
@@ -310,8 +327,8 @@ FORCE:
 clean:
 	rm -rf $(BUILD_DIR)
 
-# Equivalence and four-state reset checks
-include tools/eqcheck.mk tools/xcheck.mk
+# Equivalence, four-state reset and abstract checks
+include tools/eqcheck.mk tools/xcheck.mk tools/abstract.mk
 
 # The test command of the README
 .PHONY: ci
