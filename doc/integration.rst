@@ -22,9 +22,12 @@ Hand-off views
 
 ``make handoff`` writes the views below to ``build/aoa/handoff/`` and reads
 each one back (the abstract, every timing model, the parasitics on the
-netlist and every SDC). The timing models have not been compared with flat
-timing of the block, so the figures in these notes come from the layout and
-the block's own timing reports.
+netlist and every SDC). It also compares the abstract with the final layout:
+the outline, every pin's layer and shapes, the supply pins, the obstructions
+over every shape of the layout on M1 to M9, and the M7 bands free of them.
+The timing models have not been compared with flat timing of the block, so
+the figures in these notes come from the layout and the block's own timing
+reports.
 
 .. list-table::
    :header-rows: 1
@@ -46,6 +49,9 @@ the block's own timing reports.
        already names the register whose clock arrival it follows
    * - aoa.gds
      - layout
+   * - aoa_pins.csv
+     - pin order with the routed pins: each port bit's interface, edge,
+       layer and place along the edge, and the centre and size of its pin
 
 The SRAMs are the platform's fakeram_256x128 and fakeregfile_128x64. The
 platform gives them no layout, so they are empty cells in aoa.gds, and they
@@ -75,7 +81,10 @@ Outline and pins
      - the specification
 
 Every port has one pin on the outline. Buses run in bit order, south to
-north on the side edges and west to east on the north edge.
+north on the side edges and west to east on the north edge. The order is
+kept as a table in the repository (``flow/pin_order.csv``), from which the
+layout places its pins, and aoa_pins.csv adds the coordinates of the routed
+pins to it.
 
 .. list-table::
    :header-rows: 1
@@ -365,9 +374,12 @@ What the top must provide
 Open items
 ----------
 
-- ``make handoff`` reads every view back, but the timing models have not
-  been compared with flat timing of the block, and the abstract's pins have
-  not been compared with the DEF.
+- ``make handoff`` reads every view back and compares the abstract with
+  the final layout, but the timing models have not been compared with flat
+  timing of the block.
+- Every signal pin of the abstract lies wholly under an obstruction of its
+  own layer, the wire that leaves it inside the block. Whether the top's
+  router reaches pins under such obstructions has not been tried.
 - The sign-off run of route-2 passed. Its IR drop (2.42% on each rail) was
   fed over the block's M9 pins as ideal supplies, so the top's own drop adds
   to it, and the SRAMs' power and timing are estimates from their typical

@@ -255,6 +255,15 @@ above the covariance row. The DSP pins keep to the stretch above the SRAM row be
 DSP port stands there. On an earlier netlist, moving them there from the
 whole edge cut the placed TNS from -3.55 ns to -2.29 ns.
 
+The order is a table in the repository, ``flow/pin_order.csv``, with each
+port bit's interface, edge, layer and place along the edge. It was written
+once from the pins of the signed-off layout. The pin script takes edge,
+layer and order from it and spreads each edge's pins evenly over the
+stretches above. It stops when the table misses a port of the netlist, puts
+a pin on a layer that its edge does not take, puts M4 beside an SRAM, or
+mixes the groups of the north edge. The floorplan check holds the placed pins
+to the table.
+
 Scan flops
 ----------
 
@@ -497,6 +506,15 @@ The read-back fails on a pin that is off the edge or off M4 to M6, on a
 supply net without an M9 pin, on an obstruction inside a band, on a model
 that lacks a pin of the abstract, and on any warning while an SDC is read
 on the netlist. Its results are in ``reports/handoff_check.rpt``.
+
+A second check compares the abstract with the final DEF, read with the
+cells' and SRAMs' LEF views. It fails when the outline differs, when a pin
+of either side is missing or has other shapes, when a shape of the layout on
+M1 to M9 lies outside every obstruction and pin of its layer, when an
+obstruction leaves the outline, and when the DEF's M7 blockages differ from
+the floorplan's bands or anything of the abstract lies inside them. Its
+results are in ``reports/abstract_check.rpt``. The hand-off's pin table is
+written only when the final DEF's pins agree with the pin order.
 
 Clock report
 ------------
