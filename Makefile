@@ -27,6 +27,7 @@ export NETLIST := $(BUILD_DIR)/synth/$(DESIGN_NAME).v
 export PLAN_TCL := $(BUILD_DIR)/floorplan/plan.tcl
 PLAN_JSON := $(BUILD_DIR)/floorplan/plan.json
 export PIN_TCL := $(BUILD_DIR)/floorplan/pins.tcl
+PIN_ORDER := flow/pin_order.csv
 FINAL := $(BUILD_DIR)/final/$(DESIGN_NAME)
 CELL_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
@@ -69,9 +70,9 @@ $(BUILD_DIR)/2_2_scan.odb: $(STAMPS)/scan
 	INPUT_DB=$(BUILD_DIR)/2_1_floorplan.odb OUTPUT_DB=$@ $(PNR_RUN) flow/scan_swap.tcl 2>&1 | tee $(LOGS)/2_2_scan.log
 
 # Pins
-$(STAMPS)/pins: flow/pins.py flow/pins.tcl $(COMMON) $(BUILD_DIR)/2_2_scan.odb
+$(STAMPS)/pins: flow/pins.py flow/pin_order.py $(PIN_ORDER) flow/pins.tcl $(COMMON) $(BUILD_DIR)/2_2_scan.odb
 $(BUILD_DIR)/2_3_pins.odb: $(STAMPS)/pins
-	python3 flow/pins.py --netlist $(NETLIST) --plan $(PLAN_JSON) --top $(DESIGN_NAME) \
+	python3 flow/pins.py --netlist $(NETLIST) --plan $(PLAN_JSON) --top $(DESIGN_NAME) --order $(PIN_ORDER) \
 	  --out-tcl $(PIN_TCL) 2>&1 | tee $(LOGS)/2_3_pins.log
 	INPUT_DB=$(BUILD_DIR)/2_2_scan.odb OUTPUT_DB=$@ $(PNR_RUN) flow/pins.tcl 2>&1 | tee -a $(LOGS)/2_3_pins.log
 
@@ -177,9 +178,9 @@ $(SCAN_SIM_DIR)/passed: $(STAMPS)/scan_sim
 	touch $@
 
 # Floorplan and scan targets of the placed design
-check: $(BUILD_DIR)/3_3_detail_place.odb
+check: $(BUILD_DIR)/3_3_detail_place.odb $(PIN_ORDER)
 	python3 flow/check_floorplan.py --def $(BUILD_DIR)/3_3_detail_place.def --plan $(PLAN_JSON) \
-	  --settings flow/settings.mk --lef $(CELL_LEFS) $(MACRO_LEFS)
+	  --order $(PIN_ORDER) --settings flow/settings.mk --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # Picture of the placed design
 picture: $(BUILD_DIR)/$(DESIGN_NAME)_place.png
@@ -217,6 +218,23 @@ $(HANDOFF_REPORT): $(STAMPS)/handoff
 	for part in views netlist; do \
 	  HANDOFF_CHECK=$$part HANDOFF_REPORT=$@.tmp $(PNR_RUN) flow/check_handoff.tcl || exit 1; \
 	done 2>&1 | tee $(LOGS)/8_2_handoff_check.log
+	mv $@.tmp $@
+
+# The pin order with the final pin coordinates, and the abstract held to the
+# final layout
+PIN_TABLE := $(HANDOFF_DIR)/$(DESIGN_NAME)_pins.csv
+ABSTRACT_REPORT := $(REPORT_DIR)/abstract_check.rpt
+handoff: $(PIN_TABLE) $(ABSTRACT_REPORT)
+
+$(STAMPS)/pin_table: flow/pin_order.py $(PIN_ORDER) $(FINAL).odb
+$(PIN_TABLE): $(STAMPS)/pin_table $(HANDOFF_REPORT)
+	python3 flow/pin_order.py table --def $(FINAL).def --order $(PIN_ORDER) --out $@ 2>&1 | tee $(LOGS)/8_9_pin_table.log
+
+$(STAMPS)/abstract_check: flow/check_abstract.py flow/pin_order.py tools/abstract.mk $(FINAL).odb
+$(ABSTRACT_REPORT): $(STAMPS)/abstract_check $(HANDOFF_REPORT)
+	$(ABSTRACT_CHECK_RUN) flow/check_abstract.py --def $(FINAL).def --abstract $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) --plan $(PLAN_JSON) \
+	  --top $(DESIGN_NAME) --report $@.tmp 2>&1 | tee $(LOGS)/8_10_abstract_check.log
 	mv $@.tmp $@
 
 # Clock arrival at every sink and the utilization, one session for each
@@ -309,8 +327,8 @@ FORCE:
 clean:
 	rm -rf $(BUILD_DIR)
 
-# Equivalence and four-state reset checks
-include tools/eqcheck.mk tools/xcheck.mk
+# Equivalence, four-state reset and abstract checks
+include tools/eqcheck.mk tools/xcheck.mk tools/abstract.mk
 
 # The test command of the README
 .PHONY: ci
