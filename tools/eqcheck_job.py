@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--budget", type=int, required=True, help="wall seconds")
     parser.add_argument("--report", required=True)
     parser.add_argument("--log", required=True)
+    parser.add_argument("--trace", help="waves of a difference")
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
@@ -69,6 +70,8 @@ def main():
         "report_json: '%s'" % args.report,
         "log_file: '%s'" % args.log,
     ]
+    if args.trace:
+        lines.append("trace_vcd: '%s'" % args.trace)
     with open(args.output, "w") as job:
         job.write("\n".join(lines) + "\n")
 
