@@ -293,6 +293,39 @@ route_check: $(REPORT_DIR)/routed_layout.rpt $(ROUTED_TIMING)
 route_check_test:
 	python3 -m pytest -q -p no:cacheprovider tests/test_check_routed.py
 
+# The floorplan check, the scan shift simulation and the four-state check, each
+# run on a copy of its input with one planted fault in a folder of its own. The
+# target passes only when all three checks fail and print the expected line.
+BAD_INPUTS_DIR ?= $(BUILD_DIR)/bad_inputs
+BAD_PIN := srs_tdata[0]
+BAD_SCAN_FLOPS := u_srs.ready_q$$_DFF_P_ u_acc.bank_wr_en[0]$$_DFF_P_
+BAD_RESET_FLOP := u_peak.res_tvalid$$_DFFE_PP_
+
+.PHONY: bad_inputs
+bad_inputs:
+	rm -rf $(BAD_INPUTS_DIR)
+	mkdir -p $(BAD_INPUTS_DIR)/pin/floorplan $(BAD_INPUTS_DIR)/scan_in/final $(BAD_INPUTS_DIR)/reset/synth
+	python3 tests/own_checks/bad_inputs.py pin --pin '$(BAD_PIN)' \
+	  --input $(BUILD_DIR)/3_3_detail_place.def --output $(BAD_INPUTS_DIR)/pin/3_3_detail_place.def
+	cp $(PLAN_JSON) $(BAD_INPUTS_DIR)/pin/floorplan/
+	! $(MAKE) --no-print-directory check BUILD_DIR=$(BAD_INPUTS_DIR)/pin \
+	  -o $(BAD_INPUTS_DIR)/pin/3_3_detail_place.odb > $(BAD_INPUTS_DIR)/pin.log 2>&1
+	grep -F 'FAIL  pins on their edges and layers: $(BAD_PIN) ' $(BAD_INPUTS_DIR)/pin.log
+
+	python3 tests/own_checks/bad_inputs.py scan_in --flops $(foreach flop,$(BAD_SCAN_FLOPS),'$(flop)') \
+	  --input $(FINAL).v --output $(BAD_INPUTS_DIR)/scan_in/final/$(DESIGN_NAME).v
+	cp $(BUILD_DIR)/3_2_scan_chains.chains $(BAD_INPUTS_DIR)/scan_in/
+	! $(MAKE) --no-print-directory scan_sim BUILD_DIR=$(BAD_INPUTS_DIR)/scan_in \
+	  -o $(BAD_INPUTS_DIR)/scan_in/final/$(DESIGN_NAME).odb > $(BAD_INPUTS_DIR)/scan_in.log 2>&1
+	grep -E 'chain (2|3) fails the shift' $(BAD_INPUTS_DIR)/scan_in.log
+
+	python3 tests/own_checks/bad_inputs.py reset --flops '$(BAD_RESET_FLOP)' \
+	  --input $(NETLIST) --output $(BAD_INPUTS_DIR)/reset/synth/$(DESIGN_NAME).v
+	! $(MAKE) --no-print-directory xcheck BUILD_DIR=$(BAD_INPUTS_DIR)/reset \
+	  -o $(BAD_INPUTS_DIR)/reset/synth/$(DESIGN_NAME).v > $(BAD_INPUTS_DIR)/reset.log 2>&1
+	grep -E 'control output res_tvalid: unknown in [1-9]' $(BAD_INPUTS_DIR)/reset.log
+	@echo "bad_inputs: the three checks failed on their planted faults"
+
 # Everything, the project's own checks, then the sign-off command. Its output
 # stays in its log, and only SIGNOFF PASS as its last line passes.
 SIGNOFF_OUT ?= $(BUILD_DIR)/../signoff/$(DESIGN_NAME)

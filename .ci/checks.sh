@@ -39,7 +39,9 @@ step early signoff run signoff/aoa.toml --early build/aoa/3_3_detail_place.def -
 step route make final scan_sim NUM_THREADS="$threads"
 step routed-gate make route_check NUM_THREADS="$threads"
 step equivalence make equivalence NUM_THREADS="$threads"
+step equivalence-fault make equivalence_fault NUM_THREADS="$threads"
 step xcheck make xcheck NUM_THREADS="$threads"
+step bad-inputs make bad_inputs NUM_THREADS="$threads"
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
