@@ -314,10 +314,10 @@ bad_inputs:
 
 	python3 tests/own_checks/bad_inputs.py scan_in --flops $(foreach flop,$(BAD_SCAN_FLOPS),'$(flop)') \
 	  --input $(FINAL).v --output $(BAD_INPUTS_DIR)/scan_in/final/$(DESIGN_NAME).v
-	cp $(BUILD_DIR)/3_2_scan_chains.chains $(BAD_INPUTS_DIR)/scan_in/
+	cp $(BUILD_DIR)/4_1_cts.chains $(BAD_INPUTS_DIR)/scan_in/
 	! $(MAKE) --no-print-directory scan_sim BUILD_DIR=$(BAD_INPUTS_DIR)/scan_in \
 	  -o $(BAD_INPUTS_DIR)/scan_in/final/$(DESIGN_NAME).odb > $(BAD_INPUTS_DIR)/scan_in.log 2>&1
-	grep -E 'chain (2|3) fails the shift' $(BAD_INPUTS_DIR)/scan_in.log
+	grep -E 'chain [0-9]+ fails the shift' $(BAD_INPUTS_DIR)/scan_in.log
 
 	python3 tests/own_checks/bad_inputs.py reset --flops '$(BAD_RESET_FLOP)' \
 	  --input $(NETLIST) --output $(BAD_INPUTS_DIR)/reset/synth/$(DESIGN_NAME).v

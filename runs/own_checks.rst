@@ -8,7 +8,9 @@ inputs are those of route-2 (commit 1238bc9), copied from the build into a
 scratch build folder. ``tests/own_checks/bad_inputs.py`` writes the faulty
 copies, and ``make bad_inputs`` repeats all three runs in
 ``$(BUILD_DIR)/bad_inputs``. It passes only when each check fails and prints
-the line that names the planted fault, and it took 7 s.
+the line that names the planted fault, and it took 7 s. The two flops whose
+scan inputs it swaps head chains 2 and 3 on route-2. Later layouts order the
+chains after the clock tree, so the target accepts a failure of any chain.
 
 .. list-table::
    :header-rows: 1
