@@ -35,7 +35,9 @@ Each was compared with the frozen RTL in two ways, in a scratch folder.
   last beat on dsp_cov and every reg_ack, with its time and data. The bench
   was built from the mutants check's own mutated RTL and ran all twelve
   runs with no mutant and with each survivor on. Events before 10 ns, while
-  the reset has not yet acted, were left out.
+  the reset has not yet acted, were left out. With mutant 15 the random
+  start state differs and gave a reg_ack at 6 ns in every run, before the
+  register reset had taken effect.
 * The equivalence check compared the final netlist with the mutated RTL,
   from both resets held for 24 ticks of each clock. The same job with the
   frozen RTL proved the two equal in 31 s, so a difference or a missing
@@ -51,7 +53,8 @@ Each was compared with the frozen RTL in two ways, in a scratch folder.
      - identical in all twelve, times and data
      - no answer at the 300 s budget
    * - 15
-     - times differ in all twelve, data differ in framing and resets
+     - times differ in three (cases, framing, resets), data differ in
+       framing and resets
      - not equivalent, trace of 59 ticks (101 s)
    * - 99
      - times differ in nine, data differ in framing
