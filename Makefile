@@ -218,6 +218,34 @@ $(HANDOFF_REPORT): $(STAMPS)/handoff
 	done 2>&1 | tee $(LOGS)/8_2_handoff_check.log
 	mv $@.tmp $@
 
+# Timing models against flat timing of the hand-off netlist on its parasitics,
+# port by port, in each mode and corner: with ideal ports, as the models were
+# written, and with the SDC's driving cells. Open items are in signoff/pending.
+MODEL_CHECK_DIR := $(BUILD_DIR)/model_check
+MODEL_CHECK_REPORT := $(REPORT_DIR)/handoff_models.rpt
+MODEL_CHECK_RUNS := $(foreach mode,func shift,$(foreach corner,$(REPORT_CORNERS),$(foreach drive,ideal driven,$(mode)_$(corner)_$(drive))))
+
+.PHONY: model_check
+model_check: $(MODEL_CHECK_REPORT)
+
+$(STAMPS)/model_check: flow/model_timing.tcl flow/check_models.py signoff/pending constraints/shift.sdc $(COMMON) \
+  $(HANDOFF_REPORT)
+$(MODEL_CHECK_REPORT): $(STAMPS)/model_check
+	rm -rf $(MODEL_CHECK_DIR) $@
+	mkdir -p $(MODEL_CHECK_DIR)
+	for run in $(MODEL_CHECK_RUNS); do \
+	  read mode corner drive <<< "$${run//_/ }"; \
+	  for side in flat model; do \
+	    COMPARE_SIDE=$$side COMPARE_MODE=$$mode COMPARE_CORNER=$$corner COMPARE_DRIVE=$$drive \
+	      COMPARE_SDC=constraints/$$mode.sdc COMPARE_LIB=$(HANDOFF_DIR)/$(DESIGN_NAME)_$$corner.lib \
+	      COMPARE_REPORT=$(MODEL_CHECK_DIR)/$${side}_$$run.txt $(PNR_RUN) flow/model_timing.tcl || exit 1; \
+	  done; \
+	done 2>&1 | tee $(LOGS)/8_7_model_timing.log
+	python3 flow/check_models.py --pending signoff/pending --out $@.tmp \
+	  $(foreach run,$(MODEL_CHECK_RUNS),--pair $(MODEL_CHECK_DIR)/flat_$(run).txt $(MODEL_CHECK_DIR)/model_$(run).txt) \
+	  2>&1 | tee $(LOGS)/8_8_model_check.log
+	mv $@.tmp $@
+
 # Clock arrival at every sink and the utilization, one session for each corner
 CLOCK_REPORT := $(REPORT_DIR)/clock_report.rpt
 clock_report: $(CLOCK_REPORT)
@@ -290,7 +318,7 @@ route_check_test:
 # stays in its log, and only SIGNOFF PASS as its last line passes.
 SIGNOFF_OUT ?= $(BUILD_DIR)/../signoff/$(DESIGN_NAME)
 .NOTPARALLEL: signoff
-signoff: all handoff scan_sim xcheck clock_report route_check_test route_check equivalence
+signoff: all handoff model_check scan_sim xcheck clock_report route_check_test route_check equivalence
 	@mkdir -p $(LOGS)
 	signoff run signoff/aoa.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) > $(LOGS)/9_1_signoff.log 2>&1; \
 	  last=$$(tail -n 1 $(LOGS)/9_1_signoff.log); \
