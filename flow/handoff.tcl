@@ -19,6 +19,14 @@ foreach view $::env(HANDOFF_VIEWS) {
       write_spef $out/${design}_$corner.spef
     }
     model {
+      # A driving cell of the clock port can enter every arc of the model, so
+      # its SDC must have none.
+      set sdc [open $::env(SDC_FILE)]
+      set driven [regexp -line {^\s*set_driving_cell} [read $sdc]]
+      close $sdc
+      if {$driven} {
+        error "handoff: $::env(SDC_FILE) sets driving cells, which the timing model must be written without"
+      }
       write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
     }
     netlist {
