@@ -8,49 +8,67 @@ spectrum over a 32 x 16 manifold that software loads through the register
 port, and returns one 64-bit result word per UE.
 It is one flat ASAP7 hard macro of 308.88 x 154.44 um with 19 SRAMs, on two
 asynchronous clocks, clk at 1.41 GHz and reg_clk at 200 MHz. The block is
-not signed off yet, and what is still open is listed at the end.
+signed off: the sign-off command gave SIGNOFF PASS on route-2, the layout
+built from commit 1238bc9 with the RTL frozen at 86ec054
+(*Sign-off run at RTL freeze*).
 
-Every figure names its source. route-1 is the first run of the whole flow to
-a GDS, recorded in *Broadcloth-AOA physical design*, section *Results of
-route-1*. Figures marked *final layout* or *final timing* were read from
-``build/aoa/final/aoa.def`` and from the timing reports in
-``build/aoa/reports/`` of a build with route-1's netlist (71,162 cells) and
-route-1's slacks.
+Every figure names the run that made it. route-2 is the layout at RTL
+freeze, signoff_2 the sign-off run on it, and handoff_models the comparison
+of the timing models with flat timing of route-2
+(*Hand-off timing models against flat timing*). route-1 is the first layout
+to a GDS (*Broadcloth-AOA physical design*, section *Results of route-1*).
+Figures that still come from route-1 are marked so, and all of them are to
+be read again from the released layout.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views below to ``build/aoa/handoff/`` and reads
-each one back (the abstract, every timing model, the parasitics on the
-netlist and every SDC). The timing models have not been compared with flat
-timing of the block, so the figures in these notes come from the layout and
-the block's own timing reports.
+``make handoff`` writes the views below to ``build/aoa/handoff/`` from the
+final database, one session of the router for each corner and view, and
+reads each one back in fresh sessions. ``make model_check`` then compares
+the timing models with flat timing of the netlist.
 
 .. list-table::
    :header-rows: 1
 
    * - file
      - view
+     - how it is made
+     - how it is read back
    * - aoa.lef
-     - abstract of the block for placement and routing
+     - abstract for placement and routing
+     - written from the final database, with the M7 band blockages taken out
+       of the session's copy
+     - class BLOCK and outline, every signal pin on M4, M5 or M6 at the edge,
+       supply pins on M9 only, no obstruction inside an M7 band
    * - aoa_slow.lib, aoa_typical.lib, aoa_fast.lib
-     - timing models at the SS, TT and FF corners
+     - timing models at SS, TT and FF
+     - one session a corner, on parasitics extracted in that session, from
+       the functional SDC without set_driving_cell
+     - every pin of the abstract present, and every arc compared with flat
+       timing (below)
    * - aoa_slow.spef, aoa_typical.spef, aoa_fast.spef
-     - parasitics of the routed block at the same three corners
+     - parasitics of the routed block
+     - extracted in the session of each corner
+     - read onto the netlist, every driver with loads annotated
    * - aoa.v, aoa_pg.v
      - final netlist, without and with supply pins
-   * - aoa_func_slow.sdc, aoa_func_typical.sdc, aoa_func_fast.sdc,
-       aoa_shift_slow.sdc, aoa_shift_typical.sdc, aoa_shift_fast.sdc
-     - the block's constraints in the functional and the scan shift mode,
-       written after the clock tree at each corner, since each port delay
-       already names the register whose clock arrival it follows
+     - written from the final database
+     - linked against the kit's cells and the SRAM views
+   * - aoa_func_slow.sdc and the five other mode and corner files
+     - the block's constraints in the functional and the shift mode
+     - written after the clock tree at each corner, since each port budget
+       counts from the register nearest the mean clock arrival
+     - each read as a mode of its own, without a warning
    * - aoa.gds
      - layout
-
-The SRAMs are the platform's fakeram_256x128 and fakeregfile_128x64. The
-platform gives them no layout, so they are empty cells in aoa.gds, and they
-have a single timing view, which every corner uses. In the block's own
-timing their arcs carry a derate of 10% instead of 5% for that reason.
+     - the final GDS, copied
+     - judged by the sign-off run (DRC on a sample of windows)
+   * - pin order
+     - every port with its edge, layer and coordinates
+     - ``flow/pin_order.csv``, a project source, shipped with the
+       coordinates of the final layout
+     - against the abstract
 
 Outline and pins
 ----------------
@@ -66,7 +84,7 @@ Outline and pins
      - final layout, DIEAREA
    * - core
      - (2.16, 2.16) to (306.72, 152.28) um
-     - floorplan of route-1
+     - floorplan (route-1)
    * - signal layers
      - M1 to M7
      - the specification
@@ -112,7 +130,11 @@ north on the side edges and west to east on the north edge.
      - M5
      - x = 178.81 to 294.54
 
-Source: final layout, PINS. The south edge has no pins. The port list and
+Source: final layout of route-1, PINS. The clock and reset pins stand at
+the same places in route-2. The south edge has no pins. The pin order is a
+project source, ``flow/pin_order.csv``: one row for each port, in the order
+of its edge, and ``make handoff`` ships it with the coordinates of the final
+layout beside the abstract. The port list and
 the meaning of each port are in *Broadcloth-AOA interface*, section *Ports*.
 
 Power
@@ -144,8 +166,11 @@ through stacks to their M4 pins. The grid is described in *Broadcloth-AOA
 specification*, section *Floorplan*.
 
 The specification allows a static drop of 3% on each rail inside the block.
-IR drop has not been analysed, and no power figure of the block has been
-measured.
+The sign-off run signoff_2 measured a static drop of 2.42% (17.0 mV) on
+VDD and on VSS, at 163.5 mW at TT on the workload run, 150.0 mW of it in the
+SRAMs. The drop was fed over the 44 M9 strap pins of each rail as ideal
+supplies, so the top's own drop to those pins adds to it, and the SRAMs'
+power is an estimate from their Liberty and the specification's figures.
 
 M7 bands for the fronthaul bus
 ------------------------------
@@ -163,10 +188,10 @@ block routes nothing in them, not even power.
    * - bands
      - 23, at x = 0.368 + 13.824 k to 4.976 + 13.824 k um, the last cut by
        the east edge at 308.88 um
-     - floorplan of route-1, final layout blockages
+     - floorplan and final layout blockages (route-1)
    * - band width
      - 4.608 um, 72 tracks of 64 nm
-     - floorplan of route-1
+     - floorplan (route-1)
    * - tracks in the bands
      - 1,652 of the block's 4,826 vertical M7 tracks
      - counted from the final layout's M7 tracks and the bands
@@ -200,34 +225,36 @@ Clocks
      - 10 ns
      - 300 / 8 ps
 
-Source: the functional and shift constraints (``constraints/func.sdc``,
-``constraints/shift.sdc``), pins from the final layout. The two clocks are
-unrelated. Their crossings inside the block are bounded to one core period
-and carry no hold check.
+Source: the functional and shift constraints, pins from the final layout
+(route-2). The two clocks are unrelated. Their crossings inside the block are
+bounded to one core period and carry no hold check.
 
-The insertion delays below are the network latency from the clock pin to
-the registers and SRAM clock pins, early and late derates included.
+The insertion delays below run from the clock pin to the flops and SRAM
+clock pins, earliest with the early derate and latest with the late one,
+with the mean of all sinks.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - clk
-     - reg_clk
+     - clk, earliest / mean / latest
+     - reg_clk, earliest / mean / latest
    * - SS
-     - 229.3 to 314.4 ps
-     - 203.2 to 246.2 ps
+     - 227.9 / 267.7 / 333.8 ps
+     - 180.5 / 198.7 / 214.8 ps
    * - TT
-     - 166.4 to 231.3 ps
-     - 149.5 to 190.7 ps
+     - 168.2 / 201.3 / 247.5 ps
+     - 136.5 / 149.9 / 163.4 ps
    * - FF
-     - 131.2 to 184.8 ps
-     - 118.7 to 156.8 ps
+     - 132.6 / 164.2 / 201.5 ps
+     - 109.6 / 122.3 / 134.3 ps
 
-Source: final timing, functional mode, clock reports of each corner. The
-latest clk pins are those of the SRAMs. For the clk registers alone,
-route-1 gives an arrival of 251 to 287 ps (mean 264 ps) at SS
-(*Broadcloth-AOA physical design*, section *Clock trees*).
+Source: the clock report of route-2, functional mode, one session a corner.
+The timing models give the clock tree delay without derates: clk 230.45 to
+307.26 ps and reg_clk 178.88 to 191.73 ps at SS, clk 135.33 to 187.19 ps and
+reg_clk 110.35 to 122.27 ps at FF (handoff_models, rising edge). A top that
+balances its tree against these figures should allow for the block's 5%
+derate on top of them, about 15 ps at SS.
 
 Resets
 ------
@@ -305,11 +332,85 @@ that a BUFx2_ASAP7_75t_R drives every input and that every output sees
 through a few gates, so no path runs from an input to an output
 (*Broadcloth-AOA interface*, section *Ports*).
 
-In route-1 the functional mode met setup with +2.1 ps at SS and hold with
-+9.8 ps at FF, and the shift mode met setup with +72.8 ps at SS, all on the
-extracted routes. In route-2, the layout at RTL freeze, the sign-off run
-read +7.6 ps of setup at SS and +8.1 ps of hold at FF over both modes, and
-18.5 ps of skew at the port registers.
+The sign-off run signoff_2 read +7.6 ps of setup at SS and +8.1 ps of hold
+at FF over both modes on route-2, and 18.5 ps of skew at the port registers.
+
+The timing models give the arcs below, at zero input slew and a 10 fF load,
+with the clock at the block's pin. A setup arc is the time before that edge
+by which the input must be stable (negative: it may come after the edge),
+a hold arc the time after it for which the input must stay. The
+clock-to-output times include the block's 5% derate, which the models leave
+to the reader (see below). The last column is the worst difference from flat
+timing of the netlist on the same parasitics, over both modes and every
+port of the group, with ideal ports (handoff_models).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup (ps), SS / FF
+     - hold (ps), SS / FF
+     - clock to output (ps), SS / FF
+     - model against flat
+   * - srs\_
+     - -75.4 to 77.8 / -70.5 to 38.4
+     - 122.8 to 187.6 / 75.0 to 129.5
+     - 409.6 to 494.6 / 235.8 to 277.2
+     - 0.18 ps
+   * - dsp_cov\_
+     - -32.0 / -31.8
+     - 192.8 / 123.3
+     - 370.0 to 500.3 / 219.3 to 284.0
+     - 0.49 ps
+   * - dsp_inv\_
+     - -81.6 to -6.3 / -69.5 to -29.6
+     - 136.4 to 181.1 / 108.8 to 125.5
+     - 378.1 to 460.0 / 223.4 to 261.2
+     - 0.34 ps
+   * - res\_
+     - 40.1 / 3.4
+     - 190.5 / 128.6
+     - 376.9 to 507.6 / 213.4 to 275.8
+     - 0.47 ps
+   * - reg\_
+     - -43.0 to 289.6 / -38.8 to 122.4
+     - -70.6 to 129.5 / -19.3 to 82.7
+     - 425.2 to 654.1 / 242.4 to 331.8
+     - 0.76 ps
+   * - scan\_
+     - -85.6 to -26.9 / -77.1 to -47.8
+     - 123.9 to 191.5 / 86.6 to 128.0
+     - 358.3 to 515.1 / 192.7 to 297.9
+     - 0.50 ps
+   * - rst_n, reg_rst_n
+     - -187.8 to -103.1 / -115.9 to -79.2
+     - none
+     - none
+     - 0.00 ps
+
+Source: handoff_models, functional model of each corner. One functional
+model serves both modes: in the shift mode it matched flat timing as
+closely. With a BUFx2 driving every input, six reg_wdata bits and rst_n
+differ from flat timing by up to 7.1 ps, because their port wires of 13 to
+15 fF enter the model as pin capacitance. Those seven are open items.
+
+Reading the models
+------------------
+
+- The setup and hold arcs carry the block's on-chip derates. The
+  clock-to-output and clock tree arcs do not, so the top must derate the
+  model's delays by 0.95 early and 1.05 late, as the block's constraints do,
+  and must not derate its checks.
+- The block bounds rst_n and reg_rst_n by one core period from the port,
+  ignoring the clock latency. A Liberty arc cannot say that, so the models
+  give each reset a setup arc to its clock at the block's pin, latency
+  included. Time the resets into the block against that arc, not with the
+  block's own bound, which read rst_n 255 ps better than flat timing at SS.
+- The model writer leaves out the exceptions that name a target clock (the
+  crossing bounds and their hold false paths), so the models can be tighter
+  than the block there. No port showed a difference.
+- Each model was written in a session of its own corner, from the functional
+  SDC without set_driving_cell, and ``make handoff`` refuses an SDC with one.
 
 Modes and scan
 --------------
@@ -339,9 +440,9 @@ length delivers its bits inverted.
      - reg_clk
      - 81
 
-Source: final layout, chain lengths. A shift simulation of the final
-netlist passed 256 random bits through every chain in route-1 (16 of 16
-chains). No test patterns have been generated, so fault coverage is not
+Source: final layout of route-1, chain lengths. The shift simulation of
+the final netlist passed through all 16 chains on route-2 (``make
+scan_sim``). No test patterns have been generated, so fault coverage is not
 known.
 
 What the top must provide
@@ -362,13 +463,16 @@ What the top must provide
 - The fronthaul bus on M7 inside the bands only, and the supply on the M9
   straps.
 
-Open items
-----------
+What was not checked
+--------------------
 
-- ``make handoff`` reads every view back, but the timing models have not
-  been compared with flat timing of the block, and the abstract's pins have
-  not been compared with the DEF.
-- The sign-off run of route-2 passed. Its IR drop (2.42% on each rail) was
-  fed over the block's M9 pins as ideal supplies, so the top's own drop adds
-  to it, and the SRAMs' power and timing are estimates from their typical
-  views.
+- The SRAMs have typical timing views only, which every corner uses with a
+  10% derate, and their power and the drop are estimates.
+- DRC ran on 100 of the die's 496 windows (signoff_2). The kit has no
+  antenna rules and no LVS deck.
+- Equivalence of the final netlist with the RTL holds scan_en at 0. The scan
+  path rests on the shift simulation, which is no fault test.
+- The timing models were compared with flat timing at one point of their
+  tables (zero slew, 10 fF) and at a BUFx2 drive. Their minimum period,
+  pulse widths and pin capacitances were not compared.
+- The drop of 2.42% was fed over the block's M9 pins as ideal supplies.
