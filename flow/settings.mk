@@ -7,8 +7,11 @@ export PLACE_SITE = asap7sc7p5t
 export VT_LIST = L R
 
 # Cells kept out of synthesis and repair: DFFHQx4 and the other plain flops
-# without a scan twin, latches, and the weakest sizes
-export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFL* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+# without a scan twin, latches, and the weakest sizes. The DC clock gates
+# need about 31 ps more enable setup at SS than the plain ones, which the
+# tree's sizing chose for 130 of the 176 gates, and a port that drives a gate
+# enable then missed by 6 ps (route_4).
+export DONT_USE_CELLS = DFFHQx4_ASAP7_75t_* DFFL* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_ASAP7*
 
 # Floorplan
 export CORE_UTILIZATION = 63
