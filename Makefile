@@ -34,14 +34,14 @@ MACRO_LEFS := $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakere
 COMMON := flow/load.tcl flow/save.tcl flow/settings.mk $(SDC_FILE)
 
 .PHONY: all synth floorplan place cts global_route route final check picture scan_sim clean FORCE
-all: place check picture final scan_sim handoff clock_report units_picture design_mix
+all: place check picture final scan_sim handoff clock_report units_picture design_mix hold_cells
 
 synth: $(NETLIST)
 floorplan: $(BUILD_DIR)/2_4_pdn.odb
 place: $(BUILD_DIR)/3_3_detail_place.odb $(REPORT_DIR)/place_setup.rpt
 cts: $(BUILD_DIR)/4_2_repair_timing.odb
 global_route: $(BUILD_DIR)/5_1_global_route.odb
-route: $(BUILD_DIR)/5_3_repair_routed.odb
+route: $(BUILD_DIR)/5_4_eco.odb
 final: $(FINAL).odb $(FINAL).gds $(REPORT_DIR)/func_summary.rpt $(REPORT_DIR)/shift_summary.rpt \
   $(BUILD_DIR)/$(DESIGN_NAME)_route.png
 scan_sim: $(BUILD_DIR)/scan_sim/passed
@@ -125,9 +125,14 @@ $(STAMPS)/repair_routed: flow/repair_routed.tcl $(COMMON) $(BUILD_DIR)/5_2_detai
 $(BUILD_DIR)/5_3_repair_routed.odb: $(STAMPS)/repair_routed
 	INPUT_DB=$(BUILD_DIR)/5_2_detail_route.odb OUTPUT_DB=$@ $(PNR_RUN) flow/repair_routed.tcl 2>&1 | tee $(LOGS)/5_3_repair_routed.log
 
-$(STAMPS)/fill: flow/fill.tcl $(COMMON) $(BUILD_DIR)/5_3_repair_routed.odb
+# ECO: hold buffers that setup cannot afford, taken off and routed again
+$(STAMPS)/eco: flow/eco.tcl $(COMMON) $(BUILD_DIR)/5_3_repair_routed.odb
+$(BUILD_DIR)/5_4_eco.odb: $(STAMPS)/eco
+	INPUT_DB=$(BUILD_DIR)/5_3_repair_routed.odb OUTPUT_DB=$@ $(PNR_RUN) flow/eco.tcl 2>&1 | tee $(LOGS)/5_4_eco.log
+
+$(STAMPS)/fill: flow/fill.tcl $(COMMON) $(BUILD_DIR)/5_4_eco.odb
 $(BUILD_DIR)/6_1_fill.odb: $(STAMPS)/fill
-	INPUT_DB=$(BUILD_DIR)/5_3_repair_routed.odb OUTPUT_DB=$@ $(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOGS)/6_1_fill.log
+	INPUT_DB=$(BUILD_DIR)/5_4_eco.odb OUTPUT_DB=$@ $(PNR_RUN) flow/fill.tcl 2>&1 | tee $(LOGS)/6_1_fill.log
 
 $(STAMPS)/final: flow/final.tcl $(COMMON) $(BUILD_DIR)/6_1_fill.odb $(BUILD_DIR)/4_1_cts.odb
 $(FINAL).odb: $(STAMPS)/final
@@ -307,6 +312,18 @@ $(DESIGN_MIX): flow/design_mix.py flow/netlist.py $(FINAL).odb $(BUILD_DIR)/4_1_
 	  --out $@.tmp 2>&1 | tee $(LOGS)/8_7_design_mix.log
 	mv $@.tmp $@
 
+# Hold buffers of the final netlist by the class of path they sit on
+HOLD_CELLS := $(REPORT_DIR)/hold_cells.rpt
+.PHONY: hold_cells
+hold_cells: $(HOLD_CELLS)
+
+$(STAMPS)/hold_cells: flow/hold_cells.py flow/netlist.py $(FINAL).odb
+$(HOLD_CELLS): $(STAMPS)/hold_cells
+	@mkdir -p $(LOGS) $(REPORT_DIR)
+	python3 flow/hold_cells.py --netlist $(FINAL).v --lef $(CELL_LEFS) $(MACRO_LEFS) --out $@.tmp \
+	  2>&1 | tee $(LOGS)/8_11_hold_cells.log
+	mv $@.tmp $@
+
 # Routed-design gate: layout figures of the final database, and timing in each
 # mode at each corner, held against the open items of signoff/pending
 ROUTED_MODES := func shift
@@ -372,16 +389,26 @@ bad_inputs:
 	grep -E 'control output res_tvalid: unknown in [1-9]' $(BAD_INPUTS_DIR)/reset.log
 	@echo "bad_inputs: the three checks failed on their planted faults"
 
-# Everything, the project's own checks, then the sign-off command. Its output
-# stays in its log, and only SIGNOFF PASS as its last line passes.
+# Everything, the sign-off command, then the project's own checks. The
+# command's output stays in its log, and only SIGNOFF PASS as its last line
+# passes. The own checks all run, whatever the command or one of them gives,
+# and the target fails if any of them failed.
 SIGNOFF_OUT ?= $(BUILD_DIR)/../signoff/$(DESIGN_NAME)
+OWN_CHECKS := check picture scan_sim handoff model_check xcheck clock_report units_picture design_mix hold_cells \
+  route_check_test route_check equivalence
 .NOTPARALLEL: signoff
-signoff: all handoff model_check scan_sim xcheck clock_report route_check_test route_check equivalence
+signoff: final
 	@mkdir -p $(LOGS)
 	signoff run signoff/aoa.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) > $(LOGS)/9_1_signoff.log 2>&1; \
 	  last=$$(tail -n 1 $(LOGS)/9_1_signoff.log); \
 	  echo "sign-off: $$last (log in $(LOGS)/9_1_signoff.log)"; \
-	  case "$$last" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac
+	  case "$$last" in "SIGNOFF PASS"*) verdict=0 ;; *) verdict=1 ;; esac; \
+	  failed=""; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(LOGS)/9_2_$$check.log 2>&1 || failed="$$failed $$check"; \
+	  done; \
+	  echo "own checks that failed:$${failed:- none} (logs in $(LOGS)/9_2_*.log)"; \
+	  [ $$verdict -eq 0 ] && [ -z "$$failed" ]
 
 FORCE:
 
