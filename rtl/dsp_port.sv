@@ -91,6 +91,7 @@ module dsp_port
   logic high_last;
   logic [HALF_BITS-1:0] low_data;
   logic [HALF_BITS-1:0] high_data;
+  logic out_clk;
   logic pair_clk;
 
   // Outstanding pulls, oldest first
@@ -114,6 +115,8 @@ module dsp_port
   logic head_pop;
   logic head_load;
   logic skid_load;
+  logic head_clk;
+  logic skid_clk;
   ret_state_t ret_state;
   logic [6:0] ret_beat;
   logic [6:0] write_beat;
@@ -205,14 +208,9 @@ module dsp_port
     high_last <= (expect_addr[5:0] == 6'd63);
   end
 
-  // Output register. dsp_cov_tready reaches only the load enable of the
-  // data register and the control registers below, and never a data select.
-  // tlast is a control register with a reset, so it is never unknown after
-  // one. The data register takes a load enable rather than a clock gate: a
-  // gate for its 256 registers is clocked ahead of them by the depth of its
-  // own branch of the tree, about 130 ps at SS, which the port's budget
-  // cannot give to an enable that follows dsp_cov_tready in the same cycle
-  // (routed setup at SS -14.5 ps on the gate's enable, route_5).
+  // Output register. dsp_cov_tready reaches only the enable of its clock
+  // gate and the control registers below, and never a data select. tlast
+  // is a control register with a reset, so it is never unknown after one.
   assign out_free = ~dsp_cov_tvalid | dsp_cov_tready;
   assign out_next = low_valid | high_valid | accept;
   assign out_load = out_free & out_next;
@@ -237,15 +235,20 @@ module dsp_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      if (low_valid) begin
-        dsp_cov_tdata <= low_data;
-      end else if (high_valid) begin
-        dsp_cov_tdata <= high_data;
-      end else begin
-        dsp_cov_tdata <= cov_rd_capture[3:0];
-      end
+  clock_gate u_out_gate (
+    .clk(clk),
+    .enable(out_load),
+    .test_enable(test_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (low_valid) begin
+      dsp_cov_tdata <= low_data;
+    end else if (high_valid) begin
+      dsp_cov_tdata <= high_data;
+    end else begin
+      dsp_cov_tdata <= cov_rd_capture[3:0];
     end
   end
 
@@ -317,19 +320,26 @@ module dsp_port
     end
   end
 
-  // The head and skid registers take load enables rather than clock gates,
-  // since their enables follow dsp_inv_tvalid in the same cycle (see the
-  // output register).
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head <= skid_valid ? skid : port_beat;
-    end
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(test_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= skid_valid ? skid : port_beat;
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid <= port_beat;
-    end
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(test_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= port_beat;
   end
 
   // Return check on the first beat, against the oldest outstanding pull.

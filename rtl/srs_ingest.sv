@@ -48,6 +48,8 @@ module srs_ingest
   logic head_pop;
   logic head_load;
   logic skid_load;
+  logic head_clk;
+  logic skid_clk;
 
   // Framing state
   logic [1:0] beat_count;
@@ -88,21 +90,26 @@ module srs_ingest
     end
   end
 
-  // The head and skid registers take load enables rather than clock gates.
-  // Their enables follow srs_tvalid in the same cycle, and a gate for their
-  // 297 registers is clocked ahead of them by the depth of its own branch of
-  // the tree, up to 180 ps at SS, which the port's budget cannot give
-  // (routed setup at SS -11.5 ps on the skid gate's enable, route_5).
-  always_ff @(posedge clk) begin
-    if (head_load) begin
-      head <= skid_valid ? skid : port_beat;
-    end
+  clock_gate u_head_gate (
+    .clk(clk),
+    .enable(head_load),
+    .test_enable(test_en),
+    .gated_clk(head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= skid_valid ? skid : port_beat;
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_load) begin
-      skid <= port_beat;
-    end
+  clock_gate u_skid_gate (
+    .clk(clk),
+    .enable(skid_load),
+    .test_enable(test_en),
+    .gated_clk(skid_clk)
+  );
+
+  always_ff @(posedge skid_clk) begin
+    skid <= port_beat;
   end
 
   // Group framing
