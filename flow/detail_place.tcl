@@ -5,23 +5,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # A buffer at every port, as the sign-off rules ask of each port that switches
 buffer_ports
 
-# The port buffers stay in place through every repair. Rebuffered near their
-# loads, some inputs were left with up to 75 um of wire at the pin, which the
-# timing models take as pin capacitance, 7 ps off flat timing at a driven port.
-set clock_ports [list $::env(CORE_CLOCK_PORT) $::env(REGISTER_CLOCK_PORT)]
-set kept 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$bterm getSigType] ne "SIGNAL"} continue
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match BUF* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      incr kept
-    }
-  }
-}
-puts "detail place: $kept port buffers kept in place"
 estimate_parasitics -placement
 repair_design
 
