@@ -95,7 +95,10 @@ global_route -start_incremental
 # little later: of the sizes under which the register arrivals of the
 # clock still spread over no more than CTS_MAX_SKEW, the first that closes
 # every gate enable on the net is kept, or else the one with the most enable
-# slack. The smaller cell fits where the larger one stood.
+# slack. The step's measure of the spread read 2 ps under the clock report's
+# on the release layout before this margin (late arrivals of the registers
+# scaled back by the derate, and a routed repair after it), so it keeps 2 ps
+# below the setting. The smaller cell fits where the larger one stood.
 proc register_spread {clock} {
   set arrivals {}
   foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
@@ -117,7 +120,7 @@ proc enable_slack {gates} {
   return $worst
 }
 
-set skew_limit $::env(CTS_MAX_SKEW)
+set skew_limit [expr {$::env(CTS_MAX_SKEW) - 2.0}]
 set buffer_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set resized 0
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \

@@ -32,22 +32,60 @@ proc scan_loads {net} {
   list $found $visited
 }
 
-# The load on a net through which the chain's last stage reaches its scan output
-proc tail_load {net port} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getName] eq $port} {
-      return $bterm
+# The cell through which the chain's last stage reaches its scan output, as
+# the first of the cells on that way that serve nothing else: walking back
+# from the port, a buffer or inverter belongs to the way while its output
+# drives only the next cell of it. A cell on the way that also drives logic
+# stays with its flop. Returns that cell's input and the number of inverters
+# between the flop and it, which the new last stage must keep.
+proc tail_entry {port} {
+  global block
+  set net [[$block findBTerm $port] getNet]
+  set entry ""
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
     }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst [$iterm getInst]
-    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
-    if {[tail_load [[$inst findITerm Y] getNet] $port] ne ""} {
-      return $iterm
+    if {$driver eq ""} {
+      error "scan order: no driver on the way to $port"
     }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} break
+    set loads [llength [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]]
+    set ports [llength [$net getBTerms]]
+    # Only the next cell of the way, or the port alone, may load the output
+    if {($entry eq "" && ($loads != 0 || $ports != 1)) || ($entry ne "" && ($loads != 1 || $ports != 0))} break
+    set entry [$inst findITerm A]
+    set net [$entry getNet]
   }
-  return ""
+  if {$entry eq ""} {
+    error "scan order: $port is not driven through a buffer of its own"
+  }
+  # Inverters between the flop and the entry
+  set inverters 0
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDF* $master]} break
+    if {![regexp {^(BUF|HB|INV)} $master]} {
+      error "scan order: $master between the last flop and $port"
+    }
+    if {[string match INV* $master]} {
+      incr inverters
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  list $entry $inverters
 }
 
 proc leaf_net {inst} {
@@ -107,7 +145,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     error "scan chain $chain ends at [$target getName]"
   }
   set first_feed [[[lindex $order 0] findITerm SI] getNet]
-  set tail [tail_load $net $port]
+  lassign [tail_entry $port] tail tail_inverters
 
   # New order: heads first, then the flops grouped by leaf net
   set heads {}
@@ -134,6 +172,18 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$inst findITerm QN] getNet]
   }
   $tail disconnect
+  if {$tail_inverters % 2} {
+    # The way kept an odd number of inverters, which the new last stage
+    # gets as one inverter of its own beside the entry.
+    set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] scan_tail_inv_$chain]
+    set location [[$tail getInst] getLocation]
+    $inverter setLocation [lindex $location 0] [lindex $location 1]
+    $inverter setPlacementStatus PLACED
+    set inverted [odb::dbNet_create $block scan_tail_$chain]
+    [$inverter findITerm A] connect $net
+    [$inverter findITerm Y] connect $inverted
+    set net $inverted
+  }
   $tail connect $net
 
   lassign [chain_figures $order] before_crossings before_length
