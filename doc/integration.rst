@@ -7,18 +7,18 @@ Capon matrices to a DSP cluster for inversion, scans the Bartlett or Capon
 spectrum over a 32 x 16 manifold that software loads through the register
 port, and returns one 64-bit result word per UE.
 It is one flat ASAP7 hard macro of 308.88 x 154.44 um with 19 SRAMs, on two
-asynchronous clocks, clk at 1.41 GHz and reg_clk at 200 MHz. The block is
-signed off: the sign-off command gave SIGNOFF PASS on route-2, the layout
-built from commit 1238bc9 with the RTL frozen at 86ec054
-(*Sign-off run at RTL freeze*).
+asynchronous clocks, clk at 1.41 GHz and reg_clk at 200 MHz. It is not
+signed off: the first release build (release_a, commit 5d98b2e, RTL frozen
+at 86ec054) missed setup at SS by 7.4 ps on one clock gate enable that
+``dsp_cov_tready`` drives, and its netlist differed from the RTL on two
+points, which commit 1c9a29f fixes (*Release 1.0 sign-off run*). The layout before it, route-2
+(commit 1238bc9), gave SIGNOFF PASS (*Sign-off run at RTL freeze*).
 
-Every figure names the run that made it. route-2 is the layout at RTL
-freeze, signoff_2 the sign-off run on it, and handoff_models the comparison
-of the timing models with flat timing of route-2
-(*Hand-off timing models against flat timing*). route-1 is the first layout
-to a GDS (*Broadcloth-AOA physical design*, section *Results of route-1*).
-Figures that still come from route-1 are marked so, and all of them are to
-be read again from the released layout.
+Every figure names the run that made it. "release_a" is the layout of
+5d98b2e, and handoff_models the comparison of its timing models with flat
+timing (``make model_check`` on a copy of that build). route-1
+is the first layout to a GDS (*Broadcloth-AOA physical design*, section
+*Results of route-1*); figures that still come from route-1 are marked so.
 
 Hand-off views
 --------------
@@ -144,7 +144,7 @@ pins to it.
      - x = 178.81 to 294.54
 
 Source: final layout of route-1, PINS. The clock and reset pins stand at
-the same places in route-2. The south edge has no pins. The pin order is a
+the same places in release_a. The south edge has no pins. The pin order is a
 project source, ``flow/pin_order.csv``: one row for each port, in the order
 of its edge, and ``make handoff`` ships it with the coordinates of the final
 layout beside the abstract. The port list and
@@ -239,7 +239,7 @@ Clocks
      - 300 / 8 ps
 
 Source: the functional and shift constraints, pins from the final layout
-(route-2). The two clocks are unrelated. Their crossings inside the block are
+(release_a). The two clocks are unrelated. Their crossings inside the block are
 bounded to one core period and carry no hold check.
 
 The insertion delays below run from the clock pin to the flops and SRAM
@@ -253,21 +253,25 @@ with the mean of all sinks.
      - clk, earliest / mean / latest
      - reg_clk, earliest / mean / latest
    * - SS
-     - 227.9 / 267.7 / 333.8 ps
-     - 180.5 / 198.7 / 214.8 ps
+     - 315.3 / 355.0 / 396.5 ps
+     - 185.4 / 205.4 / 227.8 ps
    * - TT
-     - 168.2 / 201.3 / 247.5 ps
-     - 136.5 / 149.9 / 163.4 ps
+     - 231.2 / 261.4 / 297.5 ps
+     - 140.0 / 155.3 / 171.7 ps
    * - FF
-     - 132.6 / 164.2 / 201.5 ps
-     - 109.6 / 122.3 / 134.3 ps
+     - 183.1 / 208.8 / 242.2 ps
+     - 113.1 / 127.0 / 140.8 ps
 
-Source: the clock report of route-2, functional mode, one session a corner.
-The timing models give the clock tree delay without derates: clk 230.45 to
-307.26 ps and reg_clk 178.88 to 191.73 ps at SS, clk 135.33 to 187.19 ps and
-reg_clk 110.35 to 122.27 ps at FF (handoff_models, rising edge). A top that
-balances its tree against these figures should allow for the block's 5%
-derate on top of them, about 15 ps at SS.
+Source: the clock report of release_a, functional mode, one
+session a corner. The timing models give the clock tree delay without
+derates, at the smallest input slew and rising edge: clk 316.8 to 360.7 ps
+and reg_clk 183.8 to 204.4 ps at SS, clk 186.0 to 223.6 ps and reg_clk 114.0
+to 128.7 ps at FF (aoa_slow.lib and aoa_fast.lib of release_a). A top that balances its tree against these
+figures should allow for the block's 5% derate on top of them, about 18 ps
+at SS. The clk sinks of release_a spread over 31.2 ps at SS (the flow
+aims at 30 ps), and clk reaches the clock gates 80 ps ahead of the
+registers on average, up to 178 ps for the gates of the stream ports'
+registers.
 
 Resets
 ------
@@ -401,11 +405,15 @@ port of the group, with ideal ports (handoff_models).
      - none
      - 0.00 ps
 
-Source: handoff_models, functional model of each corner. One functional
-model serves both modes: in the shift mode it matched flat timing as
-closely. With a BUFx2 driving every input, six reg_wdata bits and rst_n
-differ from flat timing by up to 7.1 ps, because their port wires of 13 to
-15 fF enter the model as pin capacitance. Those seven are open items.
+Source: the models of route-2 against its flat timing (record *Hand-off
+timing models against flat timing*), functional model of each corner. One
+functional model serves both modes: in the shift mode it matched flat timing
+as closely. With a BUFx2 driving every input, some register port inputs
+differ from flat timing by more than the bar, because their port wires
+enter the model as pin capacitance: six reg_wdata bits and rst_n by up to
+7.1 ps on route-2, and two reg_addr and eleven reg_wdata bits by up to
+5.4 ps on release_a (``make model_check`` on a copy of that build). Those
+are open items in ``signoff/pending``.
 
 Reading the models
 ------------------

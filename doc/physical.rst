@@ -6,9 +6,11 @@ its eleven 256 x 128 SRAMs in one row along the south edge and the eight
 covariance register files in a row along the west half of the north edge.
 Everything else is logic. The floorplan is computed from the synthesized
 netlist by ``flow/floorplan.py`` and ``flow/pins.py``, so the sizes below
-follow the netlist when it changes. The figures in this document come from
+follow the netlist when it changes. Most figures in this document come from
 run route-1, the first run of the whole flow to a GDS (71,162 cells after
-synthesis, 17,065 of them registers).
+synthesis, 17,065 of them registers); the section *Results of
+release_a* gives those of the first release build (commit 5d98b2e), and the record *Clock
+spread, hold buffers and the routed closure after them* the layouts between.
 
 Outline
 -------
@@ -312,10 +314,21 @@ stages of the reset synchronizers (``*_rst_sync.stages*``) go to the head of
 their chain as well, so that no chain ends on a flop that samples an
 asynchronous signal.
 
+Once the tree is built, ``flow/scan_order.tcl`` stitches each chain again
+along the tree's leaf nets: a chain keeps its flops and its head stages, and
+takes the rest leaf net by leaf net in the order in which the stitch by
+location reached them. A scan link between flops of one leaf net needs no
+hold buffer, and the links between leaf nets fell from 6,854 to 1,041 for
+about 15 mm more of chain wire (run record *Clock spread, hold buffers and
+the routed closure after them*). The new order is written to
+``4_1_cts.chains``, which the final stage, the shift simulation and the
+design mix report read.
+
 scan_in[n] drives the SI of the first flop. The RTL ties every scan output
 low through a buffer, and the stitch moves that buffer's input from the tie
 cell to the QN of the last flop. The stitch records each chain's length in
-``3_2_scan_chains.chains``. The final stage traces the chains again through
+``3_2_scan_chains.chains``. The final stage traces the chains of
+``4_1_cts.chains`` again through
 buffers and inverters, and stops if a length differs or if an odd number of
 inverters has come in.
 
@@ -337,13 +350,13 @@ second bit on and the run exited with 1.
 Clock trees
 -----------
 
-The tree builder would put the SRAMs on a macro tree of their own and clock
-them well before the flops around them. ``flow/cts.tcl`` therefore takes
-their clock pins off before the trees are built and hangs them on the
-register tree after. Each SRAM gets a BUFx12f at its clock pin. The buffer
-tries the leaf net of the nearest flop of the same clock net and the two
-nets above it, and stays on the one at which the SRAM is clocked nearest to
-that flop at the slow corner, on placement estimates.
+The SRAM clock pins stay on the tree, and the tree builder balances them
+with the flops: their arrivals fall inside the flops' range. Earlier layouts
+took the SRAM clock pins off before the tree was built and hung each behind
+a BUFx12f on a net of the built tree; those buffers loaded BUFx2 and BUFx3
+cells of the tree's middle levels, and the flops under them arrived late,
+which spread the flops' arrivals from 20 to 65 ps (run record *Clock spread,
+hold buffers and the routed closure after them*).
 
 Both trees are built in one call, with the skew bounded to 30 ps
 (``-max_skew``) and a slew aim of 50 ps at the register clock pins at the
@@ -388,8 +401,13 @@ each repair keeps an eye on the other corner. The port budgets of the SDC
 count from the mean clock arrival at the registers, which the helper of the
 sign-off command finds only once the tree is built. The stages after the
 tree therefore set ``clock_tree_built``, estimate or extract the parasitics
-first and only then read the SDC. Hold is repaired with a margin of 10 ps
-(``HOLD_SLACK_MARGIN``), setup with none.
+first and only then read the SDC. Hold is repaired with a margin of 6 ps
+(``HOLD_SLACK_MARGIN``), the 4 to 6 ps by which flat timing of a top level
+reads hold inside a block worse than the block alone; the last repair runs
+on extracted parasitics, so no margin is kept for extraction. The repairs
+before detailed routing aim 25 ps above zero in setup
+(``PREROUTE_SETUP_MARGIN``), which the routed clock tree and wires take back,
+and the last one aims at zero.
 
 Repair runs three times: on placement estimates right after the tree, on
 the global routes, and on the extracted detailed routes with
@@ -408,6 +426,30 @@ same 30 ps bound before its timing repair. In route-1 the registers of clk
 then spread over 35 ps at the slow corner. Most of them
 sit on inputs, whose minimum delay of 0 counts from the mean arrival, and on
 scan links between flops of different branches.
+
+An ECO stage on the routed database follows (``flow/eco.tcl``), in three
+steps, and routes the changed nets again:
+
+- A clock gate whose enable misses setup takes its LVT twin, which has the
+  same footprint and about 17 ps less enable setup at SS.
+- A clock gate is clocked ahead of its registers by the depth of its own
+  branch of the tree, 130 to 180 ps for the gates of the stream ports'
+  registers, which a path from an input port to its enable loses. Where
+  such an enable misses setup, the clock buffer in front of the gate is made
+  smaller, so that the gate and its registers are clocked later, as far as
+  the registers' spread stays within CTS_MAX_SKEW by the stage's own
+  measure.
+- The hold buffers went in against the clock arrivals of their own stage,
+  and the routed tree's repair moves those arrivals again, so a path can
+  keep padding that its hold no longer needs while it misses setup. The
+  stage takes a hold buffer off a path that misses setup at SS where every
+  hold path through the buffer keeps the hold margin at each corner without
+  it, counting the buffer's delay high (45, 30 and 20 ps at SS, TT and FF),
+  until no such buffer is left.
+
+What still misses then goes to the routed repair once more. The stage
+writes what it changed and the slacks before and after to
+``reports/eco.rpt``.
 
 Routing
 -------
@@ -590,6 +632,44 @@ cell figures are taken against.
      - 31,882
      - 69.7% of the whole core
 
+Results of release_a
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - global route overflow, after the full route and after repair
+     - 0 and 0
+   * - router violations at the end of detailed routing and of the ECO
+     - 0 and 0
+   * - ECO stage
+     - buffer before the three gates of ``u_dsp`` BUFx12f to BUFx5, before
+       ``u_srs.u_head_gate`` BUFx12f to BUFx10; no gate swapped, no hold
+       buffer removed
+   * - setup at SS, functional mode, extracted
+     - -5.9 ps, TNS -6.6 ps (``u_dsp.u_out_gate.u_icg/ENA``, then
+       ``u_srs.u_head_gate.u_icg/ENA`` at -0.7 ps)
+   * - setup at TT and FF; shift mode at SS
+     - +83.3 and +106.0 ps; +125.4 ps
+   * - hold at FF, TT, SS
+     - +7.5, +11.5, +17.3 ps
+   * - clk arrival at flops and SRAMs, SS
+     - 339.6 to 370.8 ps, mean 355.0 ps, spread 31.2 ps (29.2 at TT, 31.6
+       at FF)
+   * - hold buffers
+     - 6,654 (555.1 um2)
+   * - cells without fill and taps
+     - 86,533, 13,786 um2, 52.7% of the free core; 69.4% of the core with
+       taps and SRAMs
+   * - Vt of the logic cells
+     - LVT 32.0%, RVT 68.0%, no SLVT
+
+Source: the first release run's reports (``make signoff`` from a clean
+checkout of 5d98b2e), ``reports/eco.rpt``, ``reports/clock_report.rpt``,
+``reports/design_mix.rpt`` and ``reports/hold_cells.rpt``.
+
 Results of route-1
 ------------------
 
@@ -680,6 +760,21 @@ of setup and hold slack.
 
 What is not done
 ----------------
+
+- Setup at SS missed by 5.9 ps on release_a, on two clock gate enables
+  that input ports drive (above).
+- The clk spread of release_a is 31.2 ps at SS and 31.6 ps at FF, over
+  the flow's own 30 ps.
+- The tree is not locked after the clock stage, and the later repairs may
+  change it for timing.
+- The fast corner's Liberty of the RVT SIMPLE cells in the platform is a
+  newer release under the old name, and the timer passes by its XOR and XNOR
+  arcs that the slow corner has and it lacks (STA-1122), so hold through
+  those cells at FF rests on the other arcs.
+
+The list below was written for route-1; the full sign-off runs, the IR drop
+and the order of the chains along the tree have been done since.
+
 
 - The full sign-off run has not been made. Of its checks only slack, clocks,
   electrical, constrained and routing were run, not drc, lvs, power or IR

@@ -8,9 +8,10 @@ setup at the slow corner unless stated; "ideal" means before the clock tree.
 ``signoff run signoff/aoa.toml --record`` in the run of ``signoff_2.rst``,
 and its record check compares later runs with it.
 
-``aoa_units.png`` is generated as well: ``make units_picture`` drew it from
-the route_2 layout, and the record "Design mix and the picture by unit"
-(section "Picture by unit") tells how its cells were coloured.
+``aoa_units.png`` and ``aoa_route.png`` are generated as well, from
+release_a (commit 5d98b2e): ``make units_picture`` drew the first (the record "Design
+mix and the picture by unit", section "Picture by unit", tells how its cells
+were coloured) and ``make final`` the second.
 
 .. list-table::
    :header-rows: 1
@@ -75,3 +76,63 @@ the route_2 layout, and the record "Design mix and the picture by unit"
      - 0
      - 31,826 with macros
      - Routed layout at RTL freeze
+   * - route_3
+     - af4758d without its pre-route setup margin
+     - GDS
+     - -23.1 routed
+     - -0.14
+     - +6.6 (FF)
+     - 0 after the full route and after repair
+     - 26
+     - not read
+     - "Clock spread, hold buffers and the routed closure after them"
+   * - route_4
+     - af4758d
+     - GDS
+     - -6.0 routed (one clock gate enable)
+     - -0.006
+     - +6.1 (FF)
+     - 0 after the full route and after repair
+     - 0
+     - not read
+     - the same record
+   * - route_5
+     - e6690d9
+     - GDS
+     - -14.5 routed
+     - -0.11
+     - +7.3 (FF)
+     - 0 after the full route and after repair
+     - 0
+     - 13,845 (standard cells without fill and taps)
+     - the same record
+   * - route_6
+     - 7b92682 (load enables in place of the ports' clock gates)
+     - GDS
+     - -36.9 routed
+     - -12.66
+     - +4.4 (FF)
+     - 0 after the full route and after repair
+     - 0
+     - not read
+     - "Clock spread, hold buffers and the routed closure after them"
+   * - route_7
+     - 5d98b2e without the ECO stage's clock buffer step and second routed repair
+     - GDS
+     - -7.7 routed
+     - -0.01
+     - +7.1 (FF)
+     - 0 after the full route and after repair
+     - 0
+     - not read
+     - the same record
+   * - release_a
+     - 5d98b2e (first release build)
+     - GDS, sign-off run stopped after 1,100 s
+     - -5.9 routed
+     - -0.007
+     - +7.5 (FF)
+     - 0 after the full route and after repair
+     - 0
+     - 13,786 (standard cells without fill and taps)
+     - "Release 1.0 sign-off run"
