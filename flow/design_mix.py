@@ -11,7 +11,8 @@ from netlist import NetlistError, read_def_header, read_lef, read_verilog
 VT = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 VT_NAMES = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 PASS_THROUGH = re.compile(r"^(BUF|HB)")
-INVERTER = re.compile(r"^INV")
+# The repairs may take a clock inverter (CKINVDC) for data too
+INVERTER = re.compile(r"^(INV|CKINV)")
 
 
 def kind_of(master):

@@ -28,7 +28,8 @@ proc next_stage {net} {
         lappend found [list flop $inst $parity]
       } elseif {[regexp {^(BUF|HB)} $master]} {
         lappend queue [list [[$inst findITerm Y] getNet] $parity]
-      } elseif {[string match INV* $master]} {
+      } elseif {[regexp {^(INV|CKINV)} $master]} {
+        # The repairs may take a clock inverter (CKINVDC) for data too
         lappend queue [list [[$inst findITerm Y] getNet] [expr {!$parity}]]
       }
     }
