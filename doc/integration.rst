@@ -7,16 +7,19 @@ Capon matrices to a DSP cluster for inversion, scans the Bartlett or Capon
 spectrum over a 32 x 16 manifold that software loads through the register
 port, and returns one 64-bit result word per UE.
 It is one flat ASAP7 hard macro of 308.88 x 154.44 um with 19 SRAMs, on two
-asynchronous clocks, clk at 1.41 GHz and reg_clk at 200 MHz. It is not
-signed off: the first release build (release_a, commit 5d98b2e, RTL frozen
-at 86ec054) missed setup at SS by 7.4 ps on one clock gate enable that
-``dsp_cov_tready`` drives, and its netlist differed from the RTL on two
-points, which commit 1c9a29f fixes (*Release 1.0 sign-off run*). The layout before it, route-2
+asynchronous clocks, clk at 1.41 GHz and reg_clk at 200 MHz. Release 1.0
+is the layout built from commit 9d4ee54 (RTL frozen at 86ec054), and it is
+not signed off: setup at SS misses by 7.4 ps on one clock gate enable that
+``dsp_cov_tready`` drives (and by up to 5.3 ps, by the flow's report, on
+three paths inside the accumulator), and two pins are 2% over the slew
+limit at SS (*Release 1.0 sign-off run*). Its netlist is equivalent to the
+RTL. The layout before it, route-2
 (commit 1238bc9), gave SIGNOFF PASS (*Sign-off run at RTL freeze*).
 
-Every figure names the run that made it. "release_a" is the layout of
-5d98b2e, and handoff_models the comparison of its timing models with flat
-timing (``make model_check`` on a copy of that build). route-1
+Every figure names the run that made it. "release" is the layout of release
+1.0 and its sign-off run, and handoff_models the comparison of its timing
+models with flat timing (``make model_check`` on a copy of the release
+build). route-1
 is the first layout to a GDS (*Broadcloth-AOA physical design*, section
 *Results of route-1*); figures that still come from route-1 are marked so.
 
@@ -144,7 +147,7 @@ pins to it.
      - x = 178.81 to 294.54
 
 Source: final layout of route-1, PINS. The clock and reset pins stand at
-the same places in release_a. The south edge has no pins. The pin order is a
+the same places in the release. The south edge has no pins. The pin order is a
 project source, ``flow/pin_order.csv``: one row for each port, in the order
 of its edge, and ``make handoff`` ships it with the coordinates of the final
 layout beside the abstract. The port list and
@@ -239,7 +242,7 @@ Clocks
      - 300 / 8 ps
 
 Source: the functional and shift constraints, pins from the final layout
-(release_a). The two clocks are unrelated. Their crossings inside the block are
+(release). The two clocks are unrelated. Their crossings inside the block are
 bounded to one core period and carry no hold check.
 
 The insertion delays below run from the clock pin to the flops and SRAM
@@ -253,24 +256,25 @@ with the mean of all sinks.
      - clk, earliest / mean / latest
      - reg_clk, earliest / mean / latest
    * - SS
-     - 315.3 / 355.0 / 396.5 ps
-     - 185.4 / 205.4 / 227.8 ps
+     - 290.0 / 330.7 / 378.4 ps
+     - 185.9 / 207.0 / 226.7 ps
    * - TT
-     - 231.2 / 261.4 / 297.5 ps
-     - 140.0 / 155.3 / 171.7 ps
+     - 220.7 / 248.7 / 288.7 ps
+     - 140.8 / 157.8 / 173.7 ps
    * - FF
-     - 183.1 / 208.8 / 242.2 ps
-     - 113.1 / 127.0 / 140.8 ps
+     - 177.1 / 202.7 / 238.1 ps
+     - 114.9 / 129.8 / 144.3 ps
 
-Source: the clock report of release_a, functional mode, one
+Source: the clock report of the release, functional mode, one
 session a corner. The timing models give the clock tree delay without
-derates, at the smallest input slew and rising edge: clk 316.8 to 360.7 ps
-and reg_clk 183.8 to 204.4 ps at SS, clk 186.0 to 223.6 ps and reg_clk 114.0
-to 128.7 ps at FF (aoa_slow.lib and aoa_fast.lib of release_a). A top that balances its tree against these
+derates, at the smallest input slew and rising edge: clk 284.3 to 336.9 ps
+and reg_clk 182.6 to 201.2 ps at SS, clk 177.2 to 216.8 ps and reg_clk 115.1
+to 131.0 ps at FF (aoa_slow.lib and aoa_fast.lib of the release). A top that
+balances its tree against these
 figures should allow for the block's 5% derate on top of them, about 18 ps
-at SS. The clk sinks of release_a spread over 31.2 ps at SS (the flow
-aims at 30 ps), and clk reaches the clock gates 80 ps ahead of the
-registers on average, up to 178 ps for the gates of the stream ports'
+at SS. The clk sinks of the release spread over 36.4 ps at SS (the flow
+aims at 30 ps), and clk reaches the clock gates 74 ps ahead of the
+registers on average, up to 167 ps for the gates of the stream ports'
 registers.
 
 Resets
@@ -349,8 +353,10 @@ that a BUFx2_ASAP7_75t_R drives every input and that every output sees
 through a few gates, so no path runs from an input to an output
 (*Broadcloth-AOA interface*, section *Ports*).
 
-The sign-off run signoff_2 read +7.6 ps of setup at SS and +8.1 ps of hold
-at FF over both modes on route-2, and 18.5 ps of skew at the port registers.
+The release's sign-off run read -7.4 ps of setup at SS (on the output
+gate's enable in ``u_dsp``) and +5.4 ps of hold at FF over both modes, and
+21.1 ps of skew at the port registers; on route-2, signoff_2 read +7.6 ps,
++8.1 ps and 18.5 ps.
 
 The timing models give the arcs below, at zero input slew and a 10 fF load,
 with the clock at the block's pin. A setup arc is the time before that edge
@@ -411,9 +417,12 @@ functional model serves both modes: in the shift mode it matched flat timing
 as closely. With a BUFx2 driving every input, some register port inputs
 differ from flat timing by more than the bar, because their port wires
 enter the model as pin capacitance: six reg_wdata bits and rst_n by up to
-7.1 ps on route-2, and two reg_addr and eleven reg_wdata bits by up to
-5.4 ps on release_a (``make model_check`` on a copy of that build). Those
-are open items in ``signoff/pending``.
+7.1 ps on route-2, and reg_addr[7] and twelve reg_wdata bits by up to 7.2 ps
+on the release. Those are open items in ``signoff/pending``. On the release,
+with ideal ports, the models agree with flat timing within 0.7 ps in every
+group, arc, mode and corner (handoff_models: 12 comparisons, 0 failures,
+13 open items listed); the arcs in the table are those of route-2, and the
+release's own stand in ``build/aoa/handoff/`` of a build.
 
 Reading the models
 ------------------

@@ -9,7 +9,7 @@ netlist by ``flow/floorplan.py`` and ``flow/pins.py``, so the sizes below
 follow the netlist when it changes. Most figures in this document come from
 run route-1, the first run of the whole flow to a GDS (71,162 cells after
 synthesis, 17,065 of them registers); the section *Results of
-release_a* gives those of the first release build (commit 5d98b2e), and the record *Clock
+the release* gives those of release 1.0 (commit 9d4ee54), and the record *Clock
 spread, hold buffers and the routed closure after them* the layouts between.
 
 Outline
@@ -632,8 +632,8 @@ cell figures are taken against.
      - 31,882
      - 69.7% of the whole core
 
-Results of release_a
---------------------
+Results of the release
+----------------------
 
 .. list-table::
    :header-rows: 1
@@ -642,33 +642,36 @@ Results of release_a
      - value
    * - global route overflow, after the full route and after repair
      - 0 and 0
-   * - router violations at the end of detailed routing and of the ECO
-     - 0 and 0
+   * - router violations at the end of the routed repair and of the ECO
+     - 31 and 0
    * - ECO stage
-     - buffer before the three gates of ``u_dsp`` BUFx12f to BUFx5, before
-       ``u_srs.u_head_gate`` BUFx12f to BUFx10; no gate swapped, no hold
-       buffer removed
+     - no gate swapped, no clock buffer resized (the spread was over the
+       setting already), no hold buffer removed; one more routed repair
    * - setup at SS, functional mode, extracted
-     - -5.9 ps, TNS -6.6 ps (``u_dsp.u_out_gate.u_icg/ENA``, then
-       ``u_srs.u_head_gate.u_icg/ENA`` at -0.7 ps)
+     - -5.3 ps, TNS -14.4 ps (``u_acc.g_bank[1].write_data[35]``,
+       ``u_dsp.u_out_gate.u_icg/ENA`` at -5.1 ps, two more); the sign-off
+       command read -7.4 ps
    * - setup at TT and FF; shift mode at SS
-     - +83.3 and +106.0 ps; +125.4 ps
+     - +82.0 and +101.8 ps; +105.8 ps
    * - hold at FF, TT, SS
-     - +7.5, +11.5, +17.3 ps
+     - +6.7, +15.4, +23.7 ps
    * - clk arrival at flops and SRAMs, SS
-     - 339.6 to 370.8 ps, mean 355.0 ps, spread 31.2 ps (29.2 at TT, 31.6
+     - 316.6 to 353.0 ps, mean 330.7 ps, spread 36.4 ps (30.5 at TT, 31.4
        at FF)
    * - hold buffers
-     - 6,654 (555.1 um2)
+     - 6,841 (571.0 um2)
    * - cells without fill and taps
-     - 86,533, 13,786 um2, 52.7% of the free core; 69.4% of the core with
+     - 86,645, 13,843 um2, 52.9% of the free core; 69.4% of the core with
        taps and SRAMs
    * - Vt of the logic cells
-     - LVT 32.0%, RVT 68.0%, no SLVT
+     - LVT 31.7%, RVT 68.3%, no SLVT
 
-Source: the first release run's reports (``make signoff`` from a clean
-checkout of 5d98b2e), ``reports/eco.rpt``, ``reports/clock_report.rpt``,
-``reports/design_mix.rpt`` and ``reports/hold_cells.rpt``.
+Source: the release run's reports (``make signoff`` from a clean checkout,
+run record *Release 1.0 sign-off run*), ``reports/eco.rpt``,
+``reports/clock_report.rpt``, ``reports/design_mix.rpt`` and
+``reports/hold_cells.rpt``. The first release build (release_a, commit
+5d98b2e) had missed by 5.9 ps, with a spread of 31.2 ps, and its netlist
+differed from the RTL on two points that the scan restitch had moved.
 
 Results of route-1
 ------------------
@@ -761,10 +764,12 @@ of setup and hold slack.
 What is not done
 ----------------
 
-- Setup at SS missed by 5.9 ps on release_a, on two clock gate enables
-  that input ports drive (above).
-- The clk spread of release_a is 31.2 ps at SS and 31.6 ps at FF, over
-  the flow's own 30 ps.
+- Setup at SS misses by 5.3 ps on the release (7.4 ps by the sign-off
+  command), on a clock gate enable that an input port drives and on three
+  paths of the accumulator's add (above); two pins are 2% over the slew
+  limit at SS.
+- The clk spread of the release is 36.4 ps at SS, over the flow's own
+  30 ps.
 - The tree is not locked after the clock stage, and the later repairs may
   change it for timing.
 - The fast corner's Liberty of the RVT SIMPLE cells in the platform is a

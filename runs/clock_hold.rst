@@ -4,8 +4,9 @@ Clock spread, hold buffers and the routed closure after them
 On the route_2 layout (commit 1238bc9) the arrival of clk at the flops
 spread over 64.9 ps at SS, against the flow's CTS_MAX_SKEW of 30 ps, and
 hold repair inserted 8,071 buffers (665 um2), about a tenth of the cells.
-This record traces both to their causes, and follows the four layouts that
-the fixes took to close again (route_3 to route_6). The figures of a
+This record traces both to their causes, and follows the layouts that the
+fixes took (route_3 to route_7, the first release build release_a, and the
+release). The figures of a
 layout come from its own reports, from sessions that read its databases
 (those scripts are not committed, except the hold buffer count of
 ``flow/hold_cells.py``), or from the sign-off run where named.
@@ -260,6 +261,14 @@ What was taken:
   reference register, which the SDC picks at the mean arrival when it is
   read, had moved 6 ps later.
 
+The release (commit 9d4ee54, whose layout stages are those of 1c9a29f,
+with the restitch fixed) came out of the router's tree repair with a spread
+of 36.4 ps at SS, over the setting before the ECO stage began, so the
+stage's clock step changed nothing; its routed repair left setup at -5.3 ps
+on four endpoints: three paths of the accumulator's add into
+``u_acc.g_bank[1].write_data`` and ``u_acc.g_bank[5].write_data`` and the
+output gate's enable. The sign-off command read -7.4 ps on the gate enable.
+
 .. list-table::
    :header-rows: 1
 
@@ -270,6 +279,7 @@ What was taken:
      - route_5
      - route_7
      - release_a
+     - release
    * - clk spread at SS, TT, FF (ps)
      - 64.9, 49.3, 44.7
      - 24.5, 20.0, 19.2
@@ -277,6 +287,7 @@ What was taken:
      - 29.9, 25.6, 27.5
      - 24.5, 23.9, 27.6
      - 31.2, 29.2, 31.6
+     - 36.4, 30.5, 31.4
    * - clk insertion at SS, early to late derate (ps)
      - 227.9 to 333.8
      - 235.4 to 300.9
@@ -284,6 +295,7 @@ What was taken:
      - 310.4 to 391.5
      - 309.7 to 386.1
      - 315.3 to 396.5
+     - 290.0 to 378.4
    * - routed setup at SS (ps)
      - +6.4
      - -23.1
@@ -291,6 +303,7 @@ What was taken:
      - -14.5
      - -7.7
      - -5.9
+     - -5.3
    * - routed hold at FF (ps)
      - +8.1
      - +6.6
@@ -298,6 +311,7 @@ What was taken:
      - +7.3
      - +7.1
      - +7.5
+     - +6.7
    * - hold buffers
      - 8,071
      - 5,358
@@ -305,8 +319,10 @@ What was taken:
      - 7,069 (593.7 um2)
      - 6,653 (555.0 um2)
      - 6,654 (555.1 um2)
+     - 6,841 (571.0 um2)
    * - global route overflow, final
      - not read
+     - 0
      - 0
      - 0
      - 0
@@ -319,8 +335,9 @@ What was taken:
      - 0
      - 0
      - 0
+     - 0
 
-Route_5, route_7 and release_a (the layout of 5d98b2e) count their hold buffers with
+Route_5, route_7, release_a (the layout of 5d98b2e) and the release count their hold buffers with
 ``flow/hold_cells.py`` (instances named hold<N>), by the start and end of the
 path they sit on, in this order: every end a scan input (scan shift), start
 at an input port, start or end at an SRAM, and the rest (flop to flop):
@@ -331,21 +348,27 @@ at an input port, start or end at an SRAM, and the rest (flop to flop):
    * - class
      - route_5
      - release_a
+     - release
    * - scan shift
      - 515
      - 475
+     - 488
    * - input ports
      - 424
      - 354
+     - 388
    * - SRAM pins
      - 762
      - 707
+     - 755
    * - flop to flop
      - 5,368
      - 5,118
+     - 5,210
    * - all (area)
      - 7,069 (593.7 um2)
      - 6,654 (555.1 um2)
+     - 6,841 (571.0 um2)
 
 The route_2 and route_4 figures in the first class table came from a script
 that was not kept, with its own rule of classes, so the two tables do not

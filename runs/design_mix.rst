@@ -109,8 +109,8 @@ Picture by unit
 
 ``aoa_units.png`` is generated. ``make units_picture`` draws it from the
 final netlist and DEF into ``aoa_units.png`` of the build folder, with
-KLayout's Python module; the copy here is that of release_a, the first
-release build (commit 5d98b2e). Supply
+KLayout's Python module; the copy here is that of the release (commit
+9d4ee54). Supply
 straps, wires and fill are left out, the SRAMs are outlined and named (cov,
 scan and mfd banks) and each placed logic cell is coloured by its RTL unit.
 

@@ -8,8 +8,8 @@ setup at the slow corner unless stated; "ideal" means before the clock tree.
 ``signoff run signoff/aoa.toml --record`` in the run of ``signoff_2.rst``,
 and its record check compares later runs with it.
 
-``aoa_units.png`` and ``aoa_route.png`` are generated as well, from
-release_a (commit 5d98b2e): ``make units_picture`` drew the first (the record "Design
+``aoa_units.png`` and ``aoa_route.png`` are generated as well, from the
+release (commit 9d4ee54): ``make units_picture`` drew the first (the record "Design
 mix and the picture by unit", section "Picture by unit", tells how its cells
 were coloured) and ``make final`` the second.
 
@@ -135,4 +135,14 @@ were coloured) and ``make final`` the second.
      - 0 after the full route and after repair
      - 0
      - 13,786 (standard cells without fill and taps)
+     - "Release 1.0 sign-off run"
+   * - release
+     - 9d4ee54 (release 1.0; layout stages of 1c9a29f)
+     - GDS, sign-off run
+     - -5.3 routed (-7.4 by the sign-off command)
+     - -0.014
+     - +6.7 (FF)
+     - 0 after the full route and after repair
+     - 0
+     - 13,843 (standard cells without fill and taps)
      - "Release 1.0 sign-off run"

@@ -44,4 +44,96 @@ from that commit.
 Second attempt: commit 1c9a29f (release 1.0)
 ---------------------------------------------
 
-RELEASE_RUN
+It started at 04:39 UTC from a clean clone of 1c9a29f. The layout stages
+took 85 minutes, 60 of them in the routed repair and the ECO stage's
+detailed routes, and the final stage then stopped: its trace of the scan
+chains knew only INV cells as inverters, and the repair at the global route
+had put a CKINVDCx20 on a net that also carries a scan link. Commit 9d4ee54
+counts clock inverters as inverters in that trace and in the design mix
+report and changes nothing else. The clone was brought to 9d4ee54 and the
+same command resumed at 06:23 UTC; every stage before the final one was
+kept, since its inputs had not changed. The sign-off command ran from
+06:30 to 07:29 UTC, and the own checks after it.
+
+The verdict
+-----------
+
+::
+
+  PASS  equiv        6 of 6 items passed, 520 s
+  FAIL  electrical   11 of 13 items passed, 800 s
+          fail slew/func/SS: 2 pins over; worst _086788_/A 0.3263 ns (at most 0.32),
+          hold14189/A 0.3243 ns (at most 0.32)
+          fail slew/shift/SS: 2 pins over; (the same two)
+  FAIL  slack        35 of 36 items passed, 818 s
+          fail setup/func/SS: -0.007423 ns (at least 0), dsp_cov_tready to
+          u_dsp.u_out_gate.u_icg/ENA; 3 of 36243 endpoints miss, by 0.008062 ns in all
+  PASS  rtl          6 of 6 items passed, 847 s
+  PASS  clocks       16 of 16 items passed, 3079 s
+  PASS  power        4 of 4 items passed, 3107 s
+  PASS  gatesim      24 of 24 items passed, 3321 s
+  PASS  ir           2 of 2 items passed, 3375 s
+  PASS  drc          3 of 3 items passed, 3479 s
+          note: the deck ran on 100 of the die's 496 windows; --seed draws others
+  PASS  mutants      2 of 2 items passed, 3605 s
+  PASS  goals        2 of 2 items passed, 0 s
+  FAIL  record       16 of 18 items passed, 0 s
+          fail setup_slack_ns: -0.007423, recorded as 0.00758 (within 0.0142)
+          fail wire_length_um: 9.3811e+05, recorded as 9.6835e+05 (within 1.94e+04)
+  SIGNOFF FAIL aoa (not signed off): 25 passed; failed: slack, electrical, record;
+  not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Lock is not applicable because the clone has no locked copy beside it to
+compare; ``signoff/aoa.limits.toml`` is that copy, unchanged.
+
+Figures against route_2
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off command)
+     - route_2 (signoff_2)
+     - release
+   * - setup at SS, worst
+     - +7.6 ps
+     - -7.4 ps (3 endpoints)
+   * - hold at FF, worst
+     - +8.1 ps
+     - +5.4 ps
+   * - skew at the port registers (bar 35.5 ps)
+     - 18.5 ps
+     - 21.1 ps
+   * - clock-pin slew at TT (bar 60 ps)
+     - 42.5 ps
+     - 34.3 ps
+   * - power at TT on the workload
+     - 163.5 mW (150.0 in the SRAMs)
+     - 164.0 mW (150.0 in the SRAMs)
+   * - IR drop (bar 3%)
+     - 2.42%, 17.0 mV
+     - 2.23%, 15.6 mV
+   * - signal wire
+     - 968,350 um
+     - 938,108 um
+   * - cell area, placed cells
+     - 31,826 um2 with the SRAMs
+     - 13,843 um2 of cells and 17,696 um2 of SRAMs; 86,645 cells
+   * - DRC, LVS, routing
+     - pass
+     - pass
+   * - gate-level runs, coverage, mutants
+     - 24 of 24; 99.8%; 28 of 30 and 19 of 20
+     - 24 of 24; 99.8%; 28 of 30 and 19 of 20
+   * - equivalence with the netlist and the RTL
+     - proved
+     - proved
+
+The hold buffers fell from 8,071 (665.0 um2) to 6,841 (571.0 um2), and the
+power at TT with them stayed within 0.5 mW, since the SRAMs take 150 mW of
+it; leakage was 2.50 mW on the release.
+
+The own checks
+--------------
+
+OWN_CHECKS
