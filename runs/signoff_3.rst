@@ -136,4 +136,43 @@ it; leakage was 2.50 mW on the release.
 The own checks
 --------------
 
-OWN_CHECKS
+The target ran every own check after the command, each in a log of its
+own, and ended at 07:34 UTC with::
+
+  sign-off: SIGNOFF FAIL aoa (not signed off): 25 passed; failed: slack, electrical, record; ...
+  own checks that failed: model_check clock_report route_check
+
+.. list-table::
+   :header-rows: 1
+
+   * - own check
+     - result on the release build
+   * - floorplan check (``check``)
+     - 21 passed, 0 failed
+   * - scan shift simulation
+     - all 16 chains, 0 of 256 bits wrong in each
+   * - hand-off views and abstract
+     - views read back; abstract 15 passed, 0 failed
+   * - timing models against flat timing
+     - failed at 9d4ee54: 13 driven register port bits over the bar (up to
+       7.2 ps) against rows written for release_a. With the rows of the
+       release in ``signoff/pending`` (commit 2a266de) the same comparison
+       passes: 12 comparisons, 0 failures, 13 open items listed
+   * - four-state reset check
+     - control outputs known after reset
+   * - clock report
+     - **fails**: clk spread 36.4 ps at SS, 30.5 ps at TT, 31.4 ps at FF,
+       against CTS_MAX_SKEW of 30 ps
+   * - units picture, design mix, hold buffers
+     - drawn; passed (SLVT 0%); 6,841 buffers
+   * - routed-design gate and its own test
+     - test 11 passed; the gate failed at 9d4ee54 on route_setup (-5.3 ps,
+       not yet listed); with ``signoff/pending`` of 2a266de it reads 7
+       passed, 0 failed, 1 pending
+   * - equivalence of the final netlist with the RTL
+     - EQUIVALENT
+
+So the release is not signed off, and of the project's own checks the clock
+report fails on it; the two failures of the models and the routed-design
+gate were open items not yet listed when the build ran, and pass with the
+list that the README gives.
