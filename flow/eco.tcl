@@ -1,21 +1,32 @@
-# ECO on the routed database: hold buffers that setup cannot afford
+# ECO on the routed database: clock spread, port-fed clock gates, hold
+# buffers that setup cannot afford, wandering paths and slew
 #
-# Hold repair pads paths against the clock arrivals of its time: after the
-# tree, on the global routes and on the extracted routes. The router's tree
-# repair then moves arrivals again, and a path into a register that now
-# arrives earlier keeps padding that it no longer needs, while the setup
-# repair on the extracted routes does not take hold buffers out. This stage
-# takes such buffers off the paths that miss setup at SS, one at a time,
-# where every hold path through the buffer keeps the hold margin at every
-# corner after the buffer's delay is taken off, and routes the changed nets
-# again. Before that, a clock gate whose enable misses setup takes its LVT
-# twin.
+# The steps, in order, each written below with its reason:
+#  1. the clock's sinks are brought within CTS_MAX_SKEW less 2 ps at every
+#     corner by giving clock buffers on the early branches their RVT twins;
+#  2. a clock gate whose enable misses setup takes its LVT twin;
+#  3. the clock buffer in front of such a gate takes its RVT twin where the
+#     spread allows it and the enable gains;
+#  4. hold buffers come off paths that miss setup at SS, where every hold
+#     path through them keeps the margin without them;
+#  5. runs of gates on paths that still miss are pulled onto the straight
+#     line between their ends;
+#  6. slew and capacitance are repaired with 10 % in hand;
+#  7. the changed nets are routed and extracted, and a routed repair runs if
+#     setup still misses the stage's aim;
+#  8. step 1 runs again on the final wires.
+# Twins of another threshold voltage share footprint and pins, so steps 1 to
+# 3 and 8 change no wire.
 set corners {slow fast typical}
 set clock_tree_built 1
 set parasitics extracted
 source [file dirname [info script]]/load.tcl
 
-set setup_target $::env(SETUP_SLACK_MARGIN)
+# The stage aims 6 ps above the flow's setup margin: the sign-off command
+# times the port budgets against the register that it finds nearest the mean
+# clock arrival on its own extraction, which read the release's port paths
+# 2 to 5 ps worse than the flow's final session did.
+set setup_target [expr {$::env(SETUP_SLACK_MARGIN) + 6.0}]
 set hold_margin $::env(HOLD_SLACK_MARGIN)
 # Delay of a hold buffer at each corner, taken high, so that the check before
 # a removal holds whatever its load: BUFx2 and BUFx4 give up to 32 ps at SS,
@@ -24,6 +35,7 @@ set buffer_delay [dict create slow 45 typical 30 fast 20]
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
 set report [open $report_dir/eco.rpt w]
+fconfigure $report -buffering line
 
 proc worst_setup {} {
   set paths [find_timing_paths -path_delay max -corner slow -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
@@ -59,10 +71,246 @@ proc removable {name} {
   return 1
 }
 
+
+# Arrival of each register clock pin at one corner, as the clock report
+# takes it: midway between the early and the late arrival, which takes the
+# derates back out. The sinks are the flops' clock pins and the SRAMs'.
+proc clock_sinks {clock} {
+  global block
+  set pins [all_registers -clock_pins -clock [get_clocks $clock]]
+  set names [lmap pin $pins {get_full_name $pin}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin is_clock] && [lsearch -exact $names [get_full_name $pin]] < 0 \
+        && [lsearch -exact [lmap c [get_property $pin clocks] {get_name $c}] $clock] >= 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  return $pins
+}
+
+proc sink_arrivals {pins corner} {
+  set arrivals {}
+  foreach pin $pins {
+    sta::redirect_string_begin
+    sta::report_arrival -scene $corner $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      error "eco: no rising clock arrival at [get_full_name $pin] ($corner): $text"
+    }
+    lappend arrivals [list [expr {($early + $late) / 2.0}] $pin]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+# Spread of the clock's sinks at each corner: a dict of corner to
+# {spread first_pin last_pin}
+proc sink_spreads {pins {only ""}} {
+  global corners
+  set result [dict create]
+  foreach corner [expr {$only eq "" ? $corners : $only}] {
+    set arrivals [sink_arrivals $pins $corner]
+    dict set result $corner [list [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}] \
+      [lindex $arrivals 0 1] [lindex $arrivals end 1]]
+  }
+  return $result
+}
+
+proc worst_spread {spreads} {
+  set worst 0.0
+  dict for {corner item} $spreads {
+    set worst [expr {max($worst, [lindex $item 0])}]
+  }
+  return $worst
+}
+
+proc worst_corner {spreads} {
+  set worst ""
+  set value -1.0
+  dict for {corner item} $spreads {
+    if {[lindex $item 0] > $value} {
+      set value [lindex $item 0]
+      set worst $corner
+    }
+  }
+  return $worst
+}
+
+# The clock buffers from the clock's root to a sink, root first; clock gates
+# are passed through, not listed
+proc clock_buffers_to {pin} {
+  global block
+  set buffers {}
+  set iterm [$block findITerm [get_full_name $pin]]
+  for {set depth 0} {$depth < 64 && $iterm ne "NULL"} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^BUFx} $master]} {
+      set buffers [linsert $buffers 0 $inst]
+      set iterm [$inst findITerm A]
+    } elseif {[regexp {^ICGx} $master]} {
+      set iterm [$inst findITerm CLK]
+    } else {
+      break
+    }
+  }
+  return $buffers
+}
+
+# The twin of a clock buffer in the other threshold voltage, slower (step
+# -1: RVT) or faster (step 1: LVT), or NULL; twins share footprint and pins,
+# so that the wires stay as they are
+proc vt_twin {inst step} {
+  if {![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+    return NULL
+  }
+  set want [expr {$step > 0 ? "L" : "R"}]
+  if {$vt eq $want} {
+    return NULL
+  }
+  return [[ord::get_db] findMaster ${size}_ASAP7_75t_$want]
+}
+
 set before_setup [worst_setup]
 puts $report "worst setup at SS before: [format %.1f $before_setup] ps"
 set misses [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
 puts $report "endpoints under 0 ps of setup at SS before: [llength $misses]"
+
+global_route -start_incremental
+
+# Clock spread. The router's tree repair evens the routed trees out by its
+# own measure, which takes the early and late derates apart; the clock
+# report's spread, midway between the two at each corner, can still exceed
+# CTS_MAX_SKEW, with a few branches at either end. The aim is a window of
+# CTS_MAX_SKEW less 2 ps at each corner, up to the latest sink before the
+# step, since the clock buffers are LVT already and only the early branches
+# can move; the 2 ps leave room for the routes that the other steps change. Each round gives one clock buffer its twin in the other
+# threshold voltage: RVT on the way to one of the earliest sinks, LVT on the
+# way to one of the latest, at the corner that spreads widest, and keeps the
+# change that most reduces the sum of squares of the arrivals outside the
+# window there, provided that the widest spread of all corners does not grow
+# and setup at SS loses no more than a picosecond below the stage's aim.
+# Ties between branches at either end are thereby worked off one after the
+# other. The twins share footprint and pins, so the routed wires stay: an
+# ECO that resized the buffers instead and routed their nets again (on the
+# release's routed database) ended 4 ps wider than the sizing had left it.
+set spread_aim [expr {$::env(CTS_MAX_SKEW) - 2.0}]
+set spread_clock $::env(CORE_CLOCK_PORT)
+set sinks [clock_sinks $spread_clock]
+
+# Sum of squares outside the window at one corner, and the sinks outside it,
+# the furthest first, as {excess pin} with the sign of the side
+proc window_excess {corner} {
+  global sinks window spread_aim
+  set centre [dict get $window $corner]
+  set low [expr {$centre - $spread_aim / 2.0}]
+  set high [expr {$centre + $spread_aim / 2.0}]
+  set sum 0.0
+  set outside {}
+  foreach item [sink_arrivals $sinks $corner] {
+    lassign $item time pin
+    if {$time > $high} {
+      set sum [expr {$sum + ($time - $high) ** 2}]
+      lappend outside [list [expr {$time - $high}] $pin]
+    } elseif {$time < $low} {
+      set sum [expr {$sum + ($low - $time) ** 2}]
+      lappend outside [list [expr {$time - $low}] $pin]
+    }
+  }
+  return [list $sum [lsort -real -decreasing -index 0 [lmap item $outside {list [expr {abs([lindex $item 0])}] [lindex $item 1] [expr {[lindex $item 0] > 0 ? 1 : -1}]}]]]
+}
+
+proc even_spread {label} {
+  global sinks window spread_aim corners report block setup_target spread_clock
+  set window [dict create]
+  foreach corner $corners {
+    set arrivals [sink_arrivals $sinks $corner]
+    dict set window $corner [expr {[lindex $arrivals end 0] - $spread_aim / 2.0}]
+  }
+  set spreads [sink_spreads $sinks]
+  puts $report [format "%s: %s sinks: %d; spread at %s before: %s" $label $spread_clock [llength $sinks] \
+    [join $corners ", "] [join [lmap corner $corners {format %.1f [lindex [dict get $spreads $corner] 0]}] ", "]]
+  set resized_for_spread {}
+  set refused {}
+  for {set round 1} {$round <= 30} {incr round} {
+    set worst [worst_spread $spreads]
+    if {$worst <= $spread_aim} break
+    set corner [worst_corner $spreads]
+    lassign [window_excess $corner] excess outside
+    set setup_floor [expr {min([worst_setup], $setup_target) - 1.0}]
+    # The buffers on the way to the sinks furthest out, each leaf branch once
+    set candidates {}
+    set leaves {}
+    foreach item $outside {
+      lassign $item distance pin step
+      set buffers [clock_buffers_to $pin]
+      if {![llength $buffers]} continue
+      set leaf [[lindex $buffers end] getName]
+      if {[lsearch -exact $leaves $leaf] >= 0} continue
+      lappend leaves $leaf
+      foreach inst [lrange $buffers end-7 end] {
+        set key [list [$inst getName] $step]
+        if {[lsearch -exact $candidates $key] < 0 && [lsearch -exact $refused $key] < 0} {
+          lappend candidates $key
+        }
+      }
+      if {[llength $leaves] >= 6} break
+    }
+    set best ""
+    set best_excess $excess
+    foreach key $candidates {
+      lassign $key name step
+      set inst [$block findInst $name]
+      set master [vt_twin $inst $step]
+      if {$master eq "NULL"} continue
+      set original [$inst getMaster]
+      $inst swapMaster $master
+      set trial [lindex [window_excess $corner] 0]
+      if {$trial < $best_excess - 0.5 && [worst_setup] >= $setup_floor} {
+        set best [list $inst $master $key]
+        set best_excess $trial
+      }
+      $inst swapMaster $original
+    }
+    if {$best eq ""} {
+      puts $report [format "  round %d: no buffer narrows the spread at %s (%.1f ps)" $round $corner $worst]
+      break
+    }
+    lassign $best inst master key
+    set from [$inst getMaster]
+    $inst swapMaster $master
+    set trial_spreads [sink_spreads $sinks]
+    if {[worst_spread $trial_spreads] > $worst + 0.05} {
+      $inst swapMaster $from
+      lappend refused $key
+      puts $report [format "  round %d: %s %s to %s refused, widest spread %.1f to %.1f ps" $round [$inst getName] \
+        [$from getName] [$master getName] $worst [worst_spread $trial_spreads]]
+      continue
+    }
+    set spreads $trial_spreads
+    lappend resized_for_spread $inst
+    puts $report [format "  round %d: %s %s to %s; widest spread %.1f to %.1f ps (%s), excess %.0f to %.0f ps2; setup at SS %.1f ps" \
+      $round [$inst getName] [$from getName] [$master getName] $worst [worst_spread $spreads] $corner $excess \
+      $best_excess [worst_setup]]
+  }
+  puts $report [format "%s: %s spread at %s after: %s; clock buffers given their other threshold voltage: %d" \
+    $label $spread_clock [join $corners ", "] \
+    [join [lmap corner $corners {format %.1f [lindex [dict get $spreads $corner] 0]}] ", "] [llength $resized_for_spread]]
+}
+
+even_spread "spread before the edits"
+
 
 # A clock gate whose enable misses setup takes its LVT twin, whose enable
 # setup at SS is about 17 ps shorter than the RVT gate's; the twins share
@@ -86,29 +334,13 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_t
 }
 puts $report "clock gates swapped to LVT: $swapped"
 
-global_route -start_incremental
-
 # A clock gate is clocked ahead of its registers by the depth of its own
 # branch of the tree, which a path from an input port to its enable loses.
 # Where such an enable still misses setup, the clock buffer that drives the
-# gate is made smaller, so that the gate and its registers are clocked a
-# little later: of the sizes under which the register arrivals of the
-# clock still spread over no more than CTS_MAX_SKEW, the first that closes
-# every gate enable on the net is kept, or else the one with the most enable
-# slack. The step's measure of the spread read 2 ps under the clock report's
-# on the release layout before this margin (late arrivals of the registers
-# scaled back by the derate, and a routed repair after it), so it keeps 2 ps
-# below the setting. The smaller cell fits where the larger one stood.
-proc register_spread {clock} {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins -clock [get_clocks $clock]] {
-    lappend arrivals [get_property $pin arrival_max_rise]
-  }
-  set arrivals [lsort -real $arrivals]
-  # Late derated arrivals, taken back to nominal
-  return [expr {([lindex $arrivals end] - [lindex $arrivals 0]) / 1.05}]
-}
-
+# gate takes its RVT twin, so that the gate and its registers are clocked a
+# little later, where the clock's sinks still spread within the aim of the
+# step above at every corner and the enables gain. The twin shares the
+# footprint and pins, and the wires stay.
 proc enable_slack {gates} {
   set worst 1e9
   foreach gate $gates {
@@ -120,8 +352,6 @@ proc enable_slack {gates} {
   return $worst
 }
 
-set skew_limit [expr {$::env(CTS_MAX_SKEW) - 2.0}]
-set buffer_sizes {BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set resized 0
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
   -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
@@ -136,8 +366,9 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_t
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![regexp {^(BUFx\w+)_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> size vt]} continue
-  if {[lsearch $buffer_sizes $size] < 0} continue
+  if {$driver eq ""} continue
+  set twin [vt_twin $driver -1]
+  if {$twin eq "NULL"} continue
   set gates {}
   foreach iterm [$clock_net getITerms] {
     set sink [$iterm getInst]
@@ -146,38 +377,24 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_t
     }
   }
   set clock [get_name [get_property $path endpoint_clock]]
+  set clock_pins [expr {$clock eq $spread_clock ? $sinks : [clock_sinks $clock]}]
   set original [$driver getMaster]
   set before [enable_slack $gates]
-  set kept $original
-  set best $before
-  foreach smaller [lrange $buffer_sizes [expr {[lsearch $buffer_sizes $size] + 1}] end] {
-    set master [[ord::get_db] findMaster ${smaller}_ASAP7_75t_$vt]
-    if {$master eq "NULL"} continue
-    $driver swapMaster $master
-    set spread [register_spread $clock]
-    set slack [enable_slack $gates]
-    puts $report [format "  %s as %s: enable slack %.1f ps, %s spread %.1f ps" [$driver getName] $smaller \
-      $slack $clock $spread]
-    if {$spread <= $skew_limit && $slack > $best} {
-      set kept $master
-      set best $slack
-    }
-    if {$best >= $setup_target} break
-  }
-  $driver swapMaster $kept
-  if {$kept ne $original} {
+  $driver swapMaster $twin
+  set spread [worst_spread [sink_spreads $clock_pins]]
+  set after [enable_slack $gates]
+  set kept [expr {$spread <= $spread_aim && $after > $before + 0.5}]
+  if {$kept} {
     incr resized
-    foreach net [list [[$driver findITerm A] getNet] $clock_net] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+  } else {
+    $driver swapMaster $original
   }
-  puts $report [format "clock buffer %s before %s: %s to %s, enable slack %.1f to %.1f ps, %s spread %.1f ps" \
-    [$driver getName] [join $gates ", "] [$original getName] [$kept getName] $before [enable_slack $gates] \
-    $clock [register_spread $clock]]
+  puts $report [format "clock buffer %s before %s: %s to %s %s, enable slack %.1f to %.1f ps, %s spread %.1f ps" \
+    [$driver getName] [join $gates ", "] [$original getName] [$twin getName] [expr {$kept ? "kept" : "refused"}] \
+    $before $after $clock $spread]
 }
-puts $report "clock buffers made smaller: $resized"
+puts $report "clock buffers before clock gates given their RVT twin: $resized"
+
 
 set removed {}
 for {set pass 1} {$pass <= 8} {incr pass} {
@@ -230,8 +447,150 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   }
   if {$changed == 0} break
 }
-global_route -end_incremental
 puts $report "hold buffers removed: [llength $removed]"
+
+# Paths that still miss setup and wander: a run of gates on such a path,
+# each with one load and with slack to spare on its other inputs, is pulled
+# onto the straight line between the fixed cells or ports at the ends of the
+# run, evenly spaced. The side inputs then take the longer wires, which their
+# slack pays for. Only a run whose wire along the path gets 5 um shorter
+# moves; the cells are then placed legally, every other cell held where it
+# stands, and their nets are routed again.
+set side_slack_floor 40.0
+proc pin_point {pin} {
+  global block
+  set name [get_full_name $pin]
+  set iterm [$block findITerm $name]
+  if {$iterm ne "NULL"} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    set box [$bterm getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return ""
+}
+
+proc movable_on_path {inst in_pin} {
+  global block side_slack_floor
+  set db_inst [$block findInst [get_full_name $inst]]
+  if {$db_inst eq "NULL" || [$db_inst getPlacementStatus] ne "PLACED"} {
+    return 0
+  }
+  set master [$db_inst getMaster]
+  if {[$master isSequential] || [$master getType] ne "CORE" || [string match ICG* [$master getName]]} {
+    return 0
+  }
+  set outputs [get_pins -of_objects $inst -filter "direction == output"]
+  if {[llength $outputs] != 1} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $outputs] -filter "direction == input"]
+  if {[llength $loads] != 1 || [llength [get_ports -quiet -of_objects [get_nets -of_objects $outputs]]]} {
+    return 0
+  }
+  # Port buffers stay at their ports
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {[llength [get_ports -quiet -of_objects [get_nets -of_objects $pin]]]} {
+      return 0
+    }
+  }
+  foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+    if {$pin eq $in_pin} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $side_slack_floor} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set straightened {}
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
+  -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
+  # The path as a list of {instance input_pin} stages, ports and registers
+  # as fixed anchors
+  set stages {}
+  set points [get_property $path points]
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    set pin [get_property [lindex $points $i] pin]
+    if {[get_property $pin direction] ne "input" || [catch {get_property $pin instance} inst] || $inst eq ""} continue
+    lappend stages [list $inst $pin]
+  }
+  set start_pin [get_property [lindex $points 0] pin]
+  set anchor [pin_point $start_pin]
+  set run {}
+  foreach stage [concat $stages [list {}]] {
+    if {$stage ne "" && [movable_on_path {*}$stage] && [lsearch -exact $straightened [get_full_name [lindex $stage 0]]] < 0} {
+      lappend run [lindex $stage 0]
+      continue
+    }
+    set end_point [expr {$stage eq "" ? "" : [pin_point [lindex $stage 1]]}]
+    if {[llength $run] && $anchor ne "" && $end_point ne ""} {
+      # Length along the run before and after the move
+      set before 0
+      set previous $anchor
+      foreach inst $run {
+        set here [pin_point [lindex [get_pins -of_objects $inst -filter "direction == output"] 0]]
+        set before [expr {$before + abs([lindex $here 0] - [lindex $previous 0]) + abs([lindex $here 1] - [lindex $previous 1])}]
+        set previous $here
+      }
+      set before [expr {$before + abs([lindex $end_point 0] - [lindex $previous 0]) + abs([lindex $end_point 1] - [lindex $previous 1])}]
+      set after [expr {abs([lindex $end_point 0] - [lindex $anchor 0]) + abs([lindex $end_point 1] - [lindex $anchor 1])}]
+      if {$before - $after > 5.0 * $dbu} {
+        set count [llength $run]
+        set index 0
+        foreach inst $run {
+          incr index
+          set db_inst [$block findInst [get_full_name $inst]]
+          set box [$db_inst getBBox]
+          set x [expr {round([lindex $anchor 0] + ([lindex $end_point 0] - [lindex $anchor 0]) * $index / ($count + 1.0) - [$box getDX] / 2.0)}]
+          set y [expr {round([lindex $anchor 1] + ([lindex $end_point 1] - [lindex $anchor 1]) * $index / ($count + 1.0) - [$box getDY] / 2.0)}]
+          $db_inst setLocation $x $y
+          lappend straightened [get_full_name $inst]
+        }
+        puts $report [format "straightened %s on the path to %s (%.1f ps): %.1f to %.1f um" [join [lmap inst $run {get_full_name $inst}] ", "] \
+          [get_full_name [get_property $path endpoint]] [get_property $path slack] [expr {$before / double($dbu)}] [expr {$after / double($dbu)}]]
+      }
+    }
+    set run {}
+    if {$stage ne ""} {
+      set anchor [pin_point [lindex $stage 1]]
+    }
+  }
+}
+if {[llength $straightened]} {
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $straightened [$inst getName]] < 0} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  foreach name $straightened {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+puts $report "cells moved onto straight paths: [llength $straightened]"
+
+# Slew. The routed repair took its last rounds back for new router
+# violations and left pins a few percent over the slew limit at SS (two on
+# the release by the sign-off command, five by the flow's own report with
+# the mode's constants), so the stage repairs the limits with 10 % kept in
+# hand, on the extracted wires, before it routes.
+repair_design -slew_margin 10 -cap_margin 10
+global_route -end_incremental
 
 detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -244,6 +603,10 @@ if {[worst_setup] < $setup_target} {
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 }
+# The routed repair may change the tree a little, so the spread is evened
+# out once more on the final wires
+set sinks [clock_sinks $spread_clock]
+even_spread "spread after the routed repair"
 puts $report "worst setup at SS after: [format %.1f [worst_setup]] ps"
 set misses [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
 puts $report "endpoints under 0 ps of setup at SS after: [llength $misses]"
