@@ -336,11 +336,12 @@ puts $report "clock gates swapped to LVT: $swapped"
 
 # A clock gate is clocked ahead of its registers by the depth of its own
 # branch of the tree, which a path from an input port to its enable loses.
-# Where such an enable still misses setup, the clock buffer that drives the
-# gate takes its RVT twin, so that the gate and its registers are clocked a
-# little later, where the clock's sinks still spread within the aim of the
-# step above at every corner and the enables gain. The twin shares the
-# footprint and pins, and the wires stay.
+# Where such an enable still misses setup, the clock buffers on the way to
+# the gate take their RVT twins, from the gate up, so that the gate and its
+# registers are clocked a little later, as long as the clock's sinks spread
+# no wider than the aim of the step above or than before, the enable gains
+# and the worst setup of the block loses nothing. The twins share footprint and pins, and the
+# wires stay.
 proc enable_slack {gates} {
   set worst 1e9
   foreach gate $gates {
@@ -353,45 +354,41 @@ proc enable_slack {gates} {
 }
 
 set resized 0
+set tried {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
   -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
   set pin [get_property $path endpoint]
   if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
   if {![string match ICG* [get_property $inst ref_name]]} continue
-  set gate [$block findInst [get_full_name $inst]]
-  set clock_net [[$gate findITerm CLK] getNet]
-  set driver ""
-  foreach iterm [$clock_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq ""} continue
-  set twin [vt_twin $driver -1]
-  if {$twin eq "NULL"} continue
-  set gates {}
-  foreach iterm [$clock_net getITerms] {
-    set sink [$iterm getInst]
-    if {![$iterm isOutputSignal] && [string match ICG* [[$sink getMaster] getName]]} {
-      lappend gates [$sink getName]
-    }
-  }
+  set gate [get_full_name $inst]
   set clock [get_name [get_property $path endpoint_clock]]
   set clock_pins [expr {$clock eq $spread_clock ? $sinks : [clock_sinks $clock]}]
-  set original [$driver getMaster]
-  set before [enable_slack $gates]
-  $driver swapMaster $twin
-  set spread [worst_spread [sink_spreads $clock_pins]]
-  set after [enable_slack $gates]
-  set kept [expr {$spread <= $spread_aim && $after > $before + 0.5}]
-  if {$kept} {
-    incr resized
-  } else {
-    $driver swapMaster $original
+  set buffers [lreverse [clock_buffers_to [get_pins $gate/CLK]]]
+  foreach driver [lrange $buffers 0 2] {
+    if {[lsearch -exact $tried [$driver getName]] >= 0} continue
+    lappend tried [$driver getName]
+    set twin [vt_twin $driver -1]
+    if {$twin eq "NULL"} continue
+    set original [$driver getMaster]
+    set spread_before [worst_spread [sink_spreads $clock_pins]]
+    set slack_before [enable_slack [list $gate]]
+    set setup_before [worst_setup]
+    $driver swapMaster $twin
+    set spread [worst_spread [sink_spreads $clock_pins]]
+    set slack [enable_slack [list $gate]]
+    set setup [worst_setup]
+    set kept [expr {$spread <= max($spread_aim, $spread_before + 0.05) && $slack > $slack_before + 0.5 \
+      && $setup >= $setup_before - 0.05}]
+    if {$kept} {
+      incr resized
+    } else {
+      $driver swapMaster $original
+    }
+    puts $report [format "clock buffer %s on the way to %s: %s to %s %s, enable slack %.1f to %.1f ps, worst setup %.1f to %.1f ps, %s spread %.1f to %.1f ps" \
+      [$driver getName] $gate [$original getName] [$twin getName] [expr {$kept ? "kept" : "refused"}] \
+      $slack_before $slack $setup_before $setup $clock $spread_before $spread]
+    if {!$kept || $slack >= $setup_target} break
   }
-  puts $report [format "clock buffer %s before %s: %s to %s %s, enable slack %.1f to %.1f ps, %s spread %.1f ps" \
-    [$driver getName] [join $gates ", "] [$original getName] [$twin getName] [expr {$kept ? "kept" : "refused"}] \
-    $before $after $clock $spread]
 }
 puts $report "clock buffers before clock gates given their RVT twin: $resized"
 
