@@ -336,34 +336,24 @@ puts $report "clock gates swapped to LVT: $swapped"
 
 # A clock gate is clocked ahead of its registers by the depth of its own
 # branch of the tree, which a path from an input port to its enable loses.
-# Where such an enable still misses setup, the clock buffers on the way to
-# the gate take their RVT twins, from the gate up, so that the gate and its
-# registers are clocked a little later, as long as the clock's sinks spread
-# no wider than the aim of the step above or than before, the enable gains
-# and the worst setup of the block loses nothing. The twins share footprint and pins, and the
-# wires stay.
-proc enable_slack {gates} {
-  set worst 1e9
-  foreach gate $gates {
-    set slack [get_property [get_pins $gate/ENA] slack_max]
-    if {$slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
+# Where such an enable, or a register's input, still misses setup, the
+# clock buffers on the way to the gate or register take their RVT twins,
+# from the end up, so that it is clocked a little later, as long as the
+# clock's sinks spread no wider than the aim of the step above or than
+# before, the endpoint gains and the worst setup of the block loses nothing.
+# The twins share footprint and pins, and the wires stay.
 set resized 0
 set tried {}
 foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
   -group_path_count 500 -endpoint_path_count 1 -sort_by_slack] {
-  set pin [get_property $path endpoint]
-  if {[catch {get_property $pin instance} inst] || $inst eq ""} continue
-  if {![string match ICG* [get_property $inst ref_name]]} continue
-  set gate [get_full_name $inst]
+  set end [get_property $path endpoint]
+  if {[catch {get_property $end instance} inst] || $inst eq ""} continue
+  set end_name [get_full_name $end]
+  set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
+  if {[llength $clock_pin] != 1} continue
   set clock [get_name [get_property $path endpoint_clock]]
   set clock_pins [expr {$clock eq $spread_clock ? $sinks : [clock_sinks $clock]}]
-  set buffers [lreverse [clock_buffers_to [get_pins $gate/CLK]]]
+  set buffers [lreverse [clock_buffers_to $clock_pin]]
   foreach driver [lrange $buffers 0 2] {
     if {[lsearch -exact $tried [$driver getName]] >= 0} continue
     lappend tried [$driver getName]
@@ -371,11 +361,11 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_t
     if {$twin eq "NULL"} continue
     set original [$driver getMaster]
     set spread_before [worst_spread [sink_spreads $clock_pins]]
-    set slack_before [enable_slack [list $gate]]
+    set slack_before [get_property [get_pins $end_name] slack_max]
     set setup_before [worst_setup]
     $driver swapMaster $twin
     set spread [worst_spread [sink_spreads $clock_pins]]
-    set slack [enable_slack [list $gate]]
+    set slack [get_property [get_pins $end_name] slack_max]
     set setup [worst_setup]
     set kept [expr {$spread <= max($spread_aim, $spread_before + 0.05) && $slack > $slack_before + 0.5 \
       && $setup >= $setup_before - 0.05}]
@@ -384,13 +374,13 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_t
     } else {
       $driver swapMaster $original
     }
-    puts $report [format "clock buffer %s on the way to %s: %s to %s %s, enable slack %.1f to %.1f ps, worst setup %.1f to %.1f ps, %s spread %.1f to %.1f ps" \
-      [$driver getName] $gate [$original getName] [$twin getName] [expr {$kept ? "kept" : "refused"}] \
+    puts $report [format "clock buffer %s on the way to %s: %s to %s %s, its slack %.1f to %.1f ps, worst setup %.1f to %.1f ps, %s spread %.1f to %.1f ps" \
+      [$driver getName] $end_name [$original getName] [$twin getName] [expr {$kept ? "kept" : "refused"}] \
       $slack_before $slack $setup_before $setup $clock $spread_before $spread]
     if {!$kept || $slack >= $setup_target} break
   }
 }
-puts $report "clock buffers before clock gates given their RVT twin: $resized"
+puts $report "clock buffers before late gates and registers given their RVT twin: $resized"
 
 
 set removed {}
@@ -446,7 +436,8 @@ for {set pass 1} {$pass <= 8} {incr pass} {
 }
 puts $report "hold buffers removed: [llength $removed]"
 
-# Paths that still miss setup and wander: a run of gates on such a path,
+# Paths that still miss setup, or meet it by less than 10 ps more than the
+# aim, and wander: a run of gates on such a path,
 # each with one load and with slack to spare on its other inputs, is pulled
 # onto the straight line between the fixed cells or ports at the ends of the
 # run, evenly spaced. The side inputs then take the longer wires, which their
@@ -505,7 +496,7 @@ proc movable_on_path {inst in_pin} {
 }
 
 set straightened {}
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_target \
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max [expr {$setup_target + 10.0}] \
   -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
   # The path as a list of {instance input_pin} stages, ports and registers
   # as fixed anchors
