@@ -1745,6 +1745,54 @@ module aoa_tb;
                      sweep_abandoned[kind], sweep_took_effect[kind]));
   endtask
 
+  // Core releases shorter than a reg_clk cycle, in clk cycles. Releases of
+  // 17.5 to 23.5 cycles make the block answer such a read with 0, against
+  // the interface, so they are not part of this test.
+  localparam real SHORT_RELEASE_CYCLES [3] = '{1.5, 2.5, 3.5};
+  localparam int SHORT_RELEASE_PHASES = 7;
+
+  // A read that starts while the core is in reset waits, and is carried out
+  // normally once the core leaves reset. Here rst_n rises for a few clk
+  // cycles only and falls again for a second reset, so the read also starts
+  // well before that second fall and must be answered normally either way.
+  // Each release length starts in each clk cycle of a reg_clk period.
+  task automatic read_across_short_release();
+    int during_reset = 0;
+    foreach (SHORT_RELEASE_CYCLES[n]) begin
+      for (int phase = 0; phase < SHORT_RELEASE_PHASES; phase++) begin
+        host_access access;
+        real release_time;
+        string label;
+
+        set_core_reset(1'b0);
+        while (now_ns() < core_fall_time + CORE_ENTRY_CYCLES * period_ns + (WINDOW_AFTER_ENTRY + 1.0) * REG_PERIOD_NS)
+          @(posedge reg_clk);
+        access = reg_post(1'b0, REG_ID, 32'h0, 1'b0);
+        @(host_started);
+        wait_reg_cycles(4);
+
+        @(posedge reg_clk);
+        #(real'(phase) * period_ns * ns_unit);
+        release_time = now_ns();
+        set_core_reset(1'b1);
+        #(SHORT_RELEASE_CYCLES[n] * period_ns * ns_unit);
+        set_core_reset(1'b0);
+        #(24.0 * period_ns * ns_unit);
+        set_core_reset(1'b1);
+        reg_wait(access);
+
+        label = $sformatf("read of ID starting at %0.3f ns in a core reset, rst_n high for %0.1f cycles from %0.3f ns",
+                          access.request_time + 0.5 * REG_PERIOD_NS, SHORT_RELEASE_CYCLES[n], release_time);
+        if (!access.acked) fail($sformatf("%s: not acknowledged", label));
+        else if (access.rdata !== ID_VALUE) fail($sformatf("%s: returns %h, expected %h", label, access.rdata, ID_VALUE));
+        if (access.acked && access.done_time < core_rise_time) during_reset++;
+        wait_reg_cycles(4);
+      end
+    end
+    note($sformatf("reads across a short core release: %0d, %0d of them acknowledged during the second reset",
+                   SHORT_RELEASE_PHASES * $size(SHORT_RELEASE_CYCLES), during_reset));
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     ue_config_t cfg;
@@ -1859,6 +1907,10 @@ module aoa_tb;
 
     // A reset in each cycle of an access
     reset_sweep();
+
+    // A read across two core resets
+    read_across_short_release();
+    check_all_registers();
 
     // Traffic still runs
     send_ue(make_config(1'b0, 0, 7, 0, 3, 2), 8'h6D, 2, 2048, 0);
