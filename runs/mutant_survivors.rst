@@ -3,125 +3,164 @@ Mutant survivors at RTL freeze
 
 The sign-off command's mutants check, run alone on the frozen RTL and the
 testbench of 19ef9ad (``signoff run signoff/aoa.toml --only mutants -j 4``,
-326 s), leaves the same three survivors as the sign-off run. The draw is
-unchanged, so the figures stay at 28 of 30 mutants caught over all modules
-and 19 of 20 in control logic.
+326 s), left the same three survivors as the sign-off run, at 28 of 30
+mutants caught over all modules and 19 of 20 in control logic. The resets
+test now catches mutant 15. Mutants 3 and 99 stay open, and the design is
+unchanged.
 
 .. list-table::
    :header-rows: 1
 
    * - number
      - mutant, as the check gives it
+     - before
+     - after
    * - 3
      - ``rtl/normalizer.sv:342: u_norm.p1_diagonal[2] stuck at 0``
+     - survived
+     - survived
    * - 15
      - ``rtl/sync_cell.sv:11: u_rif.u_core_rst_sync.second_stage stuck at 0``
+     - survived
+     - caught by ``test=resets,seed=1``
    * - 99
      - ``rtl/cov_accumulator.sv:385: 'stage_valid[6] & (bank_wr_addr[6] ==
        1'(c))' stuck at 0, in the logic of u_acc.ctx_in_fold``
+     - survived
+     - survived
 
-No test and no proof was added for any of them, and the design and the
-bench are unchanged. Mutant 3 is equal at the block's ports, but the
-equivalence check gave no answer for it. Mutants 15 and 99 change only when
-things happen at the ports, and the interface leaves those times free, so a
-test written from the interface cannot tell them from the design.
-
-How they were examined
-----------------------
-
-Each was compared with the frozen RTL in two ways, in a scratch folder.
-
-* A monitor around the bench printed every beat that moved on res, every
-  last beat on dsp_cov and every reg_ack, with its time and data. The bench
-  was built from the mutants check's own mutated RTL and ran all twelve
-  runs with no mutant and with each survivor on. Events before 10 ns, while
-  the reset has not yet acted, were left out. With mutant 15 the random
-  start state differs and gave a reg_ack at 6 ns in every run, before the
-  register reset had taken effect.
-* The equivalence check compared the final netlist with the mutated RTL,
-  from both resets held for 24 ticks of each clock. The same job with the
-  frozen RTL proved the two equal in 31 s, so a difference or a missing
-  answer comes from the mutant.
+Both runs below are ``signoff run signoff/aoa.toml --only
+bench,coverage,mutants -j 4``, each into an output folder of its own, the
+first on 096881c and the second on 83e5078, which adds the test.
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
-     - port events in the twelve runs
-     - equivalence from reset (2 threads)
-   * - 3
-     - identical in all twelve, times and data
-     - no answer at the 300 s budget
-   * - 15
-     - times differ in three (cases, framing, resets), data differ in
-       framing and resets
-     - not equivalent, trace of 59 ticks (101 s)
-   * - 99
-     - times differ in nine, data differ in framing
-     - no answer at the 290 s of its budget
-
-Where data differ, the bench's own DSP source and host follow the block's
-timing, so the two designs received different stimulus from that point on.
-Every run passed with each survivor on.
-
-Mutant 3
---------
-
-The normalizer zeroes the imaginary part of each diagonal entry. With the
-mutant, the eight diagonal entries that bank 2 holds (rows r with r mod 8
-equal to 1 or 5) keep a rounded diagonal value D as their imaginary part.
-That adds j D conj(a_r) to z_r, so Re z_r gains D Q(a_r) and Im z_r gains
-D I(a_r). The metric term Re z_r I(a_r) - Im z_r Q(a_r) then gains
-D Q I - D I Q, which is 0. D lies within the 12-bit range, so each lane sum
-stays below 2^24 as the plan requires, no lane wraps, and the final stage is
-exact. Every metric is therefore the same bit for bit, and the scan words are
-read only by the lanes.
-
-This argument is not proved. The equivalence check compares the scan SRAMs
-at their pins, where the mutant writes different data, so a proof at the
-block's ports needs the banks as memories and the arithmetic above, which
-the check did not reach within its budget.
+   * - figure
+     - 096881c
+     - 83e5078
+   * - bench
+     - 16 of 16 items, 150 s
+     - 16 of 16 items, 170 s
+   * - coverage, lines and branches
+     - 1199 of 1201, 503 of 504
+     - 1199 of 1201, 503 of 504
+   * - mutants over all modules
+     - 28 of 30 caught (2 proved equivalent)
+     - 29 of 30 caught (1 proved equivalent, 1 set aside)
+   * - mutants in control logic
+     - 19 of 20 caught (1 proved equivalent)
+     - 19 of 20 caught (1 proved equivalent)
+   * - survivors
+     - 3, 15, 99
+     - 3, 99
 
 Mutant 15
 ---------
 
-With the second stage stuck, u_rif never sees the core in reset. It then
-raises a request during a core reset, and the core carries it out as a new
-request in its first cycle out of reset, instead of after u_rif has seen the
-reset end. The acknowledge came one or two reg_clk cycles (5 or 10 ns)
-sooner in the runs. The
-interface says only that such an access waits and is carried out normally
-after the core leaves reset, and gives no latency.
+With the second stage stuck, the register side never sees the core in
+reset. It forwards a request that starts during a core reset at once, and
+it takes an acknowledge that arrives together with the core's reset. In a
+single core reset both only move the acknowledge within what the interface
+leaves free (*Broadcloth-AOA interface*, section *Clocks and resets*).
 
-The mutant also takes an acknowledge that arrives together with the core's
-reset, which the design refuses and later answers as stale. From reading the
-RTL this matters only for a request that starts a few clk cycles before
-rst_n falls, the window named among the README's open items. There the
-mutant gives the normal answer and the design the stale one. This was not
-simulated.
+Two core resets with a short release between them tell the mutant apart.
+A read that starts while the core is in reset must be carried out normally,
+and it also starts well before the second fall, where the interface again
+asks for a normal answer. With the mutant the request is already up on the
+core side, so the core carries the read out in the first cycle of the
+release. Its acknowledge lasts only as long as the release and is lost in
+the second reset when no reg_clk edge samples it. The core then takes the
+request as stale and answers 0.
 
-The equivalence check's trace for this mutant drives rst_n low for a single
-tick, far below the 16 cycles that the interface requires, and the two
-differ at the write data of manifold bank 0. It shows that the mutant is not
-equivalent, so no proof can be had, but it is not a legal sequence of
-inputs.
+We added ``read_across_short_release`` to the resets test. It reads ID
+across a release of 1.5, 2.5 and 3.5 clk cycles, each started in every
+clk cycle of a reg_clk period, 21 reads in all, and checks that each is
+acknowledged with the ID value. The design passes all 21. With the mutant
+built by hand into a copy of the RTL, 15 of them returned 0::
+
+   ERROR at 117966.268 ns: read of ID starting at 117906.268 ns in a core reset, rst_n high for 1.5 cycles from 117926.268 ns: returns 00000000, expected a0a00008
+   NOTE at 119996.268 ns: reads across a short core release: 21, 3 of them acknowledged during the second reset
+   SUMMARY test resets seed 1: 15 UEs opened, 7 results checked, 454 core resets, 15 errors
+   BENCH FAIL
+
+The mutants check on 83e5078 gives mutant 15 as caught by the run
+``test=resets,seed=1``. The test adds about 2 us to the 1,265 us that the twelve
+runs simulate. That run's bench reported 43 s for all runs, against 35 s
+for the run on 096881c, with the same simulated times. The difference is
+the load of the machine, since runs that did not change also slowed.
 
 Mutant 99
 ---------
 
 A closed context leaves the closed state in the cycle of its last fold
 write instead of the cycle after. The write lands at the end of that cycle,
-the saturation flag is set at the same edge, and the normalizer's first
-read or a pull's first read comes at least two cycles later, so no reader
-sees the difference. The earlier hand-off moves the later arbitration of
-the banks' ports, and results and dsp_cov beats leave a few cycles earlier
-or later. The interface sets no latency for either.
+and the saturation flag is set at the same edge. The first read of the
+normalizer or a pull reaches the bank at least three edges later, because
+the request, the registered address and the macro's read each take one.
+No reader sees the difference. The earlier hand-off moves the later
+arbitration of the banks' ports, so results and dsp_cov beats leave a few
+cycles earlier or later. The interface sets no latency for either, and no
+unit document fixes when a context becomes ready, so we added no test. The
+mutated unit is not equal to the original at its ports either, because its
+norm_valid and pull_valid rise a cycle sooner, so no proof applies.
+
+Mutant 3
+--------
+
+The normalizer zeroes the imaginary part of each diagonal entry. With the
+mutant, the eight diagonal entries that bank 2 holds (rows r with r mod 8
+equal to 1 or 5) take a real value D, rounded from the high half of their
+word and clamped to 12 bits, as their imaginary part. That adds j D conj(a_r) to z_r, so
+Re z_r gains D Q(a_r) and Im z_r gains D I(a_r). The metric term
+Re z_r I(a_r) - Im z_r Q(a_r) then gains D Q I - D I Q, which is 0. D lies
+within the 12-bit range, so no lane sum leaves the bound of the plan
+(*Broadcloth-AOA specification*, section *Quadratic form*), and every
+metric is the same bit for bit. The scan words reach no port, so no test
+can tell the mutant apart.
+
+The normalizer itself is not equal at its ports, since it writes different
+scan words. A proof at the block's ports needs the scan banks as memories
+and the arithmetic above. The equivalence check compares the SRAMs at
+their pins, where the words differ, and the run at the block's ports
+from reset at freeze gave no answer at its 300 s budget, so no proof was
+had.
+
+Earlier examination
+-------------------
+
+At freeze a monitor printed every beat that moved on res, every last beat
+on dsp_cov and every reg_ack, with time and data, for all twelve runs with
+no mutant and with each survivor. With mutant 3 every event was the same.
+With mutants 15 and 99 the times differed in three and nine runs, and data
+differed where the bench's DSP source and host follow the block's timing.
+The equivalence check from both resets held for 24 ticks found mutant 15
+not equivalent through a core reset of a single tick, which the interface
+does not allow, and gave no answer for mutant 99 within 290 s. The monitor
+and the mutated copies were scratch work and are not committed.
 
 What stays open
 ---------------
 
-None of the three is proved equal at the ports, and no run distinguishes
-them from the design on a point that the interface fixes. Mutant 3 could be
-proved at the quadratic form's inputs, with the scan banks as memories,
-which was not attempted. The monitor and the mutated copies were scratch
-work and are not committed.
+Mutants 3 and 99 survive. Mutant 3 equals the design at the block's ports
+by the argument above, which is not proved. Mutant 99 changes only when
+things happen at the ports, which the interface leaves free.
+
+A copy of the new test with releases of 1.5 to 29.5 clk cycles, run once
+on the design and not committed, found the design itself answering such a
+read with 0 in 10 of the 21 cases with releases of 17.5, 19.5 and 23.5
+cycles, and never at 15.5 cycles or less or at 29.5. There the register
+side sees the core leave reset, raises the request, and the core carries it
+out less than a reg_clk cycle before the second reset, so it is held back
+and answered as stale. The interface gives rst_n no minimum high time and
+promises a normal answer in that case. The committed test keeps to releases
+below a reg_clk cycle, where the design keeps that promise. Either the
+interface needs a minimum high time for rst_n or the design needs a change.
+
+Mutant 12 (``u_qfa.u_lane[0].lane.u_a_pending_gate.test_enable inverted at
+pin SE``) was proved equivalent in the first run and set aside by rule in
+the second. Its verdict comes from the check's own analysis and not from
+a bench run, so the change does not come from the new test.
+
+The gate-level simulation of the new test was not run, since only bench,
+coverage and mutants were checked.
