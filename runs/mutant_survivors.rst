@@ -29,9 +29,10 @@ unchanged.
      - survived
      - survived
 
-Both runs below are ``signoff run signoff/aoa.toml --only
-bench,coverage,mutants -j 4``, each into an output folder of its own, the
-first on 096881c and the second on 83e5078, which adds the test.
+The runs below are ``signoff run signoff/aoa.toml --only
+bench,coverage,mutants -j 4``, each into an output folder of its own, on
+096881c, on 83e5078, which adds the test, and on 5af5810, which adds this
+record.
 
 .. list-table::
    :header-rows: 1
@@ -39,20 +40,26 @@ first on 096881c and the second on 83e5078, which adds the test.
    * - figure
      - 096881c
      - 83e5078
+     - 5af5810
    * - bench
      - 16 of 16 items, 150 s
      - 16 of 16 items, 170 s
+     - 16 of 16 items, 190 s
    * - coverage, lines and branches
+     - 1199 of 1201, 503 of 504
      - 1199 of 1201, 503 of 504
      - 1199 of 1201, 503 of 504
    * - mutants over all modules
      - 28 of 30 caught (2 proved equivalent)
      - 29 of 30 caught (1 proved equivalent, 1 set aside)
+     - 29 of 30 caught (2 proved equivalent)
    * - mutants in control logic
+     - 19 of 20 caught (1 proved equivalent)
      - 19 of 20 caught (1 proved equivalent)
      - 19 of 20 caught (1 proved equivalent)
    * - survivors
      - 3, 15, 99
+     - 3, 99
      - 3, 99
 
 Mutant 15
@@ -84,11 +91,13 @@ built by hand into a copy of the RTL, 15 of them returned 0::
    SUMMARY test resets seed 1: 15 UEs opened, 7 results checked, 454 core resets, 15 errors
    BENCH FAIL
 
-The mutants check on 83e5078 gives mutant 15 as caught by the run
-``test=resets,seed=1``. The test adds about 2 us to the 1,265 us that the twelve
-runs simulate. That run's bench reported 43 s for all runs, against 35 s
-for the run on 096881c, with the same simulated times. The difference is
-the load of the machine, since runs that did not change also slowed.
+The mutants check on 83e5078 and on 5af5810 gives mutant 15 as caught by
+the run ``test=resets,seed=1``. The test adds about 2 us to the 1,265 us
+that the twelve runs simulate. The bench reported 43 s and 48 s for all
+runs, over its budget of 40 s, against 35 s on 096881c. That comes from the
+load of the machine, since the workload run, which did not change, took
+10.1 s, 12.8 s and 15.0 s in the three runs, and the resets run took 3.1 s,
+4.2 s and 4.1 s.
 
 Mutant 99
 ---------
@@ -158,9 +167,9 @@ below a reg_clk cycle, where the design keeps that promise. Either the
 interface needs a minimum high time for rst_n or the design needs a change.
 
 Mutant 12 (``u_qfa.u_lane[0].lane.u_a_pending_gate.test_enable inverted at
-pin SE``) was proved equivalent in the first run and set aside by rule in
-the second. Its verdict comes from the check's own analysis and not from
-a bench run, so the change does not come from the new test.
+pin SE``) was proved equivalent in the first and third runs and set aside
+by rule in the second. Its verdict comes from the check's own analysis and
+not from a bench run, so the change does not come from the new test.
 
 The gate-level simulation of the new test was not run, since only bench,
 coverage and mutants were checked.
