@@ -83,8 +83,9 @@ request as stale and answers 0.
 We added ``read_across_short_release`` to the resets test. It reads ID
 across a release of 1.5, 2.5 and 3.5 clk cycles, each started in every
 clk cycle of a reg_clk period, 21 reads in all, and checks that each is
-acknowledged with the ID value. The design passes all 21. With the mutant
-built by hand into a copy of the RTL, 15 of them returned 0::
+acknowledged with the ID value. The design passes all 21. With the mutant,
+15 of them returned 0, in a copy of the RTL with the mutant made by hand and
+in the mutants check's own run of mutant 15 alike::
 
    ERROR at 117966.268 ns: read of ID starting at 117906.268 ns in a core reset, rst_n high for 1.5 cycles from 117926.268 ns: returns 00000000, expected a0a00008
    NOTE at 119996.268 ns: reads across a short core release: 21, 3 of them acknowledged during the second reset
