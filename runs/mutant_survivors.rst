@@ -121,8 +121,9 @@ Mutant 3
 The normalizer zeroes the imaginary part of each diagonal entry. With the
 mutant, the eight diagonal entries that bank 2 holds (rows r with r mod 8
 equal to 1 or 5) take a real value D, rounded from the high half of their
-word and clamped to 12 bits, as their imaginary part. That adds j D conj(a_r) to z_r, so
-Re z_r gains D Q(a_r) and Im z_r gains D I(a_r). The metric term
+word and clamped to 12 bits, as their imaginary part. That adds
+j D conj(a_r) to z_r, so Re z_r gains D Q(a_r) and Im z_r gains D I(a_r).
+The metric term
 Re z_r I(a_r) - Im z_r Q(a_r) then gains D Q I - D I Q, which is 0. D lies
 within the 12-bit range, so no lane sum leaves the bound of the plan
 (*Broadcloth-AOA specification*, section *Quadratic form*), and every
@@ -156,13 +157,14 @@ Mutants 3 and 99 survive. Mutant 3 equals the design at the block's ports
 by the argument above, which is not proved. Mutant 99 changes only when
 things happen at the ports, which the interface leaves free.
 
-A copy of the new test with releases of 1.5 to 29.5 clk cycles, run once
-on the design and not committed, found the design itself answering such a
-read with 0 in 10 of the 21 cases with releases of 17.5, 19.5 and 23.5
-cycles, and never at 15.5 cycles or less or at 29.5. There the register
-side sees the core leave reset, raises the request, and the core carries it
-out less than a reg_clk cycle before the second reset, so it is held back
-and answered as stale. The interface gives rst_n no minimum high time and
+A copy of the new test with twelve release lengths from 1.5 to 29.5 clk
+cycles, run once on the design and not committed, found the design itself
+answering such a read with 0 in 10 of the 21 cases with releases of 17.5,
+19.5 and 23.5 cycles, and in none with 15.5 cycles or less or with 29.5.
+From the RTL, the register side there sees the core leave reset and raises
+the request, and the core carries it out less than a reg_clk cycle before
+the second reset, so the acknowledge is held back and the read is answered
+as stale. The interface gives rst_n no minimum high time and
 promises a normal answer in that case. The committed test keeps to releases
 below a reg_clk cycle, where the design keeps that promise. Either the
 interface needs a minimum high time for rst_n or the design needs a change.
