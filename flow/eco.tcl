@@ -14,9 +14,11 @@
 #  6. slew and capacitance are repaired with 10 % in hand;
 #  7. the changed nets are routed and extracted, and a routed repair runs if
 #     setup still misses the stage's aim;
-#  8. step 1 runs again on the final wires.
+#  8. step 1 runs again on the final wires, each twin kept only if setup
+#     holds against the mean arrival that it moves.
 # Twins of another threshold voltage share footprint and pins, so steps 1 to
-# 3 and 8 change no wire.
+# 3 and 8 change no wire. After the clock edits the SDC is read again, since
+# it picks the port budgets' reference register when it is read.
 set corners {slow fast typical}
 set clock_tree_built 1
 set parasitics extracted
@@ -43,6 +45,18 @@ proc worst_setup {} {
     error "eco: no setup path"
   }
   return [get_property [lindex $paths 0] slack]
+}
+
+# The SDC picks the register nearest the mean clock arrival as the port
+# budgets' reference when it is read, so after the clock edits it is read
+# again, or the port paths are judged against the old mean. On the
+# release's routed database three RVT twins on early branches moved that
+# reference by 2.7 ps.
+proc reread_constraints {} {
+  read_sdc $::env(SDC_FILE)
+  set_propagated_clock [all_clocks]
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+  set_false_path -from [get_ports $::env(SCAN_ENABLE_PORT)]
 }
 
 # Hold slack of the worst hold path through a pin at one corner; an empty
@@ -231,7 +245,7 @@ proc window_excess {corner} {
   return [list $sum [lsort -real -decreasing -index 0 [lmap item $outside {list [expr {abs([lindex $item 0])}] [lindex $item 1] [expr {[lindex $item 0] > 0 ? 1 : -1}]}]]]
 }
 
-proc even_spread {label} {
+proc even_spread {label guarded} {
   global sinks window spread_aim corners report block setup_target spread_clock
   set window [dict create]
   foreach corner $corners {
@@ -298,6 +312,16 @@ proc even_spread {label} {
         [$from getName] [$master getName] $worst [worst_spread $trial_spreads]]
       continue
     }
+    if {$guarded} {
+      reread_constraints
+      if {[worst_setup] < $setup_floor} {
+        puts $report [format "  round %d: %s %s to %s taken back, setup at SS %.1f ps against the new mean arrival" \
+          $round [$inst getName] [$from getName] [$master getName] [worst_setup]]
+        $inst swapMaster $from
+        reread_constraints
+        break
+      }
+    }
     set spreads $trial_spreads
     lappend resized_for_spread $inst
     puts $report [format "  round %d: %s %s to %s; widest spread %.1f to %.1f ps (%s), excess %.0f to %.0f ps2; setup at SS %.1f ps" \
@@ -309,7 +333,9 @@ proc even_spread {label} {
     [join [lmap corner $corners {format %.1f [lindex [dict get $spreads $corner] 0]}] ", "] [llength $resized_for_spread]]
 }
 
-even_spread "spread before the edits"
+even_spread "spread before the edits" 0
+reread_constraints
+puts $report "worst setup at SS against the new mean arrival: [format %.1f [worst_setup]] ps"
 
 
 # A clock gate whose enable misses setup takes its LVT twin, whose enable
@@ -381,6 +407,8 @@ foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_t
   }
 }
 puts $report "clock buffers before late gates and registers given their RVT twin: $resized"
+reread_constraints
+puts $report "worst setup at SS against the new mean arrival: [format %.1f [worst_setup]] ps"
 
 
 set removed {}
@@ -586,7 +614,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 # What still misses by a little goes back to the routed repair once more
 if {[worst_setup] < $setup_target} {
   puts $report [format "worst setup at SS after the ECO's route: %.1f ps; routed repair again" [worst_setup]]
-  repair_routed_timing -rounds 2 -setup_margin [expr {$setup_target + 2}] -hold_margin $hold_margin \
+  repair_routed_timing -rounds 4 -setup_margin [expr {$setup_target + 2}] -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
   detailed_route -output_drc $report_dir/eco_drc.rpt -verbose 1
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
@@ -594,7 +622,7 @@ if {[worst_setup] < $setup_target} {
 # The routed repair may change the tree a little, so the spread is evened
 # out once more on the final wires
 set sinks [clock_sinks $spread_clock]
-even_spread "spread after the routed repair"
+even_spread "spread after the routed repair" 1
 puts $report "worst setup at SS after: [format %.1f [worst_setup]] ps"
 set misses [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
 puts $report "endpoints under 0 ps of setup at SS after: [llength $misses]"
