@@ -7,11 +7,11 @@ aoa,cycles_per_point_at_16_lanes,64.17
 aoa,die_area_um2,47703.4
 aoa,excepted_endpoints,1132
 aoa,exceptions,14
-aoa,hold_slack_ns,0.008145
+aoa,hold_slack_ns,0.005392
 aoa,max_delays_ns,0.7092
 aoa,period_ns,0.7092
 aoa,power_mw,163.52
-aoa,setup_slack_ns,0.00758
+aoa,setup_slack_ns,0.009976
 aoa,synth_cells,71143
 aoa,timed_endpoints,73250
-aoa,wire_length_um,968350
+aoa,wire_length_um,938515
