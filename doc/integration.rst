@@ -7,19 +7,15 @@ Capon matrices to a DSP cluster for inversion, scans the Bartlett or Capon
 spectrum over a 32 x 16 manifold that software loads through the register
 port, and returns one 64-bit result word per UE.
 It is one flat ASAP7 hard macro of 308.88 x 154.44 um with 19 SRAMs, on two
-asynchronous clocks, clk at 1.41 GHz and reg_clk at 200 MHz. Release 1.0
-is the layout built from commit 9d4ee54 (RTL frozen at 86ec054), and it is
-not signed off: setup at SS misses by 7.4 ps on one clock gate enable that
-``dsp_cov_tready`` drives (and by up to 5.3 ps, by the flow's report, on
-three paths inside the accumulator), and two pins are 2% over the slew
-limit at SS (*Release 1.0 sign-off run*). Its netlist is equivalent to the
-RTL. The layout before it, route-2
-(commit 1238bc9), gave SIGNOFF PASS (*Sign-off run at RTL freeze*).
+asynchronous clocks, clk at 1.41 GHz and reg_clk at 200 MHz. Release 1.1
+is the layout built from commit f008d38 (RTL frozen at 86ec054), signed
+off by the sign-off command (*Release 1.1 sign-off run*). Its netlist is
+equivalent to the RTL. Release 1.0 (commit 9d4ee54) missed setup at SS by
+7.4 ps and the slew limit at two pins (*Release 1.0 sign-off run*).
 
 Every figure names the run that made it. "release" is the layout of release
-1.0 and its sign-off run, and handoff_models the comparison of its timing
-models with flat timing (``make model_check`` on a copy of the release
-build). route-1
+1.1 and its sign-off run, and handoff_models the comparison of its timing
+models with flat timing (``make model_check`` in the release build). route-1
 is the first layout to a GDS (*Broadcloth-AOA physical design*, section
 *Results of route-1*); figures that still come from route-1 are marked so.
 
@@ -256,26 +252,25 @@ with the mean of all sinks.
      - clk, earliest / mean / latest
      - reg_clk, earliest / mean / latest
    * - SS
-     - 290.0 / 330.7 / 378.4 ps
-     - 185.9 / 207.0 / 226.7 ps
+     - 300.6 / 336.1 / 380.9 ps
+     - 185.6 / 207.0 / 227.2 ps
    * - TT
-     - 220.7 / 248.7 / 288.7 ps
-     - 140.8 / 157.8 / 173.7 ps
+     - 225.2 / 252.0 / 289.6 ps
+     - 140.6 / 157.8 / 174.2 ps
    * - FF
-     - 177.1 / 202.7 / 238.1 ps
-     - 114.9 / 129.8 / 144.3 ps
+     - 180.0 / 204.6 / 238.6 ps
+     - 114.7 / 129.8 / 144.6 ps
 
 Source: the clock report of the release, functional mode, one
-session a corner. The timing models give the clock tree delay without
-derates, at the smallest input slew and rising edge: clk 284.3 to 336.9 ps
-and reg_clk 182.6 to 201.2 ps at SS, clk 177.2 to 216.8 ps and reg_clk 115.1
-to 131.0 ps at FF (aoa_slow.lib and aoa_fast.lib of the release). A top that
-balances its tree against these
-figures should allow for the block's 5% derate on top of them, about 18 ps
-at SS. The clk sinks of the release spread over 36.4 ps at SS (the flow
-aims at 30 ps), and clk reaches the clock gates 74 ps ahead of the
-registers on average, up to 167 ps for the gates of the stream ports'
-registers.
+session a corner. A top that balances its tree against these figures
+should allow for the block's 5% derate on top of them, about 18 ps at SS.
+The clk sinks of the release spread over 28.3 ps at SS, 26.6 ps at TT and
+28.5 ps at FF (the flow allows 30 ps). The clock reaches the clock gates
+ahead of their registers, on release 1.0 by 74 ps on average and by up to
+167 ps for the gates of the stream ports' registers. These gaps and the
+tree delays in the timing models (on release 1.0 clk 284.3 to 336.9 ps at
+SS and 177.2 to 216.8 ps at FF without derates) were not read again on
+release 1.1.
 
 Resets
 ------
@@ -353,10 +348,11 @@ that a BUFx2_ASAP7_75t_R drives every input and that every output sees
 through a few gates, so no path runs from an input to an output
 (*Broadcloth-AOA interface*, section *Ports*).
 
-The release's sign-off run read -7.4 ps of setup at SS (on the output
-gate's enable in ``u_dsp``) and +5.4 ps of hold at FF over both modes, and
-21.1 ps of skew at the port registers; on route-2, signoff_2 read +7.6 ps,
-+8.1 ps and 18.5 ps.
+The release's sign-off run read +10.0 ps of setup at SS (on the enable
+of the head register's clock gate in ``u_dsp``, which ``dsp_inv_tvalid``
+drives) and +5.4 ps of hold at FF over both modes, and 16.0 ps of skew
+at the port registers; release 1.0 read -7.4 ps, +5.4 ps and 21.1 ps, and
+route-2 (signoff_2) +7.6 ps, +8.1 ps and 18.5 ps.
 
 The timing models give the arcs below, at zero input slew and a 10 fF load,
 with the clock at the block's pin. A setup arc is the time before that edge
@@ -418,8 +414,9 @@ as closely. With a BUFx2 driving every input, some register port inputs
 differ from flat timing by more than the bar, because their port wires
 enter the model as pin capacitance: six reg_wdata bits and rst_n by up to
 7.1 ps on route-2, and reg_addr[7] and twelve reg_wdata bits by up to 7.2 ps
-on the release. Those are open items in ``signoff/pending``. On the release,
-with ideal ports, the models agree with flat timing within 0.7 ps in every
+on release 1.0 and 7.2 ps on release 1.1. Those are open items in
+``signoff/pending``. On the release,
+with ideal ports, the models agree with flat timing within 0.8 ps in every
 group, arc, mode and corner (handoff_models: 12 comparisons, 0 failures,
 13 open items listed); the arcs in the table are those of route-2, and the
 release's own stand in ``build/aoa/handoff/`` of a build.

@@ -9,8 +9,9 @@ netlist by ``flow/floorplan.py`` and ``flow/pins.py``, so the sizes below
 follow the netlist when it changes. Most figures in this document come from
 run route-1, the first run of the whole flow to a GDS (71,162 cells after
 synthesis, 17,065 of them registers); the section *Results of
-the release* gives those of release 1.0 (commit 9d4ee54), and the record *Clock
-spread, hold buffers and the routed closure after them* the layouts between.
+the releases* gives those of release 1.0 (commit 9d4ee54) and release 1.1
+(commit f008d38), and the record *Clock spread, hold buffers and the
+routed closure after them* the layouts between.
 
 Outline
 -------
@@ -427,29 +428,51 @@ then spread over 35 ps at the slow corner. Most of them
 sit on inputs, whose minimum delay of 0 counts from the mean arrival, and on
 scan links between flops of different branches.
 
-An ECO stage on the routed database follows (``flow/eco.tcl``), in three
-steps, and routes the changed nets again:
+An ECO stage on the routed database follows (``flow/eco.tcl``). Its edits
+change no wire unless they must, since a route that changes moves the clock
+arrivals and slacks that the edit was chosen by.
 
-- A clock gate whose enable misses setup takes its LVT twin, which has the
-  same footprint and about 17 ps less enable setup at SS.
+- The routed repair evens out the trees by the router's own measure of
+  skew, which keeps the early and late derates apart, and the clock report
+  still found the release's sinks spread over 36.4 ps at SS against the
+  30 ps of CTS_MAX_SKEW. The stage gives clock buffers on the early
+  branches their RVT twins, which have the same footprint and pins, until
+  the spread at SS, TT and FF is at most 28 ps, measured as the clock report
+  does. Each round keeps the one twin that most reduces the squared
+  arrivals outside that window, provided that no corner spreads wider and
+  setup loses nothing. Resizing the same buffers and routing their nets
+  again had left the spread 4 ps wider than the sizing itself.
+- A clock gate whose enable misses setup takes its LVT twin, which has
+  about 17 ps less enable setup at SS.
 - A clock gate is clocked ahead of its registers by the depth of its own
   branch of the tree, 130 to 180 ps for the gates of the stream ports'
-  registers, which a path from an input port to its enable loses. Where
-  such an enable misses setup, the clock buffer in front of the gate is made
-  smaller, so that the gate and its registers are clocked later, as far as
-  the registers' spread stays within CTS_MAX_SKEW by the stage's own
-  measure.
+  registers, and a path from an input port to its enable loses that depth.
+  Where such an enable, or a register's input, misses the stage's aim, the
+  clock buffers on the way to it take their RVT twins, from the end up, so
+  that it is clocked later, as long as the spread stays within the aim, the
+  endpoint gains and no other path loses setup.
 - The hold buffers went in against the clock arrivals of their own stage,
   and the routed tree's repair moves those arrivals again, so a path can
   keep padding that its hold no longer needs while it misses setup. The
   stage takes a hold buffer off a path that misses setup at SS where every
   hold path through the buffer keeps the hold margin at each corner without
-  it, counting the buffer's delay high (45, 30 and 20 ps at SS, TT and FF),
-  until no such buffer is left.
+  it, counting the buffer's delay high (45, 30 and 20 ps at SS, TT and FF).
+- A run of gates on a path that misses the aim or meets it by less than
+  10 ps more, each with one load and 40 ps to spare on its other inputs, moves onto the straight line between the
+  cells or ports at the ends of the run. On the release the output gate's
+  enable went 25 um out to its side inputs' drivers and back, 92 um of wire
+  where 2 um serve.
+- Slew and load are repaired with 10% of each limit in hand, since the
+  routed repair had taken back its last rounds for router violations and
+  left pins a few percent over.
 
-What still misses then goes to the routed repair once more. The stage
-writes what it changed and the slacks before and after to
-``reports/eco.rpt``.
+The changed nets are then routed and extracted. What still misses the
+stage's aim of 6 ps above the setup margin goes to the routed repair once
+more, and the spread step runs again on the final wires. The aim covers the
+sign-off command's own choice of the register at the mean clock arrival,
+which on the release read the port paths 2 to 5 ps worse than the flow's
+final session. The stage writes what it changed and the slacks and spreads
+before and after to ``reports/eco.rpt``.
 
 Routing
 -------
@@ -632,46 +655,60 @@ cell figures are taken against.
      - 31,882
      - 69.7% of the whole core
 
-Results of the release
-----------------------
+Results of the releases
+-----------------------
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - value
+     - release 1.0
+     - release 1.1
    * - global route overflow, after the full route and after repair
      - 0 and 0
+     - 0 and 0
    * - router violations at the end of the routed repair and of the ECO
+     - 31 and 0
      - 31 and 0
    * - ECO stage
      - no gate swapped, no clock buffer resized (the spread was over the
        setting already), no hold buffer removed; one more routed repair
+     - 13 clock buffers to RVT for the spread, 11 on the branches of late
+       endpoints, 23 cells straightened, limits repaired, one more routed
+       repair
    * - setup at SS, functional mode, extracted
-     - -5.3 ps, TNS -14.4 ps (``u_acc.g_bank[1].write_data[35]``,
-       ``u_dsp.u_out_gate.u_icg/ENA`` at -5.1 ps, two more); the sign-off
-       command read -7.4 ps
+     - -5.3 ps, TNS -14.4 ps; the sign-off command read -7.4 ps
+     - +6.7 ps; the sign-off command read +10.0 ps
    * - setup at TT and FF; shift mode at SS
      - +82.0 and +101.8 ps; +105.8 ps
+     - +91.0 and +105.2 ps; +105.9 ps
    * - hold at FF, TT, SS
      - +6.7, +15.4, +23.7 ps
+     - +7.6, +14.7, +20.6 ps
    * - clk arrival at flops and SRAMs, SS
      - 316.6 to 353.0 ps, mean 330.7 ps, spread 36.4 ps (30.5 at TT, 31.4
        at FF)
+     - 325.1 to 353.4 ps, mean 336.1 ps, spread 28.3 ps (26.6 at TT, 28.5
+       at FF)
    * - hold buffers
      - 6,841 (571.0 um2)
+     - 6,842 (571.1 um2)
    * - cells without fill and taps
      - 86,645, 13,843 um2, 52.9% of the free core; 69.4% of the core with
        taps and SRAMs
+     - 86,650, 13,843 um2, 52.9% of the free core; 69.4% of the core with
+       taps and SRAMs
    * - Vt of the logic cells
      - LVT 31.7%, RVT 68.3%, no SLVT
+     - LVT 31.7%, RVT 68.3%, no SLVT
 
-Source: the release run's reports (``make signoff`` from a clean checkout,
-run record *Release 1.0 sign-off run*), ``reports/eco.rpt``,
-``reports/clock_report.rpt``, ``reports/design_mix.rpt`` and
-``reports/hold_cells.rpt``. The first release build (release_a, commit
-5d98b2e) had missed by 5.9 ps, with a spread of 31.2 ps, and its netlist
-differed from the RTL on two points that the scan restitch had moved.
+Source: the reports of each release's build (``make signoff`` from a clean
+checkout, run records *Release 1.0 sign-off run* and *Release 1.1 sign-off
+run*), ``reports/eco.rpt``, ``reports/clock_report.rpt``,
+``reports/design_mix.rpt`` and ``reports/hold_cells.rpt``. The first
+release build (release_a, commit 5d98b2e) had missed by 5.9 ps, with a
+spread of 31.2 ps, and its netlist differed from the RTL on two points that
+the scan restitch had moved.
 
 Results of route-1
 ------------------
@@ -764,12 +801,13 @@ of setup and hold slack.
 What is not done
 ----------------
 
-- Setup at SS misses by 5.3 ps on the release (7.4 ps by the sign-off
-  command), on a clock gate enable that an input port drives and on three
-  paths of the accumulator's add (above); two pins are 2% over the slew
-  limit at SS.
-- The clk spread of the release is 36.4 ps at SS, over the flow's own
-  30 ps.
+- The ECO stage's straightening also pulls together short runs of hold
+  buffers on paths near the aim, which takes part of their delay; the routed
+  repair after it keeps hold at its margin, but the step should leave hold
+  buffers where they stand.
+- The port budgets' reference register moves with every change to the
+  clock tree, so the stage reads its SDC again after its clock edits; the
+  routed repair after it runs against the last reading.
 - The tree is not locked after the clock stage, and the later repairs may
   change it for timing.
 - The fast corner's Liberty of the RVT SIMPLE cells in the platform is a

@@ -393,3 +393,82 @@ layout it fails, as it should::
 
 Not checked: the power of the hold buffers alone was not separated; the
 sign-off runs give the block's power before and after.
+
+Closure on the routed database
+------------------------------
+
+We took the remaining misses of the release to the ECO stage, which works
+on the routed database of the routed repair (5_3) and changes no wire
+where it need not. All runs below start from that database, which a clean
+build of 3c754d2 reproduced bit for bit (its DEF equals the release's).
+
+The spread of 36.4 ps at SS came from a few branches at either end: the
+latest sinks sat in ``u_acc`` behind five levels of a late branch, the
+earliest under the head gate of ``u_srs``. A first version resized clock
+buffers one step on the way to the extreme sinks and routed their nets
+again (eco1). Its sizing alone reached 33.9 ps and then stalled, since two
+late branches tied for the last sink, and after the routes the spread was
+37.9 ps at SS and 34.4 ps at FF, wider than before. The stage now gives
+clock buffers on the early branches their RVT twins, which share footprint
+and pins, and weighs each round by the squared arrivals outside a window of
+28 ps below the latest sink, so that ties are worked off one after the
+other. On the release's database 13 twins took the spread from 36.4, 31.4
+and 30.5 ps (SS, FF, TT) to 27.8, 28.2 and 26.1 ps, with no wire changed.
+
+The output gate's enable from ``dsp_cov_tready`` ran through an inverter
+next to the gate and then two gates that stood 25 um away, near the
+drivers of their side inputs, and back: 91.7 um of path wire where 2.1 um
+serve. The straightening step moved the two gates next to the gate. Their
+side inputs had 110 and 319 ps of slack. The same step also pulls short
+runs of hold buffers together on near misses, which takes some of their
+delay away; the routed repair after it keeps hold at its margin.
+
+The RVT twins move the mean clock arrival later, and the SDC picks the
+register at the mean as the port budgets' reference when it is read. Our
+stage at first kept the reference of its start, and its own session read
++5.8 ps of setup where the sign-off command read +0.4 ps on ``res_tready``
+(eco3). Reading the SDC again after the spread step turned the stage's
+worst setup from -5.8 to -11.9 ps. Eleven twins up the clock branches of
+endpoints that missed the stage's aim of 6 ps, two for the output gate and
+the others for registers in ``u_dsp``, ``u_acc``, ``u_norm`` and
+``u_peak``, then brought it to -0.1 ps within the spread, and the routed
+repair to +7.8 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release
+     - eco1
+     - eco3
+     - release 1.1
+   * - clk spread at SS, FF, TT (ps)
+     - 36.4, 31.4, 30.5
+     - 37.9, 34.4, 34.4 (stage's reading)
+     - 28.1, 28.2, 26.1
+     - 28.3, 28.5, 26.6
+   * - setup at SS, flow's report (ps)
+     - -5.3
+     - -10.3 (stage's reading)
+     - +2.6
+     - +6.7
+   * - setup at SS, sign-off command (ps)
+     - -7.4
+     - not run
+     - +0.4
+     - +10.0
+   * - pins over the slew limit at SS, sign-off command
+     - 2
+     - not run
+     - 2 (hold17909/A 0.370 ns)
+     - 0 (worst 0.286 ns)
+   * - hold at FF, sign-off command (ps)
+     - +5.4
+     - not run
+     - +5.4
+     - +5.4
+
+Eco1 is the stage of 096881c run by hand on the release's 5_3 database,
+eco3 the stage of 0b087b0 in the clean build, and release 1.1 the stage of
+60f6207 there. Eco3's routed repair ran out of its two rounds with two pins
+over the slew limit, so the repair now has four.

@@ -6,11 +6,13 @@ setup at the slow corner unless stated; "ideal" means before the clock tree.
 
 ``signoff.csv`` is generated: the sign-off command wrote it with
 ``signoff run signoff/aoa.toml --record`` in the run of ``signoff_2.rst``,
-and its record check compares later runs with it.
+and renewed its setup and hold slack and wire length with ``--only
+slack,electrical,routing --record`` on the layout of release 1.1 (record
+"Release 1.1 sign-off run"). Its record check compares later runs with it.
 
-``aoa_units.png`` and ``aoa_route.png`` are generated as well, from the
-release (commit 9d4ee54): ``make units_picture`` drew the first (the record "Design
-mix and the picture by unit", section "Picture by unit", tells how its cells
+``aoa_units.png`` and ``aoa_route.png`` are generated as well, from
+release 1.1: ``make units_picture`` drew the first (the record "Design mix
+and the picture by unit", section "Picture by unit", tells how its cells
 were coloured) and ``make final`` the second.
 
 .. list-table::
@@ -146,3 +148,33 @@ were coloured) and ``make final`` the second.
      - 0
      - 13,843 (standard cells without fill and taps)
      - "Release 1.0 sign-off run"
+   * - eco1
+     - 096881c (ECO stage by hand on the release's 5_3 database)
+     - ECO stage
+     - -10.3 routed (stage's own reading)
+     - not read
+     - +8.0 (FF)
+     - 0
+     - 0
+     - not read
+     - "Clock spread, hold buffers and the routed closure after them"
+   * - eco3
+     - 0b087b0 (clean build, 5_3 as the release's)
+     - GDS, sign-off slack and electrical checks
+     - +2.6 routed (+0.4 by the sign-off command)
+     - 0.0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - not read
+     - the same record
+   * - release_1.1
+     - f008d38 (release 1.1; layout stages of 60f6207)
+     - GDS, sign-off run
+     - +6.7 routed (+10.0 by the sign-off command)
+     - 0.0
+     - +7.6 (FF)
+     - 0 after the full route and after repair
+     - 0
+     - 13,843 (standard cells without fill and taps)
+     - "Release 1.1 sign-off run"
