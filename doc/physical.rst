@@ -804,7 +804,9 @@ What is not done
 - The ECO stage's straightening also pulls together short runs of hold
   buffers on paths near the aim, which takes part of their delay; the routed
   repair after it keeps hold at its margin, but the step should leave hold
-  buffers where they stand.
+  buffers where they stand. It also moved one input port's buffer that
+  stands behind a hold buffer (``input9049``, by 6 um), since it keeps only
+  buffers whose input is the port's own net in place.
 - The port budgets' reference register moves with every change to the
   clock tree, so the stage reads its SDC again after its clock edits; the
   routed repair after it runs against the last reading.
