@@ -39,10 +39,10 @@ The verdict
 
 The sign-off command ran from 13:29 to 14:19 UTC and the own checks until
 14:22 UTC; ``make signoff`` took 3,239 s in all and exited with 0. The
-command's lines, from ``build/aoa/logs/9_1_signoff.log``::
+command's lines, from ``build/aoa/logs/9_1_signoff.log``, less the lock
+check's, which is N/A in such a clone (below)::
 
   N/A   frozen       the configuration freezes nothing
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   rebuilt      no [[rebuilt]] view is listed
   N/A   antenna      the kit has no antenna rules
   PASS  size         2 of 2 items passed, 51 s
