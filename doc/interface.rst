@@ -277,6 +277,15 @@ follows.
   reset. A request that starts from one reg_clk cycle before rst_n falls
   until the reaction delay plus 2 reg_clk cycles after it may be treated in
   any of these ways.
+- rst_n falling again before an access that waited for the core is
+  acknowledged: rst_n has no minimum high time, so the core may carry such an
+  access out and enter reset again before its acknowledge has crossed back.
+  The access then waits again and is carried out once more after the core
+  leaves the new reset, so a read returns the value that it reads then and a
+  write takes effect then. A write is then carried out twice, both times
+  from the state that a core reset leaves, with the same result. Only an
+  acknowledge that reaches the host no later than 4 reg_clk cycles after the
+  core entered the new reset may come from the first execution.
 - reg_rst_n alone: an access in flight is abandoned. A write may or may not
   take effect in the core. The core domain is otherwise unaffected, and the
   next access after the register domain leaves reset is carried out normally.
@@ -287,7 +296,8 @@ equal synchronizers. When the core carries out an access less than one
 reg_clk cycle before it enters reset, both can arrive in the same reg_clk
 cycle. The register side then holds the acknowledge back, as it does for
 one that comes from before a reset, and the core answers the request again
-as in flight once it leaves reset.
+once it leaves reset: as in flight, or, for an access that waited for the
+core, by carrying it out again.
 
 When both resets fall together, an access that the register port has not
 acknowledged when it enters reset is abandoned, and the core is reset as
