@@ -10,23 +10,42 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-BUILD_DIR ?= build/$(DESIGN_NAME)
+# Release 1.2 is an ECO on the final database of the frozen design (release
+# 1.1). ECO names the RTL patch eco/$(ECO).patch and the stage
+# flow/eco_$(ECO).tcl, and builds in a folder of its own; ECO= builds the
+# frozen design alone.
+ECO ?= register_reset
+FROZEN_BUILD_DIR := build/$(DESIGN_NAME)
+ifeq ($(ECO),)
+BUILD_DIR ?= $(FROZEN_BUILD_DIR)
+else
+BUILD_DIR ?= build/$(DESIGN_NAME)_$(ECO)
+endif
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 export REPORT_DIR := $(BUILD_DIR)/reports
 
 # RTL in compile order, from design.json where it exists
 ifeq ($(wildcard design.json),)
-RTL_FILES ?= rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FROZEN_RTL_FILES := rtl/aoa_pkg.sv $(filter-out rtl/aoa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 else
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FROZEN_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+endif
+ifeq ($(ECO),)
+RTL_FILES ?= $(FROZEN_RTL_FILES)
+else
+# The patched copy of the RTL and the bench, with a design description that
+# names them, for synthesis, the checks and the ECO's sign-off configuration
+ECO_SRC := $(BUILD_DIR)/src
+RTL_FILES ?= $(addprefix $(ECO_SRC)/,$(FROZEN_RTL_FILES))
 endif
 
 export SDC_FILE := constraints/func.sdc
 export NETLIST := $(BUILD_DIR)/synth/$(DESIGN_NAME).v
-export PLAN_TCL := $(BUILD_DIR)/floorplan/plan.tcl
-PLAN_JSON := $(BUILD_DIR)/floorplan/plan.json
-export PIN_TCL := $(BUILD_DIR)/floorplan/pins.tcl
+PLAN_DIR := $(if $(ECO),$(FROZEN_BUILD_DIR),$(BUILD_DIR))/floorplan
+export PLAN_TCL := $(PLAN_DIR)/plan.tcl
+PLAN_JSON := $(PLAN_DIR)/plan.json
+export PIN_TCL := $(PLAN_DIR)/pins.tcl
 PIN_ORDER := flow/pin_order.csv
 FINAL := $(BUILD_DIR)/final/$(DESIGN_NAME)
 CELL_LEFS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -37,14 +56,20 @@ COMMON := flow/load.tcl flow/save.tcl flow/settings.mk $(SDC_FILE)
 all: place check picture final scan_sim handoff clock_report units_picture design_mix hold_cells
 
 synth: $(NETLIST)
+final: $(FINAL).odb $(FINAL).gds $(REPORT_DIR)/func_summary.rpt $(REPORT_DIR)/shift_summary.rpt \
+  $(BUILD_DIR)/$(DESIGN_NAME)_route.png
+scan_sim: $(BUILD_DIR)/scan_sim/passed
+ifeq ($(ECO),)
 floorplan: $(BUILD_DIR)/2_4_pdn.odb
 place: $(BUILD_DIR)/3_3_detail_place.odb $(REPORT_DIR)/place_setup.rpt
 cts: $(BUILD_DIR)/4_2_repair_timing.odb
 global_route: $(BUILD_DIR)/5_1_global_route.odb
 route: $(BUILD_DIR)/5_4_eco.odb
-final: $(FINAL).odb $(FINAL).gds $(REPORT_DIR)/func_summary.rpt $(REPORT_DIR)/shift_summary.rpt \
-  $(BUILD_DIR)/$(DESIGN_NAME)_route.png
-scan_sim: $(BUILD_DIR)/scan_sim/passed
+else
+# The stages up to the final database are the frozen design's
+floorplan place cts global_route route:
+	$(MAKE) --no-print-directory ECO= $@
+endif
 
 # Each stage reruns when the hash of its inputs changes, whatever the file dates.
 $(STAMPS)/%: FORCE
@@ -56,6 +81,7 @@ $(NETLIST): $(STAMPS)/synth
 	@mkdir -p $(LOGS)
 	$(SYNTH_RUN) $(DESIGN_NAME) $(dir $@) $(SDC_FILE) $(RTL_FILES) 2>&1 | tee $(LOGS)/1_synth.log
 
+ifeq ($(ECO),)
 # Floorplan: outline, SRAMs, keep-outs, taps and M7 bands
 $(STAMPS)/floorplan: flow/floorplan.py flow/floorplan.tcl $(COMMON) $(NETLIST)
 $(BUILD_DIR)/2_1_floorplan.odb: $(STAMPS)/floorplan
@@ -140,6 +166,52 @@ $(FINAL).odb: $(STAMPS)/final
 	INPUT_DB=$(BUILD_DIR)/6_1_fill.odb OUTPUT_DB=$@ SCAN_CHAINS_FILE=$(BUILD_DIR)/4_1_cts.chains \
 	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/6_2_final.log
 
+SCAN_CHAINS := $(BUILD_DIR)/4_1_cts.chains
+PLACED := $(BUILD_DIR)/3_3_detail_place
+$(SCAN_CHAINS): $(BUILD_DIR)/4_1_cts.odb
+$(PLACED).def: $(PLACED).odb
+
+else
+# The ECO's sources: the frozen RTL and bench with the patch applied
+.PHONY: eco_src
+eco_src: $(ECO_SRC)/design.json
+$(STAMPS)/eco_src: eco/$(ECO).patch design.json $(FROZEN_RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
+$(ECO_SRC)/design.json: $(STAMPS)/eco_src
+	@mkdir -p $(LOGS)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	patch -p1 -d $(ECO_SRC) < eco/$(ECO).patch 2>&1 | tee $(LOGS)/0_eco_src.log
+	python3 -c 'import json, sys; d = json.load(open("design.json")); src = sys.argv[1]; \
+	  d["files"] = [src + "/" + f for f in d["files"]]; \
+	  d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
+	  json.dump(d, open(src + "/design.json", "w"), indent=1)' $(ECO_SRC)
+$(RTL_FILES): $(ECO_SRC)/design.json
+
+# The frozen design's final database, as its own stages build it
+START_DB := $(FROZEN_BUILD_DIR)/final/$(DESIGN_NAME).odb
+START_CHAINS := $(FROZEN_BUILD_DIR)/4_1_cts.chains
+$(START_DB) $(START_CHAINS): FORCE
+	$(MAKE) --no-print-directory ECO= final
+
+# The ECO stage, then the final database as for the frozen design
+$(STAMPS)/eco: flow/eco_$(ECO).tcl $(COMMON) $(START_DB) $(START_CHAINS)
+$(BUILD_DIR)/7_1_eco.odb: $(STAMPS)/eco
+	@mkdir -p $(LOGS)
+	INPUT_DB=$(START_DB) OUTPUT_DB=$@ START_CHAINS=$(START_CHAINS) ECO_CHAINS=$(BUILD_DIR)/7_1_eco.chains \
+	  $(PNR_RUN) flow/eco_$(ECO).tcl 2>&1 | tee $(LOGS)/7_1_eco.log
+
+$(STAMPS)/final: flow/final.tcl $(COMMON) $(BUILD_DIR)/7_1_eco.odb
+$(FINAL).odb: $(STAMPS)/final
+	@mkdir -p $(dir $@)
+	INPUT_DB=$(BUILD_DIR)/7_1_eco.odb OUTPUT_DB=$@ SCAN_CHAINS_FILE=$(BUILD_DIR)/7_1_eco.chains \
+	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/7_2_final.log
+
+SCAN_CHAINS := $(BUILD_DIR)/7_1_eco.chains
+PLACED := $(BUILD_DIR)/7_1_eco_place
+$(SCAN_CHAINS) $(PLACED).def: $(BUILD_DIR)/7_1_eco.odb
+endif
+
 # GDS: the final DEF with the cells' layouts, merged by KLayout
 $(STAMPS)/gds: flow/gds.py flow/settings.mk $(FINAL).odb
 $(FINAL).gds: $(STAMPS)/gds
@@ -172,26 +244,26 @@ $(BUILD_DIR)/$(DESIGN_NAME)_route.png: $(STAMPS)/route_picture
 # Scan shift through every chain of the final netlist
 SCAN_SIM_DIR := $(BUILD_DIR)/scan_sim
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
-$(STAMPS)/scan_sim: tests/scan_shift/scan_shift_tb.sv tests/scan_shift/cell_models.py tools/tools.mk \
+$(STAMPS)/scan_sim: tests/scan_shift/scan_shift_tb.sv tests/scan_shift/cell_models.py tools/tools.mk $(SCAN_CHAINS) \
   $(SRAM_MODELS) $(FINAL).odb
 $(SCAN_SIM_DIR)/passed: $(STAMPS)/scan_sim
 	@mkdir -p $(SCAN_SIM_DIR)
 	python3 tests/scan_shift/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --vt $(VT_LIST) \
 	  --out $(SCAN_SIM_DIR)/cells.v
 	$(SCAN_SIM_RUN) $(SCAN_SIM_DIR)/cells.v $(SRAM_MODELS) $(FINAL).v tests/scan_shift/scan_shift_tb.sv \
-	  +chains=$(BUILD_DIR)/4_1_cts.chains 2>&1 | tee $(LOGS)/7_1_scan_sim.log
+	  +chains=$(SCAN_CHAINS) 2>&1 | tee $(LOGS)/7_1_scan_sim.log
 	touch $@
 
 # Floorplan and scan targets of the placed design
-check: $(BUILD_DIR)/3_3_detail_place.odb $(PIN_ORDER)
-	python3 flow/check_floorplan.py --def $(BUILD_DIR)/3_3_detail_place.def --plan $(PLAN_JSON) \
+check: $(PLACED).def $(PIN_ORDER)
+	python3 flow/check_floorplan.py --def $(PLACED).def --plan $(PLAN_JSON) \
 	  --order $(PIN_ORDER) --settings flow/settings.mk --lef $(CELL_LEFS) $(MACRO_LEFS)
 
 # Picture of the placed design
 picture: $(BUILD_DIR)/$(DESIGN_NAME)_place.png
-$(STAMPS)/picture: flow/picture.tcl $(BUILD_DIR)/3_3_detail_place.odb
+$(STAMPS)/picture: flow/picture.tcl $(PLACED).def
 $(BUILD_DIR)/$(DESIGN_NAME)_place.png: $(STAMPS)/picture
-	INPUT_DEF=$(BUILD_DIR)/3_3_detail_place.def OUTPUT_IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/3_5_picture.log
+	INPUT_DEF=$(PLACED).def OUTPUT_IMAGE=$@ $(PICTURE_RUN) flow/picture.tcl 2>&1 | tee $(LOGS)/3_5_picture.log
 
 # Hand-off views for the top level, each corner and mode in a session of its
 # own, then read back. The timing models come from a copy of the functional
@@ -304,10 +376,10 @@ $(BUILD_DIR)/$(DESIGN_NAME)_units.png: $(STAMPS)/units_picture
 DESIGN_MIX := $(REPORT_DIR)/design_mix.rpt
 design_mix: $(DESIGN_MIX)
 
-$(DESIGN_MIX): flow/design_mix.py flow/netlist.py $(FINAL).odb $(BUILD_DIR)/4_1_cts.odb FORCE
+$(DESIGN_MIX): flow/design_mix.py flow/netlist.py $(FINAL).odb $(SCAN_CHAINS) FORCE
 	@mkdir -p $(LOGS) $(REPORT_DIR)
 	rm -f $@ $@.tmp
-	python3 flow/design_mix.py --netlist $(FINAL).v --def $(FINAL).def --chains $(BUILD_DIR)/4_1_cts.chains \
+	python3 flow/design_mix.py --netlist $(FINAL).v --def $(FINAL).def --chains $(SCAN_CHAINS) \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --clocks $(CORE_CLOCK_PORT) $(REGISTER_CLOCK_PORT) --slvt-max $(SLVT_MAX_SHARE) \
 	  --out $@.tmp 2>&1 | tee $(LOGS)/8_7_design_mix.log
 	mv $@.tmp $@
@@ -354,6 +426,7 @@ route_check: $(REPORT_DIR)/routed_layout.rpt $(ROUTED_TIMING)
 # The gate failing on small reports with a negative slack, a warning, an
 # empty or a missing file
 route_check_test:
+	python3 -m pytest --version > /dev/null 2>&1 || python3 -m pip install --quiet pytest
 	python3 -m pytest -q -p no:cacheprovider tests/test_check_routed.py
 
 # The floorplan check, the scan shift simulation and the four-state check, each
@@ -365,6 +438,10 @@ BAD_SCAN_FLOPS := u_srs.ready_q$$_DFF_P_ u_acc.bank_wr_en[0]$$_DFF_P_
 BAD_RESET_FLOP := u_peak.res_tvalid$$_DFFE_PP_
 
 .PHONY: bad_inputs
+ifneq ($(ECO),)
+bad_inputs:
+	$(MAKE) --no-print-directory ECO= bad_inputs
+else
 bad_inputs:
 	rm -rf $(BAD_INPUTS_DIR)
 	mkdir -p $(BAD_INPUTS_DIR)/pin/floorplan $(BAD_INPUTS_DIR)/scan_in/final $(BAD_INPUTS_DIR)/reset/synth
@@ -388,27 +465,51 @@ bad_inputs:
 	  -o $(BAD_INPUTS_DIR)/reset/synth/$(DESIGN_NAME).v > $(BAD_INPUTS_DIR)/reset.log 2>&1
 	grep -E 'control output res_tvalid: unknown in [1-9]' $(BAD_INPUTS_DIR)/reset.log
 	@echo "bad_inputs: the three checks failed on their planted faults"
+endif
 
 # Everything, the sign-off command, then the project's own checks. The
 # command's output stays in its log, and only SIGNOFF PASS as its last line
 # passes. The own checks all run, whatever the command or one of them gives,
 # and the target fails if any of them failed.
-SIGNOFF_OUT ?= $(BUILD_DIR)/../signoff/$(DESIGN_NAME)
-OWN_CHECKS := check picture scan_sim handoff model_check xcheck clock_report units_picture design_mix hold_cells \
-  route_check_test route_check equivalence
+SIGNOFF_RUNS := build/signoff
+FROZEN_SIGNOFF := signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$(DESIGN_NAME)
+OWN_CHECKS := check picture scan_sim handoff model_check xcheck four_state_bench clock_report units_picture design_mix \
+  hold_cells route_check_test route_check equivalence
 .NOTPARALLEL: signoff
+ifeq ($(ECO),)
+# The frozen design fails the bench run of register accesses across a short
+# core release, which tb/pending lists, so its verdict is SIGNOFF OPEN.
 signoff: final
 	@mkdir -p $(LOGS)
-	signoff run signoff/aoa.toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) > $(LOGS)/9_1_signoff.log 2>&1; \
+	$(FROZEN_SIGNOFF) > $(LOGS)/9_1_signoff.log 2>&1; \
 	  last=$$(tail -n 1 $(LOGS)/9_1_signoff.log); \
 	  echo "sign-off: $$last (log in $(LOGS)/9_1_signoff.log)"; \
-	  case "$$last" in "SIGNOFF PASS"*) verdict=0 ;; *) verdict=1 ;; esac; \
-	  failed=""; \
-	  for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check > $(LOGS)/9_2_$$check.log 2>&1 || failed="$$failed $$check"; \
-	  done; \
-	  echo "own checks that failed:$${failed:- none} (logs in $(LOGS)/9_2_*.log)"; \
-	  [ $$verdict -eq 0 ] && [ -z "$$failed" ]
+	  case "$$last" in "SIGNOFF OPEN"*) ;; *) exit 1 ;; esac
+else
+# Both configurations, side by side: the frozen design must give SIGNOFF OPEN
+# on the rows of tb/pending alone, and the ECO SIGNOFF PASS. The own checks
+# all run on the ECO's layout, whatever the verdicts, and the target fails if
+# any of them failed.
+signoff: final
+	@mkdir -p $(LOGS)
+	$(FROZEN_SIGNOFF) > $(LOGS)/9_1_signoff_frozen.log 2>&1 & \
+	signoff run signoff/$(DESIGN_NAME)_$(ECO).toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$(DESIGN_NAME)_$(ECO) \
+	  > $(LOGS)/9_1_signoff.log 2>&1; \
+	wait; \
+	frozen=$$(tail -n 1 $(LOGS)/9_1_signoff_frozen.log); \
+	last=$$(tail -n 1 $(LOGS)/9_1_signoff.log); \
+	echo "sign-off of the frozen design: $$frozen (log in $(LOGS)/9_1_signoff_frozen.log)"; \
+	echo "sign-off of the ECO: $$last (log in $(LOGS)/9_1_signoff.log)"; \
+	verdict=0; \
+	case "$$frozen" in "SIGNOFF OPEN"*) ;; *) verdict=1 ;; esac; \
+	case "$$last" in "SIGNOFF PASS"*) ;; *) verdict=1 ;; esac; \
+	failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > $(LOGS)/9_2_$$check.log 2>&1 || failed="$$failed $$check"; \
+	done; \
+	echo "own checks that failed:$${failed:- none} (logs in $(LOGS)/9_2_*.log)"; \
+	[ $$verdict -eq 0 ] && [ -z "$$failed" ]
+endif
 
 FORCE:
 

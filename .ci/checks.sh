@@ -29,17 +29,22 @@ step model python3 -m pytest -q -p no:cacheprovider model
 # The routed-design gate on small reports that must fail it
 step gate-test make route_check_test
 
-# Function on the RTL: the specification's lock, the design description, the bench, its coverage and its mutants
-step function signoff run signoff/aoa.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci-function
+# Function on the RTL. The frozen design's bench fails the run of register
+# accesses across a short core release, which tb/pending lists; coverage and
+# mutants are judged on the patched RTL of release 1.2.
+step function-frozen signoff run signoff/aoa.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-frozen
+step sources make eco_src
+step function signoff run signoff/aoa_register_reset.toml --only lock,design,bench,coverage,mutants -j "$threads" \
+  --out build/signoff/ci-function
 
-# The bench's runs again in four states, with the block's assertions
+# The bench's runs again in four states, with the block's assertions, on the patched RTL
 step four-state make four_state_bench
 
-# Flow at full size as far as it goes
+# Flow at full size: the frozen design's stages, its final database, then the ECO on it
 step flow make place NUM_THREADS="$threads"
-step floorplan make check NUM_THREADS="$threads"
 step early signoff run signoff/aoa.toml --early build/aoa/3_3_detail_place.def -j "$threads" --out build/signoff/ci-early
 step route make final scan_sim NUM_THREADS="$threads"
+step floorplan make check NUM_THREADS="$threads"
 step routed-gate make route_check NUM_THREADS="$threads"
 step equivalence make equivalence NUM_THREADS="$threads"
 step equivalence-fault make equivalence_fault NUM_THREADS="$threads"

@@ -1,0 +1,269 @@
+# ECO on release 1.1's final database: register accesses across a short core release
+set corners {slow fast typical}
+set clock_tree_built 1
+set parasitics extracted
+source [file dirname [info script]]/load.tcl
+
+set report_dir $::env(REPORT_DIR)
+file mkdir $report_dir
+set report [open $report_dir/eco_register_reset.rpt w]
+fconfigure $report -buffering line
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+
+foreach corner {slow fast typical} {
+  set path [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] 0]
+  puts $report [format "start: worst hold at %s %.1f ps" $corner [get_property $path slack]]
+}
+set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+puts $report [format "start: worst setup at slow %.1f ps" [get_property $path slack]]
+
+# Netlist edits
+# Nets are found through the pins of the frozen design's registers and gates,
+# which keep their names from synthesis on. A pin that is missing stops the stage.
+proc pin_net {inst_name pin} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name"
+  }
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: $inst_name/$pin is not connected"
+  }
+  return $net
+}
+
+# A new cell, its pins joined to the given nets. Every net that it touches is
+# kept for the router, and the cell starts at its anchor's place.
+proc add_cell {name master pins anchor} {
+  global block touched added
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "eco: cannot create $name ($master)"
+  }
+  foreach {pin net} $pins {
+    [$inst findITerm $pin] connect $net
+    lappend touched $net
+  }
+  set place [[$block findInst $anchor] getLocation]
+  $inst setLocation {*}$place
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  return $inst
+}
+
+proc new_net {name} {
+  global block
+  return [odb::dbNet_create $block $name]
+}
+
+set touched {}
+set added {}
+set pin_points [dict create]
+global_route -start_incremental
+
+# Buffers at the register port's pins
+# The routed repairs took the port buffers of most register port inputs in
+# towards the holding registers, 20 to 85 um from their pins, so the timing
+# models see the long wire as a pin load. On these 13 inputs release 1.1's
+# models differ from flat timing by more than the bar, and each gets a BUFx2
+# at its pin again, which then drives the old wire. Buffering every register
+# port input over 15 um (36 of them) made the router move 300 neighbouring
+# nets and cost 4.5 ps of setup in the core.
+set buffered_ports {reg_addr[7] reg_wdata[3] reg_wdata[4] reg_wdata[8] reg_wdata[13] reg_wdata[16]
+  reg_wdata[18] reg_wdata[20] reg_wdata[23] reg_wdata[24] reg_wdata[26] reg_wdata[27] reg_wdata[29]}
+foreach port $buffered_ports {
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set pin_box [$bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
+    if {$nearest eq "" || $distance < $nearest} {
+      set nearest $distance
+    }
+  }
+
+  set name [regsub -all {[][]} $port {_}]
+  set name port_buffer_[string trimright $name _]
+set inner [new_net ${name}_out]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  lappend touched $net $inner
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $inner
+  $inst setLocation $pin_x $pin_y
+  $inst setPlacementStatus PLACED
+  lappend added $inst
+  dict set pin_points $name [list $pin_x $pin_y]
+  puts $report [format "port buffer %s: first cell was %.1f um from the pin" $name $nearest]
+}
+
+# Register side: an access that waited for the core
+# waited is stored inverted, so that its QN is the RTL's waited and the
+# holding register's QN is rif_waited inverted, as the core side uses it.
+set rif_req "u_rif.rif_req\$_DFFE_PP_"
+set core_sync "u_rif.u_core_rst_sync.second_stage\$_DFF_P_"
+set reg_rst [pin_net "u_reg_rst_sync.stages\[1\]\$_DFF_P_" QN]
+set core_in_reset_n [pin_net $core_sync QN]
+set reg_ack_n [pin_net "u_rif.reg_ack\$_DFF_P_" QN]
+set rif_req_n [pin_net $rif_req QN]
+set start [pin_net u_rif.u_hold_gate.u_icg ENA]
+set reg_req [pin_net [[[lindex [[[$block findBTerm reg_req] getNet] getITerms] 0] getInst] getName] Y]
+set scan_enable [pin_net $rif_req SE]
+set hold_clock [pin_net "u_rif.rif_we\$_DFF_P_" CLK]
+
+set waited [new_net u_rif.waited]
+set waited_next_n [new_net u_rif.waited_next_n]
+set rif_waited_n [new_net u_rif.rif_waited_n]
+set core_in_reset [new_net u_rif.eco_core_in_reset]
+set wait_start [new_net u_rif.eco_wait_start]
+set wait_held [new_net u_rif.eco_wait_held]
+set wait_request_n [new_net u_rif.eco_wait_request_n]
+
+add_cell u_rif.eco_core_in_reset INVx1_ASAP7_75t_R [list A $core_in_reset_n Y $core_in_reset] $core_sync
+add_cell u_rif.eco_wait_start AND3x1_ASAP7_75t_R [list A $core_in_reset B $reg_ack_n C $rif_req_n Y $wait_start] $rif_req
+add_cell u_rif.eco_wait_held OR2x2_ASAP7_75t_R [list A $waited B $wait_start Y $wait_held] $rif_req
+add_cell u_rif.eco_wait_request NAND2xp5_ASAP7_75t_R [list A $reg_req B $wait_held Y $wait_request_n] $rif_req
+add_cell u_rif.eco_wait_next OR3x1_ASAP7_75t_R [list A $reg_rst B $start C $wait_request_n Y $waited_next_n] $rif_req
+
+# Both new registers join the register clock's scan chain after rif_req
+[[$block findInst $core_sync] findITerm SI] disconnect
+lappend touched $rif_req_n
+add_cell "u_rif.waited\$_DFFE_PP_" SDFHx1_ASAP7_75t_R \
+  [list CLK [pin_net $rif_req CLK] D $waited_next_n SE $scan_enable SI $rif_req_n QN $waited] $rif_req
+add_cell "u_rif.rif_waited\$_DFF_P_" SDFHx1_ASAP7_75t_R \
+  [list CLK $hold_clock D $waited SE [pin_net "u_rif.rif_we\$_DFF_P_" SE] SI $waited QN $rif_waited_n] \
+  "u_rif.rif_we\$_DFF_P_"
+[[$block findInst $core_sync] findITerm SI] connect $rif_waited_n
+
+# Core side: a waited request is not marked stale
+# stale takes ~rif_waited in the reset's first cycle and holds otherwise:
+# request_seen & (first ? ~rif_waited : stale), first = rst & ~reset_delayed.
+set stale_gate [[[[$block findInst "u_regs.stale\$_DFFE_PP_"] findITerm D] getNet] getFirstDriverInst]
+set stale_gate_name [$stale_gate getName]
+set stale_cell [$stale_gate getMaster]
+if {[$stale_cell getName] ne "AO32x1_ASAP7_75t_R"} {
+  error "eco: stale is driven by [$stale_cell getName], not the AO32 of the frozen netlist"
+}
+set core_rst_n [pin_net "u_rst_tree.rst_out\[9\]\$_DFF_P_" QN]
+set core_rst [new_net u_regs.eco_rst]
+set reset_delayed_n [pin_net $stale_gate_name A3]
+set stale_held [pin_net $stale_gate_name B2]
+set first_n [new_net u_regs.eco_first_n]
+set first_taken [new_net u_regs.eco_first_taken]
+set stale_kept [new_net u_regs.eco_stale_kept]
+
+[[$block findInst $stale_gate_name] findITerm A3] disconnect
+[[$block findInst $stale_gate_name] findITerm B2] disconnect
+lappend touched $reset_delayed_n $stale_held
+add_cell u_regs.eco_rst INVx1_ASAP7_75t_R [list A $core_rst_n Y $core_rst] $stale_gate_name
+add_cell u_regs.eco_first_n NAND2xp5_ASAP7_75t_R [list A $core_rst B $reset_delayed_n Y $first_n] $stale_gate_name
+add_cell u_regs.eco_first_taken AND2x2_ASAP7_75t_R [list A $reset_delayed_n B $rif_waited_n Y $first_taken] $stale_gate_name
+add_cell u_regs.eco_stale_kept AND2x2_ASAP7_75t_R [list A $stale_held B $first_n Y $stale_kept] $stale_gate_name
+[[$block findInst $stale_gate_name] findITerm A3] connect $first_taken
+[[$block findInst $stale_gate_name] findITerm B2] connect $stale_kept
+puts $report "cells added: [llength $added]"
+
+# Placement
+# Fill comes out and every cell of the start is locked, so that only the new
+# cells move, to the nearest free sites.
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $added {
+  lassign [$inst getLocation] x y
+  set line [format "placed %s (%s) at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  if {[dict exists $pin_points [$inst getName]]} {
+    lassign [dict get $pin_points [$inst getName]] pin_x pin_y
+    append line [format ", %.1f um from its pin" [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]]
+  }
+  puts $report $line
+}
+check_placement -verbose
+write_def [file rootname $::env(OUTPUT_DB)]_place.def
+
+# Routing of the changed nets only
+set rerouted {}
+foreach net [lsort -unique $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend rerouted [$net getName]
+}
+puts $report "nets rerouted: [llength $rerouted]"
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_register_reset_drc.rpt -verbose 1
+
+# Timing on the new wires. The port budgets follow the mean clock arrival
+# when the SDC is read, so it is read again after the clock leaf changed.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+set_false_path -from [get_ports $::env(SCAN_ENABLE_PORT)]
+
+foreach corner {slow fast typical} {
+  set path [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] 0]
+  puts $report [format "after: worst hold at %s %.1f ps to %s" $corner [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
+puts $report [format "after: worst setup at slow %.1f ps to %s" [get_property $path slack] \
+  [get_full_name [get_property $path endpoint]]]
+foreach inst [concat $added [$block findInst "u_regs.stale\$_DFFE_PP_"]] {
+  foreach pin {D SI} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    foreach {delay corner} {min fast min slow max slow} {
+      set path [lindex [find_timing_paths -path_delay $delay -corner $corner -to [get_pins [$inst getName]/$pin] -group_path_count 1] 0]
+      if {$path ne ""} {
+        puts $report [format "register %s/%s: %s slack at %s %.1f ps" [$inst getName] $pin $delay $corner [get_property $path slack]]
+      }
+    }
+  }
+}
+
+# Fill, as the flow's fill stage does it
+set fill_cells {}
+foreach vt $::env(VT_LIST) {
+  foreach size $::env(DECAP_SIZES) {
+    lappend fill_cells DECAPx${size}_ASAP7_75t_$vt
+  }
+}
+foreach vt $::env(VT_LIST) {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+close $report
+
+# Scan chains: the register clock's chain is two flops longer
+set chains_in [open $::env(START_CHAINS)]
+set chains_out [open $::env(ECO_CHAINS) w]
+while {[gets $chains_in line] >= 0} {
+  if {[regexp {^(\S+) (\S+) register (.*)$} $line -> index length ends]} {
+    set line "$index [expr {$length + 2}] register $ends"
+  }
+  puts $chains_out $line
+}
+close $chains_in
+close $chains_out
+
+source [file dirname [info script]]/save.tcl
