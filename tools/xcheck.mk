@@ -30,6 +30,10 @@ xcheck: $(NETLIST) tests/xcheck_tb.sv tools/xcheck.mk $(XCHECK_MACRO_MODELS)
 
 FOUR_STATE_DIR := $(BUILD_DIR)/four_state
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+ifneq ($(ECO),)
+BENCH_FILES := $(addprefix $(ECO_SRC)/,$(BENCH_FILES))
+$(BENCH_FILES): $(ECO_SRC)/design.json
+endif
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.lstrip("+").replace(" +", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
