@@ -68,9 +68,8 @@
       "+test=framing +seed=1",
       "+test=registers +seed=1",
       "+test=resets +seed=1",
-      "+test=basic +seed=1",
+      "+test=basic_bounds +seed=1",
       "+test=saturate +seed=1",
-      "+test=bounds +seed=1",
       "+test=cases +seed=1"
     ],
     "timescale": "1ns/1ps"

@@ -1994,6 +1994,13 @@ module aoa_tb;
     check_all_registers();
   endtask
 
+  // Bounds first, so that it starts from bring-up as in a run of its own.
+  // The basic test sets every agent setting that it relies on.
+  task automatic test_basic_bounds();
+    test_bounds();
+    test_basic();
+  endtask
+
   // Directed cases from the Python reference model. Each starts after a
   // core reset and brings its own CONFIG writes and manifold words.
   task automatic run_case(string name);
@@ -2102,6 +2109,7 @@ module aoa_tb;
       "resets": test_resets();
       "saturate": test_saturate();
       "bounds": test_bounds();
+      "basic_bounds": test_basic_bounds();
       "cases": test_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
