@@ -121,6 +121,7 @@ module aoa_tb;
   real period_ns;
   real ns_unit;
   int errors = 0;
+  int error_limit = MAX_ERRORS;
   bit finished = 1'b0;
   prng rng_test;
   prng rng_srs;
@@ -149,7 +150,7 @@ module aoa_tb;
   function automatic void fail(string message);
     errors++;
     $display("ERROR at %0.3f ns: %s", now_ns(), message);
-    if (errors >= MAX_ERRORS) finish_run();
+    if (errors >= error_limit) finish_run();
   endfunction
 
   function automatic void note(string message);
@@ -1745,9 +1746,8 @@ module aoa_tb;
                      sweep_abandoned[kind], sweep_took_effect[kind]));
   endtask
 
-  // Core releases shorter than a reg_clk cycle, in clk cycles. Releases of
-  // 17.5 to 23.5 cycles make the block answer such a read with 0, against
-  // the interface, so they are not part of this test.
+  // Core releases shorter than a reg_clk cycle, in clk cycles. The release
+  // sweep covers every length up to 29.5 cycles in a run of its own.
   localparam real SHORT_RELEASE_CYCLES [3] = '{1.5, 2.5, 3.5};
   localparam int SHORT_RELEASE_PHASES = 7;
 
@@ -1791,6 +1791,159 @@ module aoa_tb;
     end
     note($sformatf("reads across a short core release: %0d, %0d of them acknowledged during the second reset",
                    SHORT_RELEASE_PHASES * $size(SHORT_RELEASE_CYCLES), during_reset));
+  endtask
+
+  // Core releases between two resets, in clk cycles, for an access that
+  // waits through the first one. The second reset outlasts the time in which
+  // an acknowledge may still come from an execution in the release, so each
+  // acknowledge shows which execution it comes from.
+  localparam real RELEASE_FIRST_CYCLES = 1.5;
+  localparam int RELEASE_LENGTHS = 29;
+  localparam int RELEASE_PHASES = 7;
+  localparam real SECOND_RESET_CYCLES = 48.0;
+
+  typedef enum int {RELEASE_READ_ID, RELEASE_READ_CONFIG, RELEASE_WRITE_CONFIG} release_access_t;
+
+  int release_cases = 0;
+  int release_early_acks = 0;
+  int release_failed_reads [RELEASE_LENGTHS];
+  int release_failed_writes [RELEASE_LENGTHS];
+
+  function automatic string release_access_name(release_access_t kind);
+    case (kind)
+      RELEASE_READ_ID: return "read of ID";
+      RELEASE_READ_CONFIG: return "read of CONFIG";
+      default: return "write of CONFIG";
+    endcase
+  endfunction
+
+  // An access whose request starts in a core reset, with rst_n released for
+  // length_index + 1.5 clk cycles from phase clk cycles after a reg_clk edge,
+  // and then low again. An acknowledge that reaches the host within
+  // LATE_ACK_CYCLES of the core's entry into the second reset may come from
+  // the execution in the release. A later one must come after the core has
+  // left the second reset, from the execution then.
+  task automatic access_across_release(release_access_t kind, int length_index, int phase);
+    real length_cycles = RELEASE_FIRST_CYCLES + real'(length_index);
+    bit write = kind == RELEASE_WRITE_CONFIG;
+    bit [7:0] address = kind == RELEASE_READ_ID ? REG_ID : REG_CONFIG;
+    bit [31:0] old_value = sweep_config();
+    bit [31:0] new_value;
+    bit [31:0] expected;
+    bit [31:0] value;
+    host_access access;
+    real start;
+    real release_time;
+    real first_leave;
+    real second_entry;
+    real second_leave;
+    real late_limit;
+    real ack_time;
+    bit early;
+    string label;
+    string timing;
+    string problem;
+
+    do new_value = sweep_config(); while (new_value == old_value);
+    reg_write(REG_CONFIG, old_value);
+
+    // Request in the first reset, after its window
+    set_core_reset(1'b0);
+    while (now_ns() < core_fall_time + CORE_ENTRY_CYCLES * period_ns + (WINDOW_AFTER_ENTRY + 1.0) * REG_PERIOD_NS)
+      @(posedge reg_clk);
+    access = reg_post(write, address, new_value, 1'b0);
+    access.expect_ack = 1'b0;
+    @(host_started);
+    wait_reg_cycles(4);
+
+    // Release and second reset
+    @(posedge reg_clk);
+    #(real'(phase) * period_ns * ns_unit);
+    release_time = now_ns();
+    set_core_reset(1'b1);
+    #(length_cycles * period_ns * ns_unit);
+    set_core_reset(1'b0);
+    #(SECOND_RESET_CYCLES * period_ns * ns_unit);
+    set_core_reset(1'b1);
+    reg_wait(access);
+    ack_time = ack_rise_time;
+
+    start = access.request_time + 0.5 * REG_PERIOD_NS;
+    first_leave = release_time + CORE_ENTRY_CYCLES * period_ns;
+    second_entry = core_fall_time + CORE_ENTRY_CYCLES * period_ns;
+    second_leave = core_rise_time + CORE_ENTRY_CYCLES * period_ns;
+    late_limit = second_entry + LATE_ACK_CYCLES * REG_PERIOD_NS;
+    early = access.acked && ack_time <= late_limit;
+    label = $sformatf("release sweep: %s starting at %0.3f ns in a core reset, rst_n high for %0.1f clk cycles from %0.3f ns (phase %0d, %0d clk cycles after a reg_clk edge)",
+                      release_access_name(kind), start, length_cycles, release_time, phase, phase);
+    timing = $sformatf("acknowledged at %0.3f ns, the core in the second reset from %0.3f to %0.3f ns",
+                       ack_time, second_entry, second_leave);
+    while (now_ns() < second_leave + WINDOW_AFTER_ENTRY * REG_PERIOD_NS) @(posedge reg_clk);
+
+    problem = "";
+    if (!access.acked) begin
+      problem = "not acknowledged";
+    end else if (ack_time <= first_leave) begin
+      problem = $sformatf("%s, before the core left the first reset at %0.3f ns", timing, first_leave);
+    end else if (!early && ack_time <= second_leave) begin
+      problem = $sformatf("%s, later than %0.3f ns for an acknowledge from before it", timing, late_limit);
+    end else if (!write) begin
+      expected = kind == RELEASE_READ_ID ? ID_VALUE : CONFIG_RESET;
+      if (access.rdata !== expected)
+        problem = $sformatf("returns %h, expected %h (%s)", access.rdata, expected, timing);
+    end else begin
+      // A write acknowledged from the release is cleared by the second reset
+      expected = early ? CONFIG_RESET : new_value;
+      reg_read(REG_CONFIG, value);
+      if (value !== expected)
+        problem = $sformatf("writes %h, CONFIG then reads %h, expected %h (%s)", new_value, value, expected, timing);
+      config_register = value;
+      config_uncertain = 1'b0;
+    end
+
+    release_cases++;
+    if (early) release_early_acks++;
+    if (problem != "") begin
+      if (write) release_failed_writes[length_index]++;
+      else release_failed_reads[length_index]++;
+      fail($sformatf("%s: %s", label, problem));
+    end
+    wait_reg_cycles(2);
+  endtask
+
+  // Every release length in every clk cycle of a reg_clk period, for reads
+  // and writes. Each failing case is reported, so the error limit is raised
+  // to let the sweep finish.
+  task automatic release_sweep();
+    int failed = 0;
+    string counts = "";
+    error_limit = MAX_ERRORS + 3 * RELEASE_LENGTHS * RELEASE_PHASES;
+    for (int length_index = 0; length_index < RELEASE_LENGTHS; length_index++) begin
+      release_failed_reads[length_index] = 0;
+      release_failed_writes[length_index] = 0;
+      for (int phase = 0; phase < RELEASE_PHASES; phase++) begin
+        for (int kind = RELEASE_READ_ID; kind <= RELEASE_WRITE_CONFIG; kind++)
+          access_across_release(release_access_t'(kind), length_index, phase);
+      end
+    end
+
+    for (int length_index = 0; length_index < RELEASE_LENGTHS; length_index++) begin
+      int reads = release_failed_reads[length_index];
+      int writes = release_failed_writes[length_index];
+      if (reads + writes == 0) continue;
+      failed += reads + writes;
+      if (counts != "") counts = {counts, ", "};
+      counts = {counts, $sformatf("%0.1f cycles %0d of %0d reads and %0d of %0d writes", RELEASE_FIRST_CYCLES + real'(length_index),
+                                  reads, 2 * RELEASE_PHASES, writes, RELEASE_PHASES)};
+    end
+    if (failed == 0) counts = "none";
+    $display("SUMMARY release sweep: %0d cases, %0d acknowledged in time to come from the release, %0d failed; by release length: %s",
+             release_cases, release_early_acks, failed, counts);
+  endtask
+
+  task automatic test_release_sweep();
+    release_sweep();
+    check_all_registers();
   endtask
 
   task automatic test_resets();
@@ -2111,6 +2264,7 @@ module aoa_tb;
       "bounds": test_bounds();
       "basic_bounds": test_basic_bounds();
       "cases": test_cases();
+      "release_sweep": test_release_sweep();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
