@@ -277,18 +277,29 @@ follows.
   reset. A request that starts from one reg_clk cycle before rst_n falls
   until the reaction delay plus 2 reg_clk cycles after it may be treated in
   any of these ways.
-- rst_n falling again before an access that waited for the core is
-  acknowledged: rst_n has no minimum high time, so the core may carry such an
-  access out and enter reset again before its acknowledge has crossed back.
-  The access then waits again and is carried out once more after the core
-  leaves the new reset, so a read returns the value that it reads then and a
-  write takes effect then. A write is then carried out twice, both times
-  from the state that a core reset leaves, with the same result. Only an
-  acknowledge that reaches the host no later than 4 reg_clk cycles after the
-  core entered the new reset may come from the first execution.
-- reg_rst_n alone: an access in flight is abandoned. A write may or may not
-  take effect in the core. The core domain is otherwise unaffected, and the
-  next access after the register domain leaves reset is carried out normally.
+- rst_n falling again: rst_n has no minimum high time, so a short release can
+  end before an access that started while the core was in reset has been
+  acknowledged. The same holds for an access that reached the core while it
+  was in reset, as a request held back behind the previous acknowledge can.
+  Such an access is new to the core, and the core carries it out again after
+  each later reset that catches it before the acknowledge, so a read returns
+  the value that it reads after the last of them and a write takes effect
+  then. An execution before a reset has no lasting effect, because the reset
+  clears what it set (a write to MFD_COMMIT writes the same word to the same
+  address each time). Only an acknowledge that reaches the host no later than
+  4 reg_clk cycles after the core entered a reset may come from an execution
+  before it. A write acknowledged so is then cleared by that reset, except
+  that with rst_n low for fewer than 20 clk cycles the core may carry it out
+  once more after the reset.
+- reg_rst_n alone, also while the core is in reset: an access in flight is
+  abandoned. A write may or may not take effect in the core. The core domain
+  is otherwise unaffected, and the next access after the register domain
+  leaves reset is carried out normally.
+
+A request counts as started at the rising edge of reg_clk at which the
+register port takes it. An access whose request stays high through the
+reg_ack of the previous one is taken up to 3 reg_clk cycles after that
+reg_ack, once the previous acknowledge has fallen again.
 
 The window of rst_n opens one reg_clk cycle before the fall because the
 core's acknowledge and its reset state cross to the register side through
@@ -296,14 +307,15 @@ equal synchronizers. When the core carries out an access less than one
 reg_clk cycle before it enters reset, both can arrive in the same reg_clk
 cycle. The register side then holds the acknowledge back, as it does for
 one that comes from before a reset, and the core answers the request again
-once it leaves reset: as in flight, or, for an access that waited for the
+once it leaves reset: as in flight, or, for an access that is new to the
 core, by carrying it out again.
 
 When both resets fall together, an access that the register port has not
 acknowledged when it enters reset is abandoned, and the core is reset as
 for rst_n alone. An abandoned write whose request starts before the window
-of rst_n has no effect, and one that starts in the window or later may take
-effect after the core leaves reset. The next access after both domains
+of rst_n has no effect, unless it is new to the core as above, and one that
+starts in the window or later, or is new to the core, may take effect after
+the core leaves reset. The next access after both domains
 leave reset is carried out normally.
 
 SRS stream

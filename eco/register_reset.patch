@@ -36,21 +36,38 @@ diff -ru a/rtl/reg_bank.sv b/rtl/reg_bank.sv
    output logic regs_ack,
    output logic [REG_DATA_BITS-1:0] regs_rdata,
  
-@@ -71,13 +72,15 @@
+@@ -41,6 +42,7 @@
+   logic request_seen;
+   logic reset_delayed;
+   logic stale;
++  logic renewed;
+   logic mfd_access;
+   logic respond;
+   logic write;
+@@ -71,13 +73,24 @@
    // Stale request detection
    // A request that is already up when the reset arrives belongs to an access
    // the host started before the reset, so it is answered without effect. One
 -  // that rises during the reset is new and is carried out once it ends.
-+  // that rises during the reset is new and is carried out once it ends. So is
-+  // one whose access had waited for an earlier reset to end: the host started
-+  // it while the core was in reset, and it is carried out after the last one.
++  // that rises during the reset is new and is carried out once it ends, and
++  // so is one whose access waited on the register side for an earlier reset
++  // to end. Both stay new through later resets, so that the core carries
++  // them out again after the last reset that catches them.
    always_ff @(posedge clk) begin
      reset_delayed <= rst;
      if (!request_seen) begin
        stale <= 1'b0;
      end else if (rst && !reset_delayed) begin
 -      stale <= 1'b1;
-+      stale <= ~rif_waited;
++      stale <= ~(rif_waited | renewed);
++    end
++  end
++
++  always_ff @(posedge clk) begin
++    if (!request_seen) begin
++      renewed <= 1'b0;
++    end else if (rst && reset_delayed && !stale) begin
++      renewed <= 1'b1;
      end
    end
  
