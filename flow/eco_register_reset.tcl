@@ -129,7 +129,7 @@ set wait_request_n [new_net u_rif.eco_wait_request_n]
 add_cell u_rif.eco_core_in_reset INVx1_ASAP7_75t_R [list A $core_in_reset_n Y $core_in_reset] $core_sync
 add_cell u_rif.eco_wait_start AND3x1_ASAP7_75t_R [list A $core_in_reset B $reg_ack_n C $rif_req_n Y $wait_start] $rif_req
 add_cell u_rif.eco_wait_held OR2x2_ASAP7_75t_R [list A $waited B $wait_start Y $wait_held] $rif_req
-add_cell u_rif.eco_wait_request NAND2xp5_ASAP7_75t_R [list A $reg_req B $wait_held Y $wait_request_n] $rif_req
+add_cell u_rif.eco_wait_request NAND2x1_ASAP7_75t_R [list A $reg_req B $wait_held Y $wait_request_n] $rif_req
 add_cell u_rif.eco_wait_next OR3x1_ASAP7_75t_R [list A $reg_rst B $start C $wait_request_n Y $waited_next_n] $rif_req
 
 # Both new registers join the register clock's scan chain after rif_req
@@ -142,29 +142,53 @@ add_cell "u_rif.rif_waited\$_DFF_P_" SDFHx1_ASAP7_75t_R \
   "u_rif.rif_we\$_DFF_P_"
 [[$block findInst $core_sync] findITerm SI] connect $rif_waited_n
 
-# Core side: a waited request is not marked stale
-# stale takes ~rif_waited in the reset's first cycle and holds otherwise:
-# request_seen & (first ? ~rif_waited : stale), first = rst & ~reset_delayed.
-set stale_gate [[[[$block findInst "u_regs.stale\$_DFFE_PP_"] findITerm D] getNet] getFirstDriverInst]
+# Core side: a new request is not marked stale
+# renewed is set in a reset's later cycles while the request is up and not
+# stale, and stale takes ~(rif_waited | renewed) in the reset's first cycle:
+# stale = request_seen & (first ? ~(rif_waited | renewed) : stale), with
+# first = rst & ~reset_delayed. renewed is stored inverted, as stale is.
+set stale "u_regs.stale\$_DFFE_PP_"
+set stale_gate [[[[$block findInst $stale] findITerm D] getNet] getFirstDriverInst]
 set stale_gate_name [$stale_gate getName]
-set stale_cell [$stale_gate getMaster]
-if {[$stale_cell getName] ne "AO32x1_ASAP7_75t_R"} {
-  error "eco: stale is driven by [$stale_cell getName], not the AO32 of the frozen netlist"
+if {[[$stale_gate getMaster] getName] ne "AO32x1_ASAP7_75t_R"} {
+  error "eco: stale is driven by [[$stale_gate getMaster] getName], not the AO32 of the frozen netlist"
 }
-set core_rst_n [pin_net "u_rst_tree.rst_out\[9\]\$_DFF_P_" QN]
-set core_rst [new_net u_regs.eco_rst]
+set request_seen [pin_net $stale_gate_name A1]
 set reset_delayed_n [pin_net $stale_gate_name A3]
 set stale_held [pin_net $stale_gate_name B2]
+set stale_n [pin_net $stale QN]
+set core_rst_n [pin_net "u_rst_tree.rst_out\[9\]\$_DFF_P_" QN]
+set core_rst [new_net u_regs.eco_rst]
+set reset_delayed [new_net u_regs.eco_reset_delayed]
+set later_cycle_n [new_net u_regs.eco_later_cycle_n]
+set renew [new_net u_regs.eco_renew]
+set renewed_next [new_net u_regs.renewed_next]
+set renewed_n [new_net u_regs.renewed_n]
 set first_n [new_net u_regs.eco_first_n]
 set first_taken [new_net u_regs.eco_first_taken]
 set stale_kept [new_net u_regs.eco_stale_kept]
 
+add_cell u_regs.eco_rst INVx1_ASAP7_75t_R [list A $core_rst_n Y $core_rst] $stale_gate_name
+add_cell u_regs.eco_reset_delayed INVx1_ASAP7_75t_R [list A $reset_delayed_n Y $reset_delayed] $stale_gate_name
+add_cell u_regs.eco_later_cycle NAND3x1_ASAP7_75t_R \
+  [list A $core_rst B $reset_delayed C $stale_n Y $later_cycle_n] $stale_gate_name
+add_cell u_regs.eco_renew NAND2x1_ASAP7_75t_R [list A $renewed_n B $later_cycle_n Y $renew] $stale_gate_name
+add_cell u_regs.eco_renewed_next AND2x2_ASAP7_75t_R [list A $request_seen B $renew Y $renewed_next] $stale_gate_name
+
+# renewed joins stale's scan chain after stale
+set reset_delayed_flop "u_regs.reset_delayed\$_DFF_P_"
+[[$block findInst $reset_delayed_flop] findITerm SI] disconnect
+lappend touched $stale_n
+add_cell "u_regs.renewed\$_DFFE_PP_" SDFHx1_ASAP7_75t_R \
+  [list CLK [pin_net $stale CLK] D $renewed_next SE [pin_net $stale SE] SI $stale_n QN $renewed_n] $stale
+[[$block findInst $reset_delayed_flop] findITerm SI] connect $renewed_n
+
 [[$block findInst $stale_gate_name] findITerm A3] disconnect
 [[$block findInst $stale_gate_name] findITerm B2] disconnect
 lappend touched $reset_delayed_n $stale_held
-add_cell u_regs.eco_rst INVx1_ASAP7_75t_R [list A $core_rst_n Y $core_rst] $stale_gate_name
-add_cell u_regs.eco_first_n NAND2xp5_ASAP7_75t_R [list A $core_rst B $reset_delayed_n Y $first_n] $stale_gate_name
-add_cell u_regs.eco_first_taken AND2x2_ASAP7_75t_R [list A $reset_delayed_n B $rif_waited_n Y $first_taken] $stale_gate_name
+add_cell u_regs.eco_first_n NAND2x1_ASAP7_75t_R [list A $core_rst B $reset_delayed_n Y $first_n] $stale_gate_name
+add_cell u_regs.eco_first_taken AND3x1_ASAP7_75t_R \
+  [list A $reset_delayed_n B $rif_waited_n C $renewed_n Y $first_taken] $stale_gate_name
 add_cell u_regs.eco_stale_kept AND2x2_ASAP7_75t_R [list A $stale_held B $first_n Y $stale_kept] $stale_gate_name
 [[$block findInst $stale_gate_name] findITerm A3] connect $first_taken
 [[$block findInst $stale_gate_name] findITerm B2] connect $stale_kept
@@ -226,7 +250,8 @@ foreach corner {slow fast typical} {
 set path [lindex [find_timing_paths -path_delay max -corner slow -group_path_count 1 -sort_by_slack] 0]
 puts $report [format "after: worst setup at slow %.1f ps to %s" [get_property $path slack] \
   [get_full_name [get_property $path endpoint]]]
-foreach inst [concat $added [$block findInst "u_regs.stale\$_DFFE_PP_"]] {
+report_check_types -max_slew -max_capacitance -violators
+foreach inst [concat $added [$block findInst $stale]] {
   foreach pin {D SI} {
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} continue
@@ -254,14 +279,32 @@ global_connect
 check_placement -verbose
 close $report
 
-# Scan chains: the register clock's chain is two flops longer
+# Scan chains: the register clock's chain is two flops longer, and the chain
+# that holds stale one flop longer. That chain is found by following the
+# scan inputs back from stale to its port, through buffers and inverters.
+set net [pin_net $stale SI]
+while {[llength [$net getBTerms]] == 0} {
+  set driver [$net getFirstDriverInst]
+  if {$driver eq "NULL"} {
+    error "eco: the scan path ahead of stale ends at net [$net getName]"
+  }
+  set input [expr {[string match SDF* [[$driver getMaster] getName]] ? "SI" : "A"}]
+  set net [pin_net [$driver getName] $input]
+}
+if {![regexp {^scan_in\[(\d+)\]$} [[lindex [$net getBTerms] 0] getName] -> stale_chain]} {
+  error "eco: the scan path ahead of stale starts at [[lindex [$net getBTerms] 0] getName]"
+}
 set chains_in [open $::env(START_CHAINS)]
 set chains_out [open $::env(ECO_CHAINS) w]
 while {[gets $chains_in line] >= 0} {
-  if {[regexp {^(\S+) (\S+) register (.*)$} $line -> index length ends]} {
-    set line "$index [expr {$length + 2}] register $ends"
+  regexp {^(\S+) (\S+) (\S+)(.*)$} $line -> index length domain ends
+  if {$domain eq "register"} {
+    incr length 2
   }
-  puts $chains_out $line
+  if {$index == $stale_chain} {
+    incr length
+  }
+  puts $chains_out "$index $length $domain$ends"
 }
 close $chains_in
 close $chains_out
