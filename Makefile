@@ -316,7 +316,8 @@ $(ABSTRACT_REPORT): $(STAMPS)/abstract_check $(HANDOFF_REPORT)
 
 # Timing models against flat timing of the hand-off netlist on its parasitics,
 # port by port, in each mode and corner: with ideal ports, as the models were
-# written, and with the SDC's driving cells. Open items are in signoff/pending.
+# written, and with the SDC's driving cells. The frozen design's open items
+# are in signoff/pending, and an ECO's in eco/$(ECO).pending where it has any.
 MODEL_CHECK_DIR := $(BUILD_DIR)/model_check
 MODEL_CHECK_REPORT := $(REPORT_DIR)/handoff_models.rpt
 MODEL_CHECK_RUNS := $(foreach mode,func shift,$(foreach corner,$(REPORT_CORNERS),$(foreach drive,ideal driven,$(mode)_$(corner)_$(drive))))
@@ -324,7 +325,8 @@ MODEL_CHECK_RUNS := $(foreach mode,func shift,$(foreach corner,$(REPORT_CORNERS)
 .PHONY: model_check
 model_check: $(MODEL_CHECK_REPORT)
 
-$(STAMPS)/model_check: flow/model_timing.tcl flow/check_models.py signoff/pending constraints/shift.sdc $(COMMON) \
+MODEL_PENDING := $(if $(ECO),$(wildcard eco/$(ECO).pending),signoff/pending)
+$(STAMPS)/model_check: flow/model_timing.tcl flow/check_models.py $(MODEL_PENDING) constraints/shift.sdc $(COMMON) \
   $(HANDOFF_REPORT)
 $(MODEL_CHECK_REPORT): $(STAMPS)/model_check
 	rm -rf $(MODEL_CHECK_DIR) $@
@@ -337,7 +339,7 @@ $(MODEL_CHECK_REPORT): $(STAMPS)/model_check
 	      COMPARE_REPORT=$(MODEL_CHECK_DIR)/$${side}_$$run.txt $(PNR_RUN) flow/model_timing.tcl || exit 1; \
 	  done; \
 	done 2>&1 | tee $(LOGS)/8_7_model_timing.log
-	python3 flow/check_models.py --pending signoff/pending --out $@.tmp \
+	python3 flow/check_models.py $(addprefix --pending ,$(MODEL_PENDING)) --out $@.tmp \
 	  $(foreach run,$(MODEL_CHECK_RUNS),--pair $(MODEL_CHECK_DIR)/flat_$(run).txt $(MODEL_CHECK_DIR)/model_$(run).txt) \
 	  2>&1 | tee $(LOGS)/8_8_model_check.log
 	mv $@.tmp $@

@@ -36,6 +36,9 @@ proc pin_net {inst_name pin} {
 # kept for the router, and the cell starts at its anchor's place.
 proc add_cell {name master pins anchor} {
   global block touched added
+  if {[$block findNet $name] ne "NULL"} {
+    error "eco: the name $name is taken by a net"
+  }
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   if {$inst eq "NULL"} {
     error "eco: cannot create $name ($master)"
@@ -51,8 +54,13 @@ proc add_cell {name master pins anchor} {
   return $inst
 }
 
+# New names must not meet a net or an instance of the start, since the
+# netlist gives nets and instances one name space
 proc new_net {name} {
   global block
+  if {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+    error "eco: the name $name is taken"
+  }
   return [odb::dbNet_create $block $name]
 }
 
@@ -126,11 +134,11 @@ set wait_start [new_net u_rif.eco_wait_start]
 set wait_held [new_net u_rif.eco_wait_held]
 set wait_request_n [new_net u_rif.eco_wait_request_n]
 
-add_cell u_rif.eco_core_in_reset INVx1_ASAP7_75t_R [list A $core_in_reset_n Y $core_in_reset] $core_sync
-add_cell u_rif.eco_wait_start AND3x1_ASAP7_75t_R [list A $core_in_reset B $reg_ack_n C $rif_req_n Y $wait_start] $rif_req
-add_cell u_rif.eco_wait_held OR2x2_ASAP7_75t_R [list A $waited B $wait_start Y $wait_held] $rif_req
-add_cell u_rif.eco_wait_request NAND2x1_ASAP7_75t_R [list A $reg_req B $wait_held Y $wait_request_n] $rif_req
-add_cell u_rif.eco_wait_next OR3x1_ASAP7_75t_R [list A $reg_rst B $start C $wait_request_n Y $waited_next_n] $rif_req
+add_cell u_rif.eco_core_in_reset_inv INVx1_ASAP7_75t_R [list A $core_in_reset_n Y $core_in_reset] $core_sync
+add_cell u_rif.eco_wait_start_and AND3x1_ASAP7_75t_R [list A $core_in_reset B $reg_ack_n C $rif_req_n Y $wait_start] $rif_req
+add_cell u_rif.eco_wait_held_or OR2x2_ASAP7_75t_R [list A $waited B $wait_start Y $wait_held] $rif_req
+add_cell u_rif.eco_wait_request_nand NAND2x1_ASAP7_75t_R [list A $reg_req B $wait_held Y $wait_request_n] $rif_req
+add_cell u_rif.eco_wait_next_or OR3x1_ASAP7_75t_R [list A $reg_rst B $start C $wait_request_n Y $waited_next_n] $rif_req
 
 # Both new registers join the register clock's scan chain after rif_req
 [[$block findInst $core_sync] findITerm SI] disconnect
@@ -168,12 +176,12 @@ set first_n [new_net u_regs.eco_first_n]
 set first_taken [new_net u_regs.eco_first_taken]
 set stale_kept [new_net u_regs.eco_stale_kept]
 
-add_cell u_regs.eco_rst INVx1_ASAP7_75t_R [list A $core_rst_n Y $core_rst] $stale_gate_name
-add_cell u_regs.eco_reset_delayed INVx1_ASAP7_75t_R [list A $reset_delayed_n Y $reset_delayed] $stale_gate_name
-add_cell u_regs.eco_later_cycle NAND3x1_ASAP7_75t_R \
+add_cell u_regs.eco_rst_inv INVx1_ASAP7_75t_R [list A $core_rst_n Y $core_rst] $stale_gate_name
+add_cell u_regs.eco_reset_delayed_inv INVx1_ASAP7_75t_R [list A $reset_delayed_n Y $reset_delayed] $stale_gate_name
+add_cell u_regs.eco_later_cycle_nand NAND3x1_ASAP7_75t_R \
   [list A $core_rst B $reset_delayed C $stale_n Y $later_cycle_n] $stale_gate_name
-add_cell u_regs.eco_renew NAND2x1_ASAP7_75t_R [list A $renewed_n B $later_cycle_n Y $renew] $stale_gate_name
-add_cell u_regs.eco_renewed_next AND2x2_ASAP7_75t_R [list A $request_seen B $renew Y $renewed_next] $stale_gate_name
+add_cell u_regs.eco_renew_nand NAND2x1_ASAP7_75t_R [list A $renewed_n B $later_cycle_n Y $renew] $stale_gate_name
+add_cell u_regs.eco_renewed_next_and AND2x2_ASAP7_75t_R [list A $request_seen B $renew Y $renewed_next] $stale_gate_name
 
 # renewed joins stale's scan chain after stale
 set reset_delayed_flop "u_regs.reset_delayed\$_DFF_P_"
@@ -186,10 +194,10 @@ add_cell "u_regs.renewed\$_DFFE_PP_" SDFHx1_ASAP7_75t_R \
 [[$block findInst $stale_gate_name] findITerm A3] disconnect
 [[$block findInst $stale_gate_name] findITerm B2] disconnect
 lappend touched $reset_delayed_n $stale_held
-add_cell u_regs.eco_first_n NAND2x1_ASAP7_75t_R [list A $core_rst B $reset_delayed_n Y $first_n] $stale_gate_name
-add_cell u_regs.eco_first_taken AND3x1_ASAP7_75t_R \
+add_cell u_regs.eco_first_n_nand NAND2x1_ASAP7_75t_R [list A $core_rst B $reset_delayed_n Y $first_n] $stale_gate_name
+add_cell u_regs.eco_first_taken_and AND3x1_ASAP7_75t_R \
   [list A $reset_delayed_n B $rif_waited_n C $renewed_n Y $first_taken] $stale_gate_name
-add_cell u_regs.eco_stale_kept AND2x2_ASAP7_75t_R [list A $stale_held B $first_n Y $stale_kept] $stale_gate_name
+add_cell u_regs.eco_stale_kept_and AND2x2_ASAP7_75t_R [list A $stale_held B $first_n Y $stale_kept] $stale_gate_name
 [[$block findInst $stale_gate_name] findITerm A3] connect $first_taken
 [[$block findInst $stale_gate_name] findITerm B2] connect $stale_kept
 puts $report "cells added: [llength $added]"

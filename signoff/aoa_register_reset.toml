@@ -76,6 +76,6 @@ reason = "held while the acknowledge is high, and sampled only in the cycle that
 
 # The ECO against release 1.1's final layout
 [frozen]
-start = "build/aoa/final/aoa.odb"
+start = "build/aoa/final/aoa.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.2 adds cells in free sites and reroutes only the nets that they join"
