@@ -195,22 +195,28 @@ $(BUILD_DIR)/$(DESIGN_NAME)_place.png: $(STAMPS)/picture
 
 # Hand-off views for the top level, each corner and mode in a session of its
 # own, then read back. The timing models come from a copy of the functional
-# SDC without set_driving_cell, whose cell delay would enter every arc.
+# SDC without set_driving_cell, whose cell delay would enter every arc. The
+# abstract's signal pins are opened to the edge after the writer.
 export HANDOFF_DIR := $(BUILD_DIR)/handoff
 export HANDOFF_BANDS := $(REPORT_DIR)/handoff_m7_bands.txt
+export HANDOFF_ABSTRACT := $(BUILD_DIR)/handoff_abstract.lef
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_MODEL_SDC := $(BUILD_DIR)/handoff_model.sdc
 HANDOFF_REPORT := $(REPORT_DIR)/handoff_check.rpt
 
 .PHONY: handoff clock_report route_check route_check_test signoff
 handoff: $(HANDOFF_REPORT)
 
-$(STAMPS)/handoff: flow/handoff.tcl flow/check_handoff.tcl $(COMMON) constraints/shift.sdc $(FINAL).odb $(FINAL).gds
+$(STAMPS)/handoff: flow/handoff.tcl flow/abstract_access.py flow/check_handoff.tcl $(COMMON) constraints/shift.sdc \
+  $(FINAL).odb $(FINAL).gds
 $(HANDOFF_REPORT): $(STAMPS)/handoff
 	rm -rf $(HANDOFF_DIR) $@ $@.tmp
 	mkdir -p $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_MODEL_SDC)
 	INPUT_DB=$(FINAL).odb HANDOFF_CORNER=slow HANDOFF_VIEWS="netlist abstract" \
 	  $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/8_1_handoff.log
+	python3 flow/abstract_access.py --abstract $(HANDOFF_ABSTRACT) --tech-lef $(TECH_LEF) \
+	  --out $(HANDOFF_DIR)/$(DESIGN_NAME).lef 2>&1 | tee -a $(LOGS)/8_1_handoff.log
 	for corner in $(REPORT_CORNERS); do \
 	  INPUT_DB=$(FINAL).odb HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_VIEWS="sdc spef" \
 	    $(PNR_RUN) flow/handoff.tcl && \
@@ -238,7 +244,7 @@ $(PIN_TABLE): $(STAMPS)/pin_table $(HANDOFF_REPORT)
 $(STAMPS)/abstract_check: flow/check_abstract.py flow/pin_order.py tools/abstract.mk $(FINAL).odb
 $(ABSTRACT_REPORT): $(STAMPS)/abstract_check $(HANDOFF_REPORT)
 	$(ABSTRACT_CHECK_RUN) flow/check_abstract.py --def $(FINAL).def --abstract $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) --plan $(PLAN_JSON) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --plan $(PLAN_JSON) \
 	  --top $(DESIGN_NAME) --report $@.tmp 2>&1 | tee $(LOGS)/8_10_abstract_check.log
 	mv $@.tmp $@
 

@@ -37,7 +37,9 @@ foreach view $::env(HANDOFF_VIEWS) {
       # The M7 bands are held for the top level by routing blockages, which
       # the abstract would write as obstructions over the whole band. They
       # are taken out of this session's copy of the database, and their
-      # boxes kept for the check of the abstract.
+      # boxes kept for the check of the abstract. The writer's file stays
+      # outside the hand-off folder, and the pins are opened in a copy of it
+      # after this session.
       set bands [open $::env(HANDOFF_BANDS) w]
       foreach obstruction [$block getObstructions] {
         set box [$obstruction getBBox]
@@ -47,7 +49,7 @@ foreach view $::env(HANDOFF_VIEWS) {
         odb::dbObstruction_destroy $obstruction
       }
       close $bands
-      write_abstract_lef $out/$design.lef
+      write_abstract_lef $::env(HANDOFF_ABSTRACT)
     }
     default {
       error "handoff: no view $view"
