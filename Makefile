@@ -241,7 +241,7 @@ $(STAMPS)/pin_table: flow/pin_order.py $(PIN_ORDER) $(FINAL).odb
 $(PIN_TABLE): $(STAMPS)/pin_table $(HANDOFF_REPORT)
 	python3 flow/pin_order.py table --def $(FINAL).def --order $(PIN_ORDER) --out $@ 2>&1 | tee $(LOGS)/8_9_pin_table.log
 
-$(STAMPS)/abstract_check: flow/check_abstract.py flow/pin_order.py tools/abstract.mk $(FINAL).odb
+$(STAMPS)/abstract_check: flow/check_abstract.py flow/abstract_access.py flow/pin_order.py tools/abstract.mk $(FINAL).odb
 $(ABSTRACT_REPORT): $(STAMPS)/abstract_check $(HANDOFF_REPORT)
 	$(ABSTRACT_CHECK_RUN) flow/check_abstract.py --def $(FINAL).def --abstract $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --plan $(PLAN_JSON) \

@@ -7,6 +7,7 @@ import sys
 
 import klayout.db as db
 
+from abstract_access import read_rules
 from pin_order import read_def_pins
 
 METALS = [f"M{n}" for n in range(1, 10)]
@@ -26,10 +27,11 @@ def read_abstract(path, units):
             raise ValueError(f"{path}: {word} um is off the {1 / units} um grid")
         return round(value)
 
-    macro = {"pins": {}, "obstructions": [], "class": None, "size": None, "foreign": None}
+    macro = {"pins": {}, "obstructions": [], "rule_widths": [], "class": None, "size": None, "foreign": None}
     lines = open(path).read().split("\n")
     scope = []
     layer = None
+    rule_width = None
     pin = None
     for number, line in enumerate(lines, start=1):
         words = line.replace(";", " ; ").split()
@@ -93,8 +95,10 @@ def read_abstract(path, units):
                 raise ValueError(f"{path}:{number}: unread pin statement {keyword}")
         elif where in ("PORT", "OBS"):
             target = pin["shapes"] if where == "PORT" else macro["obstructions"]
-            if keyword == "LAYER":
-                layer = words[1]
+            if keyword == "LAYER" and words[2:] == [";"]:
+                layer, rule_width = words[1], None
+            elif keyword == "LAYER" and where == "OBS" and len(words) == 5 and words[2::2] == ["DESIGNRULEWIDTH", ";"]:
+                layer, rule_width = words[1], float(words[3])
             elif keyword == "RECT" and words[-1] == ";" and len(words) == 6:
                 x0, y0, x1, y1 = (to_units(word) for word in words[1:5])
                 target.append((layer, (min(x0, x1), min(y0, y1), max(x0, x1), max(y0, y1))))
@@ -106,9 +110,20 @@ def read_abstract(path, units):
                 layer = None
             else:
                 raise ValueError(f"{path}:{number}: unread shape statement {' '.join(words[:3])}")
+            if where == "OBS" and keyword in ("RECT", "POLYGON"):
+                macro["rule_widths"].append(rule_width)
     if scope or "name" not in macro:
         raise ValueError(f"{path}: the macro does not end")
     return macro
+
+
+def channel_box(box, die):
+    """A pin's shape stretched to the nearest edge of the outline."""
+    x0, y0, x1, y1 = box
+    distances = {"west": x0 - die[0], "east": die[2] - x1, "south": y0 - die[1], "north": die[3] - y1}
+    edge = min(distances, key=distances.get)
+    return db.Box(die[0] if edge == "west" else x0, die[1] if edge == "south" else y0,
+                  die[2] if edge == "east" else x1, die[3] if edge == "north" else y1)
 
 
 def shape_region(shapes):
@@ -177,7 +192,6 @@ def main():
     args = parser.parse_args()
 
     results = []
-    notes = []
 
     def check(name, passed, detail):
         results.append((name, passed, detail))
@@ -187,6 +201,9 @@ def main():
         macro = read_abstract(args.abstract, units)
         source, layout, blockages = layout_regions(args.def_file, args.lef, args.top)
         dbu = source.dbu
+        rules = {}
+        for path in args.lef:
+            rules.update(read_rules(path))
     except (ValueError, OSError) as error:
         check("abstract and layout read", False, str(error))
         macro = None
@@ -230,30 +247,57 @@ def main():
                   f"{len(shapes)} shapes on {', '.join(layers) or 'no layer'} in the DEF, "
                   f"{len(lef_shapes)} in the abstract, {'equal' if net not in differing else 'differing'}")
 
-        # Obstructions: every shape of the layout lies under an obstruction or a pin
-        # of the abstract on its layer, and no obstruction leaves the outline.
+        # Pin access: the pin and its channel to the edge clear of obstructions
+        # by the layer's minimum spacing. An obstruction without a design rule
+        # width at the layer's minimum is wide metal to the router, and must
+        # keep the wide spacing.
         outline = db.Region(db.Box(*die))
-        covers = {}
+        obstructions = {metal: db.Region() for metal in METALS}
+        wide = {metal: db.Region() for metal in METALS}
+        for (layer, shape), rule_width in zip(macro["obstructions"], macro["rule_widths"]):
+            region = shape_region([shape])
+            obstructions.setdefault(layer, db.Region()).insert(region)
+            if rule_width is None or rule_width > rules.get(layer, {}).get("width", 0):
+                wide.setdefault(layer, db.Region()).insert(region)
+        access = {metal: db.Region() for metal in METALS}
+        under = []
+        blocked = []
+        unruled = sorted({layer for name in signal for layer, _ in def_pins[name][1]
+                          if not {"spacing", "wide"} <= set(rules.get(layer, {}))})
+        for name in signal:
+            for layer, box in def_pins[name][1]:
+                if layer in unruled:
+                    continue
+                pin = shape_region([box])
+                channel = db.Region(channel_box(box, die))
+                near = channel.sized(round(rules[layer]["spacing"] * units)) & outline
+                reach = channel.sized(round(rules[layer]["wide"] * units)) & outline
+                access.setdefault(layer, db.Region()).insert(near)
+                if not (obstructions.get(layer, db.Region()) & pin).is_empty():
+                    under.append(name)
+                if not ((obstructions.get(layer, db.Region()) & (near - pin)).is_empty()
+                        and (wide.get(layer, db.Region()) & (reach - pin)).is_empty()):
+                    blocked.append(name)
+        check("signal pins open to the edge on their layer", not under and not blocked and not unruled,
+              f"{len(signal)} pins, {len(under)} under an obstruction {under[:3]}, "
+              f"{len(blocked)} with the channel to the edge blocked {blocked[:3]}, "
+              f"layers without spacing rules {unruled}")
+
+        # Obstructions: every shape of the layout outside the pins' access
+        # lies under an obstruction or a pin of the abstract on its layer, and
+        # no obstruction leaves the outline.
         for metal in METALS:
-            obstructions = shape_region(shape for layer, shape in macro["obstructions"] if layer == metal)
             pins = shape_region(shape for pin in abstract_pins.values()
                                 for layer, shape in pin["shapes"] if layer == metal)
-            covers[metal] = obstructions
-            uncovered = layout[metal] - obstructions - pins
-            outside = obstructions - outline
+            uncovered = layout[metal] - obstructions[metal] - pins
+            opened = uncovered & access[metal]
+            uncovered -= access[metal]
+            outside = obstructions[metal] - outline
             check(f"{metal} covered", uncovered.is_empty() and outside.is_empty(),
                   f"{layout[metal].count()} layout shapes, {uncovered.merged().area() * um * um:.4f} um2 of them "
-                  f"uncovered {boxes_text(uncovered, um)}; {obstructions.count()} obstructions, "
+                  f"uncovered {boxes_text(uncovered, um)}; {opened.merged().area() * um * um:.4f} um2 open in "
+                  f"pin access; {obstructions[metal].count()} obstructions, "
                   f"{outside.merged().area() * um * um:.4f} um2 outside the outline")
-
-        # The abstract writes the wire that leaves each pin as an obstruction,
-        # which may hide the pin from the top's router; counted, not judged.
-        hidden = 0
-        for name in signal:
-            for layer, shape in abstract_pins[name]["shapes"]:
-                if (shape_region([shape]) - covers.get(layer, db.Region())).is_empty():
-                    hidden += 1
-        notes.append(f"{hidden} of {len(signal)} signal pins lie wholly under an obstruction of their own layer")
 
         # M7 bands: the layout's blockages are the floorplan's bands, and the
         # abstract obstructs nothing inside them.
@@ -264,7 +308,7 @@ def main():
         held = blockages.get("M7", db.Region())
         check("M7 bands held in the layout", not bands.is_empty() and (held ^ bands).is_empty(),
               f"{bands.count()} bands in the floorplan, {held.merged().count()} M7 blockages in the DEF")
-        in_bands = covers["M7"] & bands
+        in_bands = obstructions["M7"] & bands
         routed = layout["M7"] & bands
         check("M7 bands free in the abstract", in_bands.is_empty() and routed.is_empty(),
               f"{in_bands.merged().area() * um * um:.4f} um2 of obstructions, "
@@ -276,9 +320,6 @@ def main():
             line = f"{'PASS' if passed else 'FAIL'}  {name}: {detail}"
             report.write(line + "\n")
             print(line)
-        for note in notes:
-            report.write(f"NOTE  {note}\n")
-            print(f"NOTE  {note}")
         summary = f"{len(results) - len(failures)} passed, {len(failures)} failed"
         report.write(summary + "\n")
         print(summary)
