@@ -248,6 +248,24 @@ $(ABSTRACT_REPORT): $(STAMPS)/abstract_check $(HANDOFF_REPORT)
 	  --top $(DESIGN_NAME) --report $@.tmp 2>&1 | tee $(LOGS)/8_10_abstract_check.log
 	mv $@.tmp $@
 
+# The abstract in a top level of its own: the router's access to every block
+# pin, and a routed net from each to a port of the top
+ACCESS_DIR := $(BUILD_DIR)/abstract_access
+.PHONY: abstract_access
+abstract_access: $(ACCESS_DIR)/access.rpt
+handoff: $(ACCESS_DIR)/access.rpt
+
+$(STAMPS)/abstract_access: tests/abstract_access/top_def.py tests/abstract_access/route_top.tcl flow/settings.mk \
+  $(FINAL).odb
+$(ACCESS_DIR)/access.rpt: $(STAMPS)/abstract_access $(HANDOFF_REPORT)
+	rm -rf $(ACCESS_DIR)
+	mkdir -p $(ACCESS_DIR)
+	python3 tests/abstract_access/top_def.py --abstract $(HANDOFF_DIR)/$(DESIGN_NAME).lef --macro $(DESIGN_NAME) \
+	  --out $(ACCESS_DIR)/top.def 2>&1 | tee $(LOGS)/8_12_abstract_access.log
+	ACCESS_DIR=$(ACCESS_DIR) ACCESS_REPORT=$@.tmp ABSTRACT_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	  $(PNR_RUN) tests/abstract_access/route_top.tcl 2>&1 | tee -a $(LOGS)/8_12_abstract_access.log
+	mv $@.tmp $@
+
 # Timing models against flat timing of the hand-off netlist on its parasitics,
 # port by port, in each mode and corner: with ideal ports, as the models were
 # written, and with the SDC's driving cells. Open items are in signoff/pending.
