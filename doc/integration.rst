@@ -26,8 +26,10 @@ Hand-off views
 final database, one session of the router for each corner and view, and
 reads each one back in fresh sessions. It also compares the abstract with
 the final layout: the outline, every pin's layer and shapes, the supply
-pins, the obstructions over every shape of the layout on M1 to M9, and the
-M7 bands free of them. ``make model_check`` then compares the timing models
+pins, each signal pin and its way to the edge free of obstructions, the
+obstructions over every other shape of the layout on M1 to M9, and the M7
+bands free of them. A top level of its own then routes a net from every
+signal pin of the abstract to a port. ``make model_check`` then compares the timing models
 with flat timing of the netlist.
 
 .. list-table::
@@ -40,7 +42,8 @@ with flat timing of the netlist.
    * - aoa.lef
      - abstract for placement and routing
      - written from the final database, with the M7 band blockages taken out
-       of the session's copy
+       of the session's copy, and each signal pin then cut out of the
+       obstructions with a channel to the edge
      - class BLOCK and outline, every signal pin on M4, M5 or M6 at the edge,
        supply pins on M9 only, no obstruction inside an M7 band
    * - aoa_slow.lib, aoa_typical.lib, aoa_fast.lib
@@ -503,6 +506,9 @@ What was not checked
   tables (zero slew, 10 fF) and at a BUFx2 drive. Their minimum period,
   pulse widths and pin capacitances were not compared.
 - The drop of 2.42% was fed over the block's M9 pins as ideal supplies.
-- Every signal pin of the abstract lies wholly under an obstruction of its
-  own layer, the wire that leaves it inside the block. Whether the top's
-  router reaches pins under such obstructions has not been tried.
+- Each signal pin of the abstract is free on its layer out to the edge,
+  with the layer's minimum spacing around it. The obstructions within
+  72 nm of a pin carry a design rule width of the layer's minimum width,
+  which the top's router must honour. Our router reached all 979 pins and
+  routed a net from each without a violation (*Pin order and abstract
+  checks*, section *The router's access from a top level*).

@@ -545,6 +545,16 @@ written as obstructions over each whole band. The session therefore removes
 them from its copy of the database before it writes the abstract, and the
 check confirms that no M7 obstruction falls inside any of the 23 bands.
 
+The writer covers the wire that leaves each signal pin with an obstruction
+of the pin's layer, which would leave every pin under it. A step after the
+writer cuts each pin, its channel to the edge and the layer's minimum
+spacing around them out of the obstructions. It also gives the obstructions
+within 72 nm of a pin a design rule width of the layer's minimum width,
+since the router would otherwise keep the wide spacing from them and find
+no access to about a third of the pins. ``make abstract_access`` places the
+abstract in a top level of its own and routes a net from every signal pin
+to a port of the top.
+
 The timing models are written from a copy of the functional SDC without
 ``set_driving_cell``. With the driving cell in place, its delay on the clock
 port enters every arc of the model and makes hold at the top look better
@@ -574,10 +584,12 @@ on the netlist. Its results are in ``reports/handoff_check.rpt``.
 
 A second check compares the abstract with the final DEF, read with the
 cells' and SRAMs' LEF views. It fails when the outline differs, when a pin
-of either side is missing or has other shapes, when a shape of the layout on
-M1 to M9 lies outside every obstruction and pin of its layer, when an
-obstruction leaves the outline, and when the DEF's M7 blockages differ from
-the floorplan's bands or anything of the abstract lies inside them. Its
+of either side is missing or has other shapes, when an obstruction
+overlaps a signal pin or comes too close to its channel to the edge, when a
+shape of the layout on M1 to M9 lies outside every obstruction, pin and
+pin cut-out of its layer, when an obstruction leaves the outline, and when
+the DEF's M7 blockages differ from the floorplan's bands or anything of the
+abstract lies inside them. Its
 results are in ``reports/abstract_check.rpt``. The hand-off's pin table is
 written only when the final DEF's pins agree with the pin order.
 
