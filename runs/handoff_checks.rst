@@ -153,6 +153,11 @@ minutes.
 The area "open in pin access" is layout that the cut-outs leave uncovered,
 the start of the wire that leaves each pin.
 
+The final database rebuilt at commit 08d5820 is identical byte for byte to
+that of f008d38. Its hand-off took 6.7 minutes on 4 threads and wrote the
+same writer's file and the same abstract, with the same step, check and
+access lines.
+
 The router's access from a top level
 ------------------------------------
 
