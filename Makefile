@@ -267,22 +267,28 @@ $(BUILD_DIR)/$(DESIGN_NAME)_place.png: $(STAMPS)/picture
 
 # Hand-off views for the top level, each corner and mode in a session of its
 # own, then read back. The timing models come from a copy of the functional
-# SDC without set_driving_cell, whose cell delay would enter every arc.
+# SDC without set_driving_cell, whose cell delay would enter every arc. The
+# abstract's signal pins are opened to the edge after the writer.
 export HANDOFF_DIR := $(BUILD_DIR)/handoff
 export HANDOFF_BANDS := $(REPORT_DIR)/handoff_m7_bands.txt
+export HANDOFF_ABSTRACT := $(BUILD_DIR)/handoff_abstract.lef
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 HANDOFF_MODEL_SDC := $(BUILD_DIR)/handoff_model.sdc
 HANDOFF_REPORT := $(REPORT_DIR)/handoff_check.rpt
 
 .PHONY: handoff clock_report route_check route_check_test signoff
 handoff: $(HANDOFF_REPORT)
 
-$(STAMPS)/handoff: flow/handoff.tcl flow/check_handoff.tcl $(COMMON) constraints/shift.sdc $(FINAL).odb $(FINAL).gds
+$(STAMPS)/handoff: flow/handoff.tcl flow/abstract_access.py flow/check_handoff.tcl $(COMMON) constraints/shift.sdc \
+  $(FINAL).odb $(FINAL).gds
 $(HANDOFF_REPORT): $(STAMPS)/handoff
 	rm -rf $(HANDOFF_DIR) $@ $@.tmp
 	mkdir -p $(HANDOFF_DIR)
 	grep -v '^set_driving_cell' $(SDC_FILE) > $(HANDOFF_MODEL_SDC)
 	INPUT_DB=$(FINAL).odb HANDOFF_CORNER=slow HANDOFF_VIEWS="netlist abstract" \
 	  $(PNR_RUN) flow/handoff.tcl 2>&1 | tee $(LOGS)/8_1_handoff.log
+	python3 flow/abstract_access.py --abstract $(HANDOFF_ABSTRACT) --tech-lef $(TECH_LEF) \
+	  --out $(HANDOFF_DIR)/$(DESIGN_NAME).lef 2>&1 | tee -a $(LOGS)/8_1_handoff.log
 	for corner in $(REPORT_CORNERS); do \
 	  INPUT_DB=$(FINAL).odb HANDOFF_CORNER=$$corner HANDOFF_MODE=func HANDOFF_VIEWS="sdc spef" \
 	    $(PNR_RUN) flow/handoff.tcl && \
@@ -307,11 +313,29 @@ $(STAMPS)/pin_table: flow/pin_order.py $(PIN_ORDER) $(FINAL).odb
 $(PIN_TABLE): $(STAMPS)/pin_table $(HANDOFF_REPORT)
 	python3 flow/pin_order.py table --def $(FINAL).def --order $(PIN_ORDER) --out $@ 2>&1 | tee $(LOGS)/8_9_pin_table.log
 
-$(STAMPS)/abstract_check: flow/check_abstract.py flow/pin_order.py tools/abstract.mk $(FINAL).odb
+$(STAMPS)/abstract_check: flow/check_abstract.py flow/abstract_access.py flow/pin_order.py tools/abstract.mk $(FINAL).odb
 $(ABSTRACT_REPORT): $(STAMPS)/abstract_check $(HANDOFF_REPORT)
 	$(ABSTRACT_CHECK_RUN) flow/check_abstract.py --def $(FINAL).def --abstract $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
-	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) --plan $(PLAN_JSON) \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --plan $(PLAN_JSON) \
 	  --top $(DESIGN_NAME) --report $@.tmp 2>&1 | tee $(LOGS)/8_10_abstract_check.log
+	mv $@.tmp $@
+
+# The abstract in a top level of its own: the router's access to every block
+# pin, and a routed net from each to a port of the top
+ACCESS_DIR := $(BUILD_DIR)/abstract_access
+.PHONY: abstract_access
+abstract_access: $(ACCESS_DIR)/access.rpt
+handoff: $(ACCESS_DIR)/access.rpt
+
+$(STAMPS)/abstract_access: tests/abstract_access/top_def.py tests/abstract_access/route_top.tcl flow/settings.mk \
+  $(FINAL).odb
+$(ACCESS_DIR)/access.rpt: $(STAMPS)/abstract_access $(HANDOFF_REPORT)
+	rm -rf $(ACCESS_DIR)
+	mkdir -p $(ACCESS_DIR)
+	python3 tests/abstract_access/top_def.py --abstract $(HANDOFF_DIR)/$(DESIGN_NAME).lef --macro $(DESIGN_NAME) \
+	  --out $(ACCESS_DIR)/top.def 2>&1 | tee $(LOGS)/8_12_abstract_access.log
+	ACCESS_DIR=$(ACCESS_DIR) ACCESS_REPORT=$@.tmp ABSTRACT_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	  $(PNR_RUN) tests/abstract_access/route_top.tcl 2>&1 | tee -a $(LOGS)/8_12_abstract_access.log
 	mv $@.tmp $@
 
 # Timing models against flat timing of the hand-off netlist on its parasitics,
