@@ -500,7 +500,7 @@ endif
 SIGNOFF_RUNS := build/signoff
 FROZEN_SIGNOFF := signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$(DESIGN_NAME)
 OWN_CHECKS := check picture scan_sim handoff model_check xcheck four_state_bench clock_report units_picture design_mix \
-  hold_cells route_check_test route_check equivalence
+  hold_cells route_check_test route_check equivalence equivalence_fault bad_inputs
 .NOTPARALLEL: signoff
 ifeq ($(ECO),)
 # The frozen design fails the bench run of register accesses across a short

@@ -47,9 +47,11 @@ step route make final scan_sim NUM_THREADS="$threads"
 step floorplan make check NUM_THREADS="$threads"
 step routed-gate make route_check NUM_THREADS="$threads"
 step equivalence make equivalence NUM_THREADS="$threads"
-step equivalence-fault make equivalence_fault NUM_THREADS="$threads"
 step xcheck make xcheck NUM_THREADS="$threads"
-step bad-inputs make bad_inputs NUM_THREADS="$threads"
+
+# The own checks' runs on planted faults (bad_inputs, equivalence_fault) show
+# that the checks can fail, which their inputs do not change; they run under
+# make signoff.
 
 if [ "$failed" -gt 0 ]; then
   echo "failed: ${failures[*]}"
