@@ -173,3 +173,109 @@ covers the arrangement that is built.
        bank, address and bits, and the beat order. The placement also lets
        the normalizer read any half row as two words from each bank.
      - model tests of the placement, bench check of the dsp_cov beats
+
+Register accesses across a short core release
+---------------------------------------------
+
+Release 1.2 changes the register handshake by an ECO (patch
+``eco/register_reset.patch``, *Broadcloth-AOA physical design*, section
+*Release 1.2*). rst_n has no minimum high time, and on release 1.1 an
+access that the host started while the core was in reset was answered as
+stale when a short release ended before its acknowledge had crossed back.
+The register side now marks an access that had to wait for the core
+(waited, held as rif_waited with the other request fields), and the core
+carries such a request out again after a later reset instead of answering
+it as stale.
+
+The change was reviewed twice, each time with only the requirements, the
+interface and the change at hand, by working the cases through the RTL and
+a small simulation of the two register-port units. The first pass found
+that a request which reaches the core during a reset without the mark
+still failed, so the core side gained its own mark (renewed), and the
+interface was rewritten where the pass found it loose. The second pass
+reviewed the change as built. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1.1
+     - rst_n and reg_rst_n fall together while a write that waited for the
+       core is between its first execution and its acknowledge. The core
+       leaves its 16-cycle reset before the dropped request reaches it, and
+       with the mark it carries the write out again, although the interface
+       promised that such an abandoned write has no effect.
+     - minor
+     - The interface now says that an abandoned write which is new to the
+       core may take effect after the core leaves reset. Narrowing it would
+       need a longer minimum low time for rst_n.
+     - bench run test=release_sweep (both resets together, releases of 19
+       to 27 cycles)
+   * - E1.2
+     - An access that reaches the core during a reset without the mark,
+       such as a request held behind the previous acknowledge for up to
+       3 reg_clk cycles, was still answered with 0 after a short second
+       reset. For such back-to-back accesses the window of the interface
+       was also wrong.
+     - serious
+     - The core marks a request that it first sees in a reset's later
+       cycles (renewed) and treats it as it treats rif_waited. The
+       interface says when a request counts as started.
+     - bench run test=release_sweep (back-to-back reads across one and two
+       resets)
+   * - E1.3
+     - A waited write that is acknowledged from its first execution is
+       cleared by the new reset, which the interface did not say. At the
+       minimum rst_n low time of 16 cycles the request falls at the core
+       on the cycle that ends the reset, so a reset synchronizer that
+       resolves one cycle early lets the core carry the write out again
+       after the host has its reg_ack.
+     - minor
+     - The interface states the rule and the exception below 20 clk cycles
+       of rst_n low time. The RTL is unchanged for it.
+     - the release sweep checks the cleared write; the one-cycle-early
+       synchronizer is not simulated (open)
+   * - E1.4
+     - An access that waited for the core was not defined at the ports,
+       and the new rule contradicted the rule that an access in flight at
+       a reset reads 0.
+     - minor
+     - The interface defines an access that is new to the core and says
+       that the rule for later resets applies to it.
+     - bench run test=release_sweep
+   * - E1.5
+     - Release lengths from under one clk cycle to about 70 cycles, reads
+       and writes: no read returned 0 and no write was lost; the latest
+       acknowledge from a first execution came 2.9 reg_clk cycles after
+       the core entered the new reset, within the stated 4.
+     - none
+     - none
+     - bench run test=release_sweep (1.5 to 29.5 cycles, 609 cases)
+   * - E1.6
+     - A repeated write gives the same result for CONFIG, ERRORS, the
+       manifold address and data words and MFD_COMMIT, but "twice" was
+       wrong for three or more resets.
+     - none
+     - The interface says "after each later reset that catches it".
+     - bench run test=release_sweep (MFD_COMMIT across a release)
+   * - E1.7
+     - reg_rst_n during a waiting access fits "may or may not take effect";
+       the case where it falls while the core is already in reset was not
+       named.
+     - none
+     - The interface names it.
+     - bench run test=resets (reset sweep)
+   * - E1.8
+     - Normal accesses are unchanged, rif_waited crosses like rif_addr,
+       the marks cannot pass to a later access, and reset and scan are
+       unaffected. The crossing lists must name rif_waited.
+     - none
+     - rif_waited is listed with the held request fields in the ECO's
+       sign-off configuration.
+     - the sign-off command's crossings check; bench runs test=registers
+       and test=resets

@@ -667,6 +667,73 @@ cell figures are taken against.
      - 31,882
      - 69.7% of the whole core
 
+Release 1.2: an ECO on the routed database
+------------------------------------------
+
+Release 1.2 changes the register handshake (*Broadcloth-AOA interface*,
+section *Clocks and resets*) without a new layout. ``make`` builds the
+frozen design of release 1.1 in ``build/aoa`` as before, applies
+``eco/register_reset.patch`` to a copy of the RTL and the bench in
+``build/aoa_register_reset/src``, synthesizes that copy for the equivalence
+checks, and runs ``flow/eco_register_reset.tcl`` on the frozen design's
+final database. ``make ECO=`` builds the frozen design alone.
+
+The stage finds every net that it joins through the pins of the frozen
+netlist's registers and gates, whose names come from synthesis and do not
+change, and stops if one is missing. It adds 29 cells:
+
+* on the register side, the flag waited (a scan flop and five gates) and the
+  held copy rif_waited (a scan flop on the holding registers' gated clock),
+  next to rif_req near the north edge and next to rif_we;
+* on the core side, the flag renewed (a scan flop and five gates) and three
+  gates that give stale its new next state, next to stale;
+* a BUFx2 at the pin of each of the 13 register port inputs whose timing
+  models differed from flat timing by more than the bar on release 1.1.
+
+The kit's design has no spare cells, so the change cannot be metal-only.
+Fill comes out, every cell of the start is locked, and the detailed placer
+moves only the new cells to the nearest free sites (the port buffers end
+2.4 to 12.6 um from their pins), after which fill goes back into the gaps.
+The wires of the 58 nets that changed are removed, and global and detailed
+routing run on them alone. The new flops join the scan chains next to their
+neighbours, so chain 15 (register clock) has 83 flops and chain 10 has 1,133.
+
+The routed repairs of release 1.1 had taken the port buffers of most
+register port inputs in towards the holding registers, 50 to 77 um from
+their pins, so that a top-level timing model saw the long port wire as a
+pin load. In trials on an earlier routed database of the same netlist, the
+first version of the stage buffered every register port input whose first
+cell was more than 15 um from its pin (36 of them). The router then
+rerouted about 300 other nets to make room, one of them on a long detour
+that doubled its load to 26.9 fF and gave a slew of 345 ps, and setup at SS
+lost 4.5 ps. With the 13 inputs alone setup stayed where it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's reports, extracted)
+     - release 1.1 (start)
+     - after the ECO stage
+   * - setup at SS, functional mode
+     - +7.6 ps
+     - +7.7 ps
+   * - hold at FF, TT, SS
+     - +7.3, +14.7, +20.6 ps
+     - +7.3, +14.7, +20.6 ps
+   * - new registers, worst hold at FF
+     - none
+     - waited +29.0 ps, rif_waited +48.5 ps, renewed +23.3 ps (each at its
+       scan input)
+   * - router violations
+     - 0
+     - 0 after 29 s of detailed routing
+   * - slew and load violators
+     - none
+     - none
+
+Source: ``reports/eco_register_reset.rpt`` of the ECO's build (commit
+1ce6e1c), which the stage writes before and after its edits.
+
 Results of the releases
 -----------------------
 
