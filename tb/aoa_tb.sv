@@ -1941,8 +1941,204 @@ module aoa_tb;
              release_cases, release_early_acks, failed, counts);
   endtask
 
+  // Back-to-back reads of ID across core resets. The second read is posted
+  // with the first, so that reg_req stays high through the first one's
+  // acknowledge, and rst_n falls a set time after the edge at which the first
+  // one moves. The interface lets the port take the second request up to 3
+  // reg_clk cycles after that edge, so each of those edges counts as its start.
+  localparam real PAIR_DELAY_FIRST_NS = 3.0;
+  localparam real PAIR_DELAY_LAST_NS = 12.0;
+  localparam real PAIR_SINGLE_FIRST_NS = 9.0;
+  localparam real PAIR_RELEASE_FIRST_CYCLES = 1.5;
+  localparam int PAIR_RELEASES = 8;
+  localparam real PAIR_RESET_CYCLES = 20.0;
+  localparam int TAKE_LIMIT_CYCLES = 3;
+
+  // Answers by the phase of the acknowledge: phase p runs from the core's
+  // leaving reset p - 1 to the late limit of reset p
+  typedef struct packed {
+    bit [2:0] id;
+    bit [2:0] zero;
+  } answer_set_t;
+
+  real case_fall [2];
+  real case_rise [2];
+  int case_resets = 0;
+
+  int pair_cases = 0;
+  int pair_single_cases = 0;
+  int pair_failed = 0;
+  int pair_id_answers = 0;
+  int pair_zero_answers = 0;
+  int pair_after_last = 0;
+
+  function automatic real case_entry(int k);
+    return case_fall[k] + CORE_ENTRY_CYCLES * period_ns;
+  endfunction
+
+  function automatic real case_leave(int k);
+    return case_rise[k] + CORE_ENTRY_CYCLES * period_ns;
+  endfunction
+
+  function automatic real case_late(int k);
+    return case_entry(k) + LATE_ACK_CYCLES * REG_PERIOD_NS;
+  endfunction
+
+  // Answers that the interface allows for a read of ID whose request starts
+  // at start, over the resets of the case
+  function automatic answer_set_t allowed_answers(real start);
+    answer_set_t allowed = '0;
+    for (int k = 0; k < case_resets; k++) begin
+      real opening = case_fall[k] - WINDOW_BEFORE_FALL * REG_PERIOD_NS;
+      real closing = case_entry(k) + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
+      real previous = k == 0 ? -1.0e9 : case_leave(k - 1);
+
+      // Before the window: carried out before the reset
+      if (start >= previous && start < opening) allowed.id[k] = 1'b1;
+
+      // In the window: carried out before the reset, answered 0 as in
+      // flight, or waiting and carried out after it
+      if (start >= opening && start <= closing) begin
+        allowed.id[k] = 1'b1;
+        for (int p = k + 1; p <= case_resets; p++) begin
+          allowed.id[p] = 1'b1;
+          allowed.zero[p] = 1'b1;
+        end
+      end
+
+      // In the reset after the window: waits, and as new to the core it is
+      // carried out again after each later reset that catches it
+      if (start > closing && start < case_leave(k))
+        for (int p = k + 1; p <= case_resets; p++) allowed.id[p] = 1'b1;
+    end
+    if (start >= case_leave(case_resets - 1)) allowed.id[case_resets] = 1'b1;
+    return allowed;
+  endfunction
+
+  // Phases that an acknowledge at time t can belong to. A late limit can lie
+  // beyond the core's leaving that reset, so an acknowledge may fit two.
+  function automatic bit [2:0] ack_phases(real t);
+    bit [2:0] phases = '0;
+    for (int p = 0; p <= case_resets; p++) begin
+      bit after_previous = p == 0 || t > case_leave(p - 1);
+      bit by_late = p == case_resets || t <= case_late(p);
+      phases[p] = after_previous && by_late;
+    end
+    return phases;
+  endfunction
+
+  function automatic string describe_answers(answer_set_t allowed);
+    string text = "";
+    for (int p = 0; p <= case_resets; p++) begin
+      string values;
+      string span;
+      if (!allowed.id[p] && !allowed.zero[p]) continue;
+      values = allowed.id[p] && allowed.zero[p] ? "ID or 0" : allowed.id[p] ? "ID" : "0";
+      if (p == 0) span = $sformatf("by %0.3f ns", case_late(0));
+      else if (p == case_resets) span = $sformatf("after %0.3f ns", case_leave(p - 1));
+      else span = $sformatf("from %0.3f to %0.3f ns", case_leave(p - 1), case_late(p));
+      if (text != "") text = {text, "; "};
+      text = {text, values, " ", span};
+    end
+    return text;
+  endfunction
+
+  // A read of ID straight behind another, with rst_n falling delay_ns after
+  // the edge at which the first one moves and low for 20 clk cycles. With two
+  // resets, rst_n is then high for release_cycles and low for 20 cycles again.
+  task automatic read_behind_read(real delay_ns, int resets, real release_cycles);
+    host_access first;
+    host_access second;
+    real move_time;
+    real ack_time;
+    answer_set_t allowed = '0;
+    bit [2:0] phases;
+    bit fits;
+    string label;
+    string problem;
+
+    first = reg_post(1'b0, REG_ID, 32'h0, 1'b1);
+    second = reg_post(1'b0, REG_ID, 32'h0, 1'b0);
+    second.expect_ack = 1'b0;
+    @(host_started);
+    @(host_started);
+    move_time = first.done_time;
+    if (!first.acked || second.request_time > move_time + 0.5 * REG_PERIOD_NS + 0.001)
+      fail($sformatf("bench: back-to-back reads, the second one presented at %0.3f ns, the first one moved at %0.3f ns",
+                     second.request_time, move_time));
+
+    // Resets
+    #((move_time + delay_ns - now_ns()) * ns_unit);
+    case_resets = resets;
+    for (int k = 0; k < resets; k++) begin
+      if (k > 0) #(release_cycles * period_ns * ns_unit);
+      set_core_reset(1'b0);
+      case_fall[k] = core_fall_time;
+      #(PAIR_RESET_CYCLES * period_ns * ns_unit);
+      set_core_reset(1'b1);
+      case_rise[k] = core_rise_time;
+    end
+    reg_wait(second);
+    ack_time = ack_rise_time;
+
+    for (int m = 1; m <= TAKE_LIMIT_CYCLES; m++) allowed |= allowed_answers(move_time + real'(m) * REG_PERIOD_NS);
+    phases = ack_phases(ack_time);
+    label = $sformatf("back-to-back reads: read of ID taken from %0.3f to %0.3f ns behind one that moved at %0.3f ns, rst_n falling %0.3f ns after that edge for %0.0f clk cycles",
+                      move_time + REG_PERIOD_NS, move_time + real'(TAKE_LIMIT_CYCLES) * REG_PERIOD_NS, move_time,
+                      delay_ns, PAIR_RESET_CYCLES);
+    if (resets == 2)
+      label = {label, $sformatf(", high for %0.1f clk cycles from %0.3f ns and low again from %0.3f ns",
+                                release_cycles, case_rise[0], case_fall[1])};
+    while (now_ns() < case_leave(resets - 1) + WINDOW_AFTER_ENTRY * REG_PERIOD_NS) @(posedge reg_clk);
+
+    problem = "";
+    if (!second.acked) begin
+      problem = "not acknowledged";
+    end else begin
+      fits = 1'b0;
+      if (second.rdata === ID_VALUE) fits = (allowed.id & phases) != '0;
+      else if (second.rdata === '0) fits = (allowed.zero & phases) != '0;
+      if (!fits)
+        problem = $sformatf("returns %h, acknowledged at %0.3f ns; allowed: %s",
+                            second.rdata, ack_time, describe_answers(allowed));
+    end
+
+    if (resets == 2) pair_cases++;
+    else pair_single_cases++;
+    if (second.acked && second.rdata === ID_VALUE) pair_id_answers++;
+    if (second.acked && second.rdata === '0) pair_zero_answers++;
+    if (second.acked && ack_time > case_leave(resets - 1)) pair_after_last++;
+    if (problem != "") begin
+      pair_failed++;
+      fail($sformatf("%s: %s", label, problem));
+    end
+    wait_reg_cycles(2);
+  endtask
+
+  // Delays from 3 to 12 ns in steps of one clk cycle, each with every
+  // release length from 1.5 to 8.5 clk cycles, and from 9 to 12 ns with one
+  // reset only. We step by clk cycles rather than by 0.5 ns to keep the run
+  // short. One possible start of the second read always lies in the window of
+  // the first reset here, so the checks come down to the acknowledge's timing
+  // and to a 0 only from an answer after the core has left that reset.
+  task automatic back_to_back_sweep();
+    int delays = int'($floor((PAIR_DELAY_LAST_NS - PAIR_DELAY_FIRST_NS) / period_ns)) + 1;
+    int single_delays = int'($floor((PAIR_DELAY_LAST_NS - PAIR_SINGLE_FIRST_NS) / period_ns)) + 1;
+    error_limit += delays * PAIR_RELEASES + single_delays;
+    for (int step = 0; step < delays; step++) begin
+      for (int length_index = 0; length_index < PAIR_RELEASES; length_index++)
+        read_behind_read(PAIR_DELAY_FIRST_NS + real'(step) * period_ns, 2,
+                         PAIR_RELEASE_FIRST_CYCLES + real'(length_index));
+    end
+    for (int step = 0; step < single_delays; step++)
+      read_behind_read(PAIR_SINGLE_FIRST_NS + real'(step) * period_ns, 1, 0.0);
+    $display("SUMMARY back-to-back reads: %0d cases across two resets and %0d across one, %0d failed; the second read returned ID %0d times and 0 %0d times, %0d acknowledged after the core left the last reset",
+             pair_cases, pair_single_cases, pair_failed, pair_id_answers, pair_zero_answers, pair_after_last);
+  endtask
+
   task automatic test_release_sweep();
     release_sweep();
+    back_to_back_sweep();
     check_all_registers();
   endtask
 
