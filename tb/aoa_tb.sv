@@ -2136,9 +2136,113 @@ module aoa_tb;
              pair_cases, pair_single_cases, pair_failed, pair_id_answers, pair_zero_answers, pair_after_last);
   endtask
 
+  // A write of CONFIG that waits through a core reset, with rst_n released
+  // for 19 to 27 clk cycles and then both resets falling in the same instant
+  // at their minimum lengths
+  localparam int BOTH_RELEASE_FIRST_CYCLES = 19;
+  localparam int BOTH_RELEASES = 9;
+  localparam int BOTH_PHASES = 7;
+
+  int both_cases = 0;
+  int both_failed = 0;
+  int both_acked = 0;
+  int both_reset_value = 0;
+  int both_written_value = 0;
+
+  // Afterwards CONFIG holds the reset value or the written one, whether the
+  // write was acknowledged before the register port entered reset or abandoned
+  task automatic write_across_both_resets(int length_cycles, int phase);
+    bit [31:0] old_value = sweep_config();
+    bit [31:0] new_value;
+    host_access access;
+    host_access check;
+    real release_time;
+    real first_leave;
+    real fall;
+    real ack_time;
+    real settle;
+    string label;
+    string problem;
+
+    do new_value = sweep_config(); while (new_value == old_value);
+    reg_write(REG_CONFIG, old_value);
+
+    // Request in the core reset, after its window
+    set_core_reset(1'b0);
+    while (now_ns() < core_fall_time + CORE_ENTRY_CYCLES * period_ns + (WINDOW_AFTER_ENTRY + 1.0) * REG_PERIOD_NS)
+      @(posedge reg_clk);
+    access = reg_post(1'b1, REG_CONFIG, new_value, 1'b0);
+    access.expect_ack = 1'b0;
+    @(host_started);
+    wait_reg_cycles(4);
+
+    // Release, then both resets
+    @(posedge reg_clk);
+    #(real'(phase) * period_ns * ns_unit);
+    release_time = now_ns();
+    set_core_reset(1'b1);
+    #(real'(length_cycles) * period_ns * ns_unit);
+    fall = now_ns();
+    fork
+      pulse_core_reset(16.0);
+      pulse_reg_reset(8.0);
+    join
+    reg_wait(access);
+    ack_time = ack_rise_time;
+
+    first_leave = release_time + CORE_ENTRY_CYCLES * period_ns;
+    label = $sformatf("both resets during a waited write: write of CONFIG (%h) starting at %0.3f ns in a core reset, rst_n high for %0d clk cycles from %0.3f ns (phase %0d), both resets falling at %0.3f ns",
+                      new_value, access.request_time + 0.5 * REG_PERIOD_NS, length_cycles, release_time, phase, fall);
+    settle = fall + (8.0 + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS;
+    if (settle < core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS)
+      settle = core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
+    while (now_ns() < settle) @(posedge reg_clk);
+
+    check = reg_post(1'b0, REG_CONFIG, 32'h0, 1'b0);
+    check.expect_ack = 1'b0;
+    reg_wait(check);
+
+    problem = "";
+    if (access.acked && ack_time <= first_leave)
+      problem = $sformatf("acknowledged at %0.3f ns, before the core left the first reset at %0.3f ns", ack_time, first_leave);
+    else if (access.acked && ack_time > fall + REG_ENTRY_CYCLES * REG_PERIOD_NS)
+      problem = $sformatf("acknowledged at %0.3f ns, after the register port entered reset at %0.3f ns",
+                          ack_time, fall + REG_ENTRY_CYCLES * REG_PERIOD_NS);
+    else if (!check.acked)
+      problem = "the read of CONFIG after both resets was not acknowledged";
+    else if (check.rdata !== CONFIG_RESET && check.rdata !== new_value)
+      problem = $sformatf("%s, CONFIG then reads %h, expected the reset value %h or the written %h (it held %h before)",
+                          access.acked ? $sformatf("acknowledged at %0.3f ns", ack_time) : "abandoned",
+                          check.rdata, CONFIG_RESET, new_value, old_value);
+
+    both_cases++;
+    if (access.acked) both_acked++;
+    if (check.acked && check.rdata === CONFIG_RESET) both_reset_value++;
+    if (check.acked && check.rdata === new_value) both_written_value++;
+    if (problem != "") begin
+      both_failed++;
+      fail($sformatf("%s: %s", label, problem));
+    end
+    config_register = check.acked ? check.rdata : CONFIG_RESET;
+    config_uncertain = !check.acked;
+    wait_reg_cycles(2);
+  endtask
+
+  // Every release length from every clk cycle of a reg_clk period
+  task automatic both_resets_sweep();
+    error_limit += BOTH_RELEASES * BOTH_PHASES;
+    for (int length_index = 0; length_index < BOTH_RELEASES; length_index++) begin
+      for (int phase = 0; phase < BOTH_PHASES; phase++)
+        write_across_both_resets(BOTH_RELEASE_FIRST_CYCLES + length_index, phase);
+    end
+    $display("SUMMARY both resets during a waited write: %0d cases, %0d failed; CONFIG held the reset value %0d times and the written value %0d times, %0d writes acknowledged and %0d abandoned",
+             both_cases, both_failed, both_reset_value, both_written_value, both_acked, both_cases - both_acked);
+  endtask
+
   task automatic test_release_sweep();
     release_sweep();
     back_to_back_sweep();
+    both_resets_sweep();
     check_all_registers();
   endtask
 
