@@ -2239,10 +2239,126 @@ module aoa_tb;
              both_cases, both_failed, both_reset_value, both_written_value, both_acked, both_cases - both_acked);
   endtask
 
+  // A write of MFD_COMMIT that waits through a core reset, across a release
+  // and a second reset of 48 clk cycles. The reset clears MFD_ADDR and the
+  // staged word, so each execution writes the same word to address 0 and
+  // leaves MFD_ADDR at 1.
+  localparam real COMMIT_RELEASE_FIRST_CYCLES = 20.0;
+  localparam int COMMIT_RELEASES = 6;
+  localparam int COMMIT_PHASES = 7;
+
+  int commit_cases = 0;
+  int commit_failed = 0;
+  int commit_early_acks = 0;
+
+  task automatic commit_across_release(real length_cycles, int phase);
+    bit [MFD_ADDR_BITS-1:0] old_address = MFD_ADDR_BITS'(rng_test.range(2, MFD_WORDS - 1));
+    bit [31:0] expected;
+    host_access access;
+    host_access address_read;
+    host_access status_read;
+    real start;
+    real release_time;
+    real first_leave;
+    real second_entry;
+    real second_leave;
+    real late_limit;
+    real ack_time;
+    bit early;
+    string label;
+    string timing;
+    string problem;
+
+    reg_write(REG_MFD_ADDR, 32'(old_address));
+
+    // Request in the first reset, after its window
+    set_core_reset(1'b0);
+    while (now_ns() < core_fall_time + CORE_ENTRY_CYCLES * period_ns + (WINDOW_AFTER_ENTRY + 1.0) * REG_PERIOD_NS)
+      @(posedge reg_clk);
+    access = reg_post(1'b1, REG_MFD_COMMIT, rng_test.next(), 1'b0);
+    access.expect_ack = 1'b0;
+    @(host_started);
+    wait_reg_cycles(4);
+
+    // Release and second reset
+    @(posedge reg_clk);
+    #(real'(phase) * period_ns * ns_unit);
+    release_time = now_ns();
+    set_core_reset(1'b1);
+    #(length_cycles * period_ns * ns_unit);
+    set_core_reset(1'b0);
+    #(SECOND_RESET_CYCLES * period_ns * ns_unit);
+    set_core_reset(1'b1);
+    reg_wait(access);
+    ack_time = ack_rise_time;
+
+    start = access.request_time + 0.5 * REG_PERIOD_NS;
+    first_leave = release_time + CORE_ENTRY_CYCLES * period_ns;
+    second_entry = core_fall_time + CORE_ENTRY_CYCLES * period_ns;
+    second_leave = core_rise_time + CORE_ENTRY_CYCLES * period_ns;
+    late_limit = second_entry + LATE_ACK_CYCLES * REG_PERIOD_NS;
+    early = access.acked && ack_time <= late_limit;
+    label = $sformatf("commit across a release: write of MFD_COMMIT starting at %0.3f ns in a core reset, MFD_ADDR %h before it, rst_n high for %0.1f clk cycles from %0.3f ns (phase %0d) and low again for %0.0f clk cycles",
+                      start, old_address, length_cycles, release_time, phase, SECOND_RESET_CYCLES);
+    timing = $sformatf("acknowledged at %0.3f ns, the core in the second reset from %0.3f to %0.3f ns",
+                       ack_time, second_entry, second_leave);
+    while (now_ns() < second_leave + WINDOW_AFTER_ENTRY * REG_PERIOD_NS) @(posedge reg_clk);
+
+    // A commit acknowledged from the release is cleared by the second reset,
+    // one acknowledged after it is carried out once after it
+    expected = early ? 32'd0 : 32'd1;
+    address_read = reg_post(1'b0, REG_MFD_ADDR, 32'h0, 1'b0);
+    status_read = reg_post(1'b0, REG_STATUS, 32'h0, 1'b0);
+    address_read.expect_ack = 1'b0;
+    status_read.expect_ack = 1'b0;
+    reg_wait(status_read);
+
+    problem = "";
+    if (!access.acked)
+      problem = "not acknowledged";
+    else if (ack_time <= first_leave)
+      problem = $sformatf("%s, before the core left the first reset at %0.3f ns", timing, first_leave);
+    else if (!early && ack_time <= second_leave)
+      problem = $sformatf("%s, later than %0.3f ns for an acknowledge from before it", timing, late_limit);
+    else if (!address_read.acked || !status_read.acked)
+      problem = $sformatf("%s; the reads of MFD_ADDR and STATUS afterwards were not both acknowledged", timing);
+    else if (address_read.rdata !== expected)
+      problem = $sformatf("%s; MFD_ADDR then reads %h, expected %h", timing, address_read.rdata, expected);
+    else if (status_read.rdata !== '0)
+      problem = $sformatf("%s; STATUS then reads %h with no UE and no manifold word pending, expected 0",
+                          timing, status_read.rdata);
+
+    commit_cases++;
+    if (early) commit_early_acks++;
+    if (problem != "") begin
+      commit_failed++;
+      fail($sformatf("%s: %s", label, problem));
+    end
+
+    // The staged word was 0 at every execution
+    if (access.acked) manifold.write(0, '0);
+    else manifold.known[0] = 1'b0;
+    if (address_read.acked) mfd_address = address_read.rdata[MFD_ADDR_BITS-1:0];
+    wait_reg_cycles(2);
+  endtask
+
+  // Release lengths from 20 to 25 clk cycles, each from every clk cycle of a
+  // reg_clk period. The release sweep covers the other lengths for CONFIG.
+  task automatic commit_sweep();
+    error_limit += COMMIT_RELEASES * COMMIT_PHASES;
+    for (int length_index = 0; length_index < COMMIT_RELEASES; length_index++) begin
+      for (int phase = 0; phase < COMMIT_PHASES; phase++)
+        commit_across_release(COMMIT_RELEASE_FIRST_CYCLES + real'(length_index), phase);
+    end
+    $display("SUMMARY commit across a release: %0d cases, %0d acknowledged in time to come from the release, %0d failed",
+             commit_cases, commit_early_acks, commit_failed);
+  endtask
+
   task automatic test_release_sweep();
     release_sweep();
     back_to_back_sweep();
     both_resets_sweep();
+    commit_sweep();
     check_all_registers();
   endtask
 
