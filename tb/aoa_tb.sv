@@ -1954,8 +1954,7 @@ module aoa_tb;
   localparam real PAIR_RESET_CYCLES = 20.0;
   localparam int TAKE_LIMIT_CYCLES = 3;
 
-  // Answers by the phase of the acknowledge: phase p runs from the core's
-  // leaving reset p - 1 to the late limit of reset p
+  // Allowed answers by acknowledge phase
   typedef struct packed {
     bit [2:0] id;
     bit [2:0] zero;
@@ -1984,8 +1983,10 @@ module aoa_tb;
     return case_entry(k) + LATE_ACK_CYCLES * REG_PERIOD_NS;
   endfunction
 
-  // Answers that the interface allows for a read of ID whose request starts
-  // at start, over the resets of the case
+  // A start before a reset's window is carried out before that reset. One in
+  // the window may also be answered 0 as in flight, or wait and be carried
+  // out after it. One in the reset after the window waits, and as new to the
+  // core it is carried out again after each later reset that catches it.
   function automatic answer_set_t allowed_answers(real start);
     answer_set_t allowed = '0;
     for (int k = 0; k < case_resets; k++) begin
@@ -1993,11 +1994,10 @@ module aoa_tb;
       real closing = case_entry(k) + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
       real previous = k == 0 ? -1.0e9 : case_leave(k - 1);
 
-      // Before the window: carried out before the reset
+      // Before the window
       if (start >= previous && start < opening) allowed.id[k] = 1'b1;
 
-      // In the window: carried out before the reset, answered 0 as in
-      // flight, or waiting and carried out after it
+      // In the window
       if (start >= opening && start <= closing) begin
         allowed.id[k] = 1'b1;
         for (int p = k + 1; p <= case_resets; p++) begin
@@ -2006,8 +2006,7 @@ module aoa_tb;
         end
       end
 
-      // In the reset after the window: waits, and as new to the core it is
-      // carried out again after each later reset that catches it
+      // In the reset, after the window
       if (start > closing && start < case_leave(k))
         for (int p = k + 1; p <= case_resets; p++) allowed.id[p] = 1'b1;
     end
@@ -2015,8 +2014,9 @@ module aoa_tb;
     return allowed;
   endfunction
 
-  // Phases that an acknowledge at time t can belong to. A late limit can lie
-  // beyond the core's leaving that reset, so an acknowledge may fit two.
+  // Phase p runs from the core's leaving reset p - 1 to the late limit of
+  // reset p. A late limit can lie beyond the core's leaving that reset, so an
+  // acknowledge may fit two phases.
   function automatic bit [2:0] ack_phases(real t);
     bit [2:0] phases = '0;
     for (int p = 0; p <= case_resets; p++) begin
@@ -2043,9 +2043,7 @@ module aoa_tb;
     return text;
   endfunction
 
-  // A read of ID straight behind another, with rst_n falling delay_ns after
-  // the edge at which the first one moves and low for 20 clk cycles. With two
-  // resets, rst_n is then high for release_cycles and low for 20 cycles again.
+  // One reset, or two with a release between them
   task automatic read_behind_read(real delay_ns, int resets, real release_cycles);
     host_access first;
     host_access second;
@@ -2057,6 +2055,7 @@ module aoa_tb;
     string label;
     string problem;
 
+    // Two reads, back to back
     first = reg_post(1'b0, REG_ID, 32'h0, 1'b1);
     second = reg_post(1'b0, REG_ID, 32'h0, 1'b0);
     second.expect_ack = 1'b0;
@@ -2091,6 +2090,7 @@ module aoa_tb;
                                 release_cycles, case_rise[0], case_fall[1])};
     while (now_ns() < case_leave(resets - 1) + WINDOW_AFTER_ENTRY * REG_PERIOD_NS) @(posedge reg_clk);
 
+    // Answer and its timing
     problem = "";
     if (!second.acked) begin
       problem = "not acknowledged";
@@ -2136,9 +2136,7 @@ module aoa_tb;
              pair_cases, pair_single_cases, pair_failed, pair_id_answers, pair_zero_answers, pair_after_last);
   endtask
 
-  // A write of CONFIG that waits through a core reset, with rst_n released
-  // for 19 to 27 clk cycles and then both resets falling in the same instant
-  // at their minimum lengths
+  // Both resets during a waited write
   localparam int BOTH_RELEASE_FIRST_CYCLES = 19;
   localparam int BOTH_RELEASES = 9;
   localparam int BOTH_PHASES = 7;
@@ -2149,8 +2147,10 @@ module aoa_tb;
   int both_reset_value = 0;
   int both_written_value = 0;
 
-  // Afterwards CONFIG holds the reset value or the written one, whether the
-  // write was acknowledged before the register port entered reset or abandoned
+  // The write waits through a core reset, and both resets fall together at
+  // their minimum lengths after a release. Afterwards CONFIG holds the reset
+  // value or the written one, whether the write was acknowledged before the
+  // register port entered reset or abandoned.
   task automatic write_across_both_resets(int length_cycles, int phase);
     bit [31:0] old_value = sweep_config();
     bit [31:0] new_value;
@@ -2198,6 +2198,7 @@ module aoa_tb;
       settle = core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
     while (now_ns() < settle) @(posedge reg_clk);
 
+    // CONFIG after both resets
     check = reg_post(1'b0, REG_CONFIG, 32'h0, 1'b0);
     check.expect_ack = 1'b0;
     reg_wait(check);
@@ -2313,6 +2314,7 @@ module aoa_tb;
     status_read.expect_ack = 1'b0;
     reg_wait(status_read);
 
+    // Acknowledge, MFD_ADDR and STATUS
     problem = "";
     if (!access.acked)
       problem = "not acknowledged";
@@ -2335,7 +2337,7 @@ module aoa_tb;
       fail($sformatf("%s: %s", label, problem));
     end
 
-    // The staged word was 0 at every execution
+    // Manifold and address shadows
     if (access.acked) manifold.write(0, '0);
     else manifold.known[0] = 1'b0;
     if (address_read.acked) mfd_address = address_read.rdata[MFD_ADDR_BITS-1:0];
