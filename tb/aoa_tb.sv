@@ -1941,8 +1941,426 @@ module aoa_tb;
              release_cases, release_early_acks, failed, counts);
   endtask
 
+  // Back-to-back reads of ID across core resets. The second read is posted
+  // with the first, so that reg_req stays high through the first one's
+  // acknowledge, and rst_n falls a set time after the edge at which the first
+  // one moves. The interface lets the port take the second request up to 3
+  // reg_clk cycles after that edge, so each of those edges counts as its start.
+  localparam real PAIR_DELAY_FIRST_NS = 3.0;
+  localparam real PAIR_DELAY_LAST_NS = 12.0;
+  localparam real PAIR_SINGLE_FIRST_NS = 9.0;
+  localparam real PAIR_RELEASE_FIRST_CYCLES = 1.5;
+  localparam int PAIR_RELEASES = 8;
+  localparam real PAIR_RESET_CYCLES = 20.0;
+  localparam int TAKE_LIMIT_CYCLES = 3;
+
+  // Allowed answers by acknowledge phase
+  typedef struct packed {
+    bit [2:0] id;
+    bit [2:0] zero;
+  } answer_set_t;
+
+  real case_fall [2];
+  real case_rise [2];
+  int case_resets = 0;
+
+  int pair_cases = 0;
+  int pair_single_cases = 0;
+  int pair_failed = 0;
+  int pair_id_answers = 0;
+  int pair_zero_answers = 0;
+  int pair_after_last = 0;
+
+  function automatic real case_entry(int k);
+    return case_fall[k] + CORE_ENTRY_CYCLES * period_ns;
+  endfunction
+
+  function automatic real case_leave(int k);
+    return case_rise[k] + CORE_ENTRY_CYCLES * period_ns;
+  endfunction
+
+  function automatic real case_late(int k);
+    return case_entry(k) + LATE_ACK_CYCLES * REG_PERIOD_NS;
+  endfunction
+
+  // A start before a reset's window is carried out before that reset. One in
+  // the window may also be answered 0 as in flight, or wait and be carried
+  // out after it. One in the reset after the window waits, and as new to the
+  // core it is carried out again after each later reset that catches it.
+  function automatic answer_set_t allowed_answers(real start);
+    answer_set_t allowed = '0;
+    for (int k = 0; k < case_resets; k++) begin
+      real opening = case_fall[k] - WINDOW_BEFORE_FALL * REG_PERIOD_NS;
+      real closing = case_entry(k) + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
+      real previous = k == 0 ? -1.0e9 : case_leave(k - 1);
+
+      // Before the window
+      if (start >= previous && start < opening) allowed.id[k] = 1'b1;
+
+      // In the window
+      if (start >= opening && start <= closing) begin
+        allowed.id[k] = 1'b1;
+        for (int p = k + 1; p <= case_resets; p++) begin
+          allowed.id[p] = 1'b1;
+          allowed.zero[p] = 1'b1;
+        end
+      end
+
+      // In the reset, after the window
+      if (start > closing && start < case_leave(k))
+        for (int p = k + 1; p <= case_resets; p++) allowed.id[p] = 1'b1;
+    end
+    if (start >= case_leave(case_resets - 1)) allowed.id[case_resets] = 1'b1;
+    return allowed;
+  endfunction
+
+  // Phase p runs from the core's leaving reset p - 1 to the late limit of
+  // reset p. A late limit can lie beyond the core's leaving that reset, so an
+  // acknowledge may fit two phases.
+  function automatic bit [2:0] ack_phases(real t);
+    bit [2:0] phases = '0;
+    for (int p = 0; p <= case_resets; p++) begin
+      bit after_previous = p == 0 || t > case_leave(p - 1);
+      bit by_late = p == case_resets || t <= case_late(p);
+      phases[p] = after_previous && by_late;
+    end
+    return phases;
+  endfunction
+
+  function automatic string describe_answers(answer_set_t allowed);
+    string text = "";
+    for (int p = 0; p <= case_resets; p++) begin
+      string values;
+      string span;
+      if (!allowed.id[p] && !allowed.zero[p]) continue;
+      values = allowed.id[p] && allowed.zero[p] ? "ID or 0" : allowed.id[p] ? "ID" : "0";
+      if (p == 0) span = $sformatf("by %0.3f ns", case_late(0));
+      else if (p == case_resets) span = $sformatf("after %0.3f ns", case_leave(p - 1));
+      else span = $sformatf("from %0.3f to %0.3f ns", case_leave(p - 1), case_late(p));
+      if (text != "") text = {text, "; "};
+      text = {text, values, " ", span};
+    end
+    return text;
+  endfunction
+
+  // One reset, or two with a release between them
+  task automatic read_behind_read(real delay_ns, int resets, real release_cycles);
+    host_access first;
+    host_access second;
+    real move_time;
+    real ack_time;
+    answer_set_t allowed = '0;
+    bit [2:0] phases;
+    bit fits;
+    string label;
+    string problem;
+
+    // Two reads, back to back
+    first = reg_post(1'b0, REG_ID, 32'h0, 1'b1);
+    second = reg_post(1'b0, REG_ID, 32'h0, 1'b0);
+    second.expect_ack = 1'b0;
+    @(host_started);
+    @(host_started);
+    move_time = first.done_time;
+    if (!first.acked || second.request_time > move_time + 0.5 * REG_PERIOD_NS + 0.001)
+      fail($sformatf("bench: back-to-back reads, the second one presented at %0.3f ns, the first one moved at %0.3f ns",
+                     second.request_time, move_time));
+
+    // Resets
+    #((move_time + delay_ns - now_ns()) * ns_unit);
+    case_resets = resets;
+    for (int k = 0; k < resets; k++) begin
+      if (k > 0) #(release_cycles * period_ns * ns_unit);
+      set_core_reset(1'b0);
+      case_fall[k] = core_fall_time;
+      #(PAIR_RESET_CYCLES * period_ns * ns_unit);
+      set_core_reset(1'b1);
+      case_rise[k] = core_rise_time;
+    end
+    reg_wait(second);
+    ack_time = ack_rise_time;
+
+    for (int m = 1; m <= TAKE_LIMIT_CYCLES; m++) allowed |= allowed_answers(move_time + real'(m) * REG_PERIOD_NS);
+    phases = ack_phases(ack_time);
+    label = $sformatf("back-to-back reads: read of ID taken from %0.3f to %0.3f ns behind one that moved at %0.3f ns, rst_n falling %0.3f ns after that edge for %0.0f clk cycles",
+                      move_time + REG_PERIOD_NS, move_time + real'(TAKE_LIMIT_CYCLES) * REG_PERIOD_NS, move_time,
+                      delay_ns, PAIR_RESET_CYCLES);
+    if (resets == 2)
+      label = {label, $sformatf(", high for %0.1f clk cycles from %0.3f ns and low again from %0.3f ns",
+                                release_cycles, case_rise[0], case_fall[1])};
+    while (now_ns() < case_leave(resets - 1) + WINDOW_AFTER_ENTRY * REG_PERIOD_NS) @(posedge reg_clk);
+
+    // Answer and its timing
+    problem = "";
+    if (!second.acked) begin
+      problem = "not acknowledged";
+    end else begin
+      fits = 1'b0;
+      if (second.rdata === ID_VALUE) fits = (allowed.id & phases) != '0;
+      else if (second.rdata === '0) fits = (allowed.zero & phases) != '0;
+      if (!fits)
+        problem = $sformatf("returns %h, acknowledged at %0.3f ns; allowed: %s",
+                            second.rdata, ack_time, describe_answers(allowed));
+    end
+
+    if (resets == 2) pair_cases++;
+    else pair_single_cases++;
+    if (second.acked && second.rdata === ID_VALUE) pair_id_answers++;
+    if (second.acked && second.rdata === '0) pair_zero_answers++;
+    if (second.acked && ack_time > case_leave(resets - 1)) pair_after_last++;
+    if (problem != "") begin
+      pair_failed++;
+      fail($sformatf("%s: %s", label, problem));
+    end
+    wait_reg_cycles(2);
+  endtask
+
+  // Delays from 3 to 12 ns in steps of one clk cycle, each with every
+  // release length from 1.5 to 8.5 clk cycles, and from 9 to 12 ns with one
+  // reset only. We step by clk cycles rather than by 0.5 ns to keep the run
+  // short. One possible start of the second read always lies in the window of
+  // the first reset here, so the checks come down to the acknowledge's timing
+  // and to a 0 only from an answer after the core has left that reset.
+  task automatic back_to_back_sweep();
+    int delays = int'($floor((PAIR_DELAY_LAST_NS - PAIR_DELAY_FIRST_NS) / period_ns)) + 1;
+    int single_delays = int'($floor((PAIR_DELAY_LAST_NS - PAIR_SINGLE_FIRST_NS) / period_ns)) + 1;
+    error_limit += delays * PAIR_RELEASES + single_delays;
+    for (int step = 0; step < delays; step++) begin
+      for (int length_index = 0; length_index < PAIR_RELEASES; length_index++)
+        read_behind_read(PAIR_DELAY_FIRST_NS + real'(step) * period_ns, 2,
+                         PAIR_RELEASE_FIRST_CYCLES + real'(length_index));
+    end
+    for (int step = 0; step < single_delays; step++)
+      read_behind_read(PAIR_SINGLE_FIRST_NS + real'(step) * period_ns, 1, 0.0);
+    $display("SUMMARY back-to-back reads: %0d cases across two resets and %0d across one, %0d failed; the second read returned ID %0d times and 0 %0d times, %0d acknowledged after the core left the last reset",
+             pair_cases, pair_single_cases, pair_failed, pair_id_answers, pair_zero_answers, pair_after_last);
+  endtask
+
+  // Both resets during a waited write
+  localparam int BOTH_RELEASE_FIRST_CYCLES = 19;
+  localparam int BOTH_RELEASES = 9;
+  localparam int BOTH_PHASES = 7;
+
+  int both_cases = 0;
+  int both_failed = 0;
+  int both_acked = 0;
+  int both_reset_value = 0;
+  int both_written_value = 0;
+
+  // The write waits through a core reset, and both resets fall together at
+  // their minimum lengths after a release. Afterwards CONFIG holds the reset
+  // value or the written one, whether the write was acknowledged before the
+  // register port entered reset or abandoned.
+  task automatic write_across_both_resets(int length_cycles, int phase);
+    bit [31:0] old_value = sweep_config();
+    bit [31:0] new_value;
+    host_access access;
+    host_access check;
+    real release_time;
+    real first_leave;
+    real fall;
+    real ack_time;
+    real settle;
+    string label;
+    string problem;
+
+    do new_value = sweep_config(); while (new_value == old_value);
+    reg_write(REG_CONFIG, old_value);
+
+    // Request in the core reset, after its window
+    set_core_reset(1'b0);
+    while (now_ns() < core_fall_time + CORE_ENTRY_CYCLES * period_ns + (WINDOW_AFTER_ENTRY + 1.0) * REG_PERIOD_NS)
+      @(posedge reg_clk);
+    access = reg_post(1'b1, REG_CONFIG, new_value, 1'b0);
+    access.expect_ack = 1'b0;
+    @(host_started);
+    wait_reg_cycles(4);
+
+    // Release, then both resets
+    @(posedge reg_clk);
+    #(real'(phase) * period_ns * ns_unit);
+    release_time = now_ns();
+    set_core_reset(1'b1);
+    #(real'(length_cycles) * period_ns * ns_unit);
+    fall = now_ns();
+    fork
+      pulse_core_reset(16.0);
+      pulse_reg_reset(8.0);
+    join
+    reg_wait(access);
+    ack_time = ack_rise_time;
+
+    first_leave = release_time + CORE_ENTRY_CYCLES * period_ns;
+    label = $sformatf("both resets during a waited write: write of CONFIG (%h) starting at %0.3f ns in a core reset, rst_n high for %0d clk cycles from %0.3f ns (phase %0d), both resets falling at %0.3f ns",
+                      new_value, access.request_time + 0.5 * REG_PERIOD_NS, length_cycles, release_time, phase, fall);
+    settle = fall + (8.0 + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS;
+    if (settle < core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS)
+      settle = core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
+    while (now_ns() < settle) @(posedge reg_clk);
+
+    // CONFIG after both resets
+    check = reg_post(1'b0, REG_CONFIG, 32'h0, 1'b0);
+    check.expect_ack = 1'b0;
+    reg_wait(check);
+
+    problem = "";
+    if (access.acked && ack_time <= first_leave)
+      problem = $sformatf("acknowledged at %0.3f ns, before the core left the first reset at %0.3f ns", ack_time, first_leave);
+    else if (access.acked && ack_time > fall + REG_ENTRY_CYCLES * REG_PERIOD_NS)
+      problem = $sformatf("acknowledged at %0.3f ns, after the register port entered reset at %0.3f ns",
+                          ack_time, fall + REG_ENTRY_CYCLES * REG_PERIOD_NS);
+    else if (!check.acked)
+      problem = "the read of CONFIG after both resets was not acknowledged";
+    else if (check.rdata !== CONFIG_RESET && check.rdata !== new_value)
+      problem = $sformatf("%s, CONFIG then reads %h, expected the reset value %h or the written %h (it held %h before)",
+                          access.acked ? $sformatf("acknowledged at %0.3f ns", ack_time) : "abandoned",
+                          check.rdata, CONFIG_RESET, new_value, old_value);
+
+    both_cases++;
+    if (access.acked) both_acked++;
+    if (check.acked && check.rdata === CONFIG_RESET) both_reset_value++;
+    if (check.acked && check.rdata === new_value) both_written_value++;
+    if (problem != "") begin
+      both_failed++;
+      fail($sformatf("%s: %s", label, problem));
+    end
+    config_register = check.acked ? check.rdata : CONFIG_RESET;
+    config_uncertain = !check.acked;
+    wait_reg_cycles(2);
+  endtask
+
+  // Every release length from every clk cycle of a reg_clk period
+  task automatic both_resets_sweep();
+    error_limit += BOTH_RELEASES * BOTH_PHASES;
+    for (int length_index = 0; length_index < BOTH_RELEASES; length_index++) begin
+      for (int phase = 0; phase < BOTH_PHASES; phase++)
+        write_across_both_resets(BOTH_RELEASE_FIRST_CYCLES + length_index, phase);
+    end
+    $display("SUMMARY both resets during a waited write: %0d cases, %0d failed; CONFIG held the reset value %0d times and the written value %0d times, %0d writes acknowledged and %0d abandoned",
+             both_cases, both_failed, both_reset_value, both_written_value, both_acked, both_cases - both_acked);
+  endtask
+
+  // A write of MFD_COMMIT that waits through a core reset, across a release
+  // and a second reset of 48 clk cycles. The reset clears MFD_ADDR and the
+  // staged word, so each execution writes the same word to address 0 and
+  // leaves MFD_ADDR at 1.
+  localparam real COMMIT_RELEASE_FIRST_CYCLES = 20.0;
+  localparam int COMMIT_RELEASES = 6;
+  localparam int COMMIT_PHASES = 7;
+
+  int commit_cases = 0;
+  int commit_failed = 0;
+  int commit_early_acks = 0;
+
+  task automatic commit_across_release(real length_cycles, int phase);
+    bit [MFD_ADDR_BITS-1:0] old_address = MFD_ADDR_BITS'(rng_test.range(2, MFD_WORDS - 1));
+    bit [31:0] expected;
+    host_access access;
+    host_access address_read;
+    host_access status_read;
+    real start;
+    real release_time;
+    real first_leave;
+    real second_entry;
+    real second_leave;
+    real late_limit;
+    real ack_time;
+    bit early;
+    string label;
+    string timing;
+    string problem;
+
+    reg_write(REG_MFD_ADDR, 32'(old_address));
+
+    // Request in the first reset, after its window
+    set_core_reset(1'b0);
+    while (now_ns() < core_fall_time + CORE_ENTRY_CYCLES * period_ns + (WINDOW_AFTER_ENTRY + 1.0) * REG_PERIOD_NS)
+      @(posedge reg_clk);
+    access = reg_post(1'b1, REG_MFD_COMMIT, rng_test.next(), 1'b0);
+    access.expect_ack = 1'b0;
+    @(host_started);
+    wait_reg_cycles(4);
+
+    // Release and second reset
+    @(posedge reg_clk);
+    #(real'(phase) * period_ns * ns_unit);
+    release_time = now_ns();
+    set_core_reset(1'b1);
+    #(length_cycles * period_ns * ns_unit);
+    set_core_reset(1'b0);
+    #(SECOND_RESET_CYCLES * period_ns * ns_unit);
+    set_core_reset(1'b1);
+    reg_wait(access);
+    ack_time = ack_rise_time;
+
+    start = access.request_time + 0.5 * REG_PERIOD_NS;
+    first_leave = release_time + CORE_ENTRY_CYCLES * period_ns;
+    second_entry = core_fall_time + CORE_ENTRY_CYCLES * period_ns;
+    second_leave = core_rise_time + CORE_ENTRY_CYCLES * period_ns;
+    late_limit = second_entry + LATE_ACK_CYCLES * REG_PERIOD_NS;
+    early = access.acked && ack_time <= late_limit;
+    label = $sformatf("commit across a release: write of MFD_COMMIT starting at %0.3f ns in a core reset, MFD_ADDR %h before it, rst_n high for %0.1f clk cycles from %0.3f ns (phase %0d) and low again for %0.0f clk cycles",
+                      start, old_address, length_cycles, release_time, phase, SECOND_RESET_CYCLES);
+    timing = $sformatf("acknowledged at %0.3f ns, the core in the second reset from %0.3f to %0.3f ns",
+                       ack_time, second_entry, second_leave);
+    while (now_ns() < second_leave + WINDOW_AFTER_ENTRY * REG_PERIOD_NS) @(posedge reg_clk);
+
+    // A commit acknowledged from the release is cleared by the second reset,
+    // one acknowledged after it is carried out once after it
+    expected = early ? 32'd0 : 32'd1;
+    address_read = reg_post(1'b0, REG_MFD_ADDR, 32'h0, 1'b0);
+    status_read = reg_post(1'b0, REG_STATUS, 32'h0, 1'b0);
+    address_read.expect_ack = 1'b0;
+    status_read.expect_ack = 1'b0;
+    reg_wait(status_read);
+
+    // Acknowledge, MFD_ADDR and STATUS
+    problem = "";
+    if (!access.acked)
+      problem = "not acknowledged";
+    else if (ack_time <= first_leave)
+      problem = $sformatf("%s, before the core left the first reset at %0.3f ns", timing, first_leave);
+    else if (!early && ack_time <= second_leave)
+      problem = $sformatf("%s, later than %0.3f ns for an acknowledge from before it", timing, late_limit);
+    else if (!address_read.acked || !status_read.acked)
+      problem = $sformatf("%s; the reads of MFD_ADDR and STATUS afterwards were not both acknowledged", timing);
+    else if (address_read.rdata !== expected)
+      problem = $sformatf("%s; MFD_ADDR then reads %h, expected %h", timing, address_read.rdata, expected);
+    else if (status_read.rdata !== '0)
+      problem = $sformatf("%s; STATUS then reads %h with no UE and no manifold word pending, expected 0",
+                          timing, status_read.rdata);
+
+    commit_cases++;
+    if (early) commit_early_acks++;
+    if (problem != "") begin
+      commit_failed++;
+      fail($sformatf("%s: %s", label, problem));
+    end
+
+    // Manifold and address shadows
+    if (access.acked) manifold.write(0, '0);
+    else manifold.known[0] = 1'b0;
+    if (address_read.acked) mfd_address = address_read.rdata[MFD_ADDR_BITS-1:0];
+    wait_reg_cycles(2);
+  endtask
+
+  // Release lengths from 20 to 25 clk cycles, each from every clk cycle of a
+  // reg_clk period. The release sweep covers the other lengths for CONFIG.
+  task automatic commit_sweep();
+    error_limit += COMMIT_RELEASES * COMMIT_PHASES;
+    for (int length_index = 0; length_index < COMMIT_RELEASES; length_index++) begin
+      for (int phase = 0; phase < COMMIT_PHASES; phase++)
+        commit_across_release(COMMIT_RELEASE_FIRST_CYCLES + real'(length_index), phase);
+    end
+    $display("SUMMARY commit across a release: %0d cases, %0d acknowledged in time to come from the release, %0d failed",
+             commit_cases, commit_early_acks, commit_failed);
+  endtask
+
   task automatic test_release_sweep();
     release_sweep();
+    back_to_back_sweep();
+    both_resets_sweep();
+    commit_sweep();
     check_all_registers();
   endtask
 
