@@ -68,7 +68,7 @@ route: $(BUILD_DIR)/5_4_eco.odb
 else
 # The stages up to the final database are the frozen design's
 floorplan place cts global_route route:
-	$(MAKE) --no-print-directory ECO= $@
+	$(MAKE) --no-print-directory ECO= BUILD_DIR=$(FROZEN_BUILD_DIR) $@
 endif
 
 # Each stage reruns when the hash of its inputs changes, whatever the file dates.
@@ -192,7 +192,7 @@ $(RTL_FILES): $(ECO_SRC)/design.json
 START_DB := $(FROZEN_BUILD_DIR)/final/$(DESIGN_NAME).odb
 START_CHAINS := $(FROZEN_BUILD_DIR)/4_1_cts.chains
 $(START_DB) $(START_CHAINS): FORCE
-	$(MAKE) --no-print-directory ECO= final
+	$(MAKE) --no-print-directory ECO= BUILD_DIR=$(FROZEN_BUILD_DIR) final
 
 # The ECO stage, then the final database as for the frozen design
 $(STAMPS)/eco: flow/eco_$(ECO).tcl $(COMMON) $(START_DB) $(START_CHAINS)
@@ -466,7 +466,7 @@ BAD_RESET_FLOP := u_peak.res_tvalid$$_DFFE_PP_
 .PHONY: bad_inputs
 ifneq ($(ECO),)
 bad_inputs:
-	$(MAKE) --no-print-directory ECO= bad_inputs
+	$(MAKE) --no-print-directory ECO= BUILD_DIR=$(FROZEN_BUILD_DIR) bad_inputs
 else
 bad_inputs:
 	rm -rf $(BAD_INPUTS_DIR)

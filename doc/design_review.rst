@@ -214,8 +214,9 @@ reviewed the change as built. Bench runs are named by their plusargs.
      - The interface now says that an abandoned write which is new to the
        core may take effect after the core leaves reset. Narrowing it would
        need a longer minimum low time for rst_n.
-     - bench run test=release_sweep (both resets together, releases of 19
-       to 27 cycles)
+     - bench run test=release_sweep (both resets together after releases
+       of 19 to 27 cycles, 63 cases: the written value remained 17 times
+       on release 1.2 and twice on release 1.1, which the rule allows)
    * - E1.2
      - An access that reaches the core during a reset without the mark,
        such as a request held behind the previous acknowledge for up to
@@ -226,8 +227,12 @@ reviewed the change as built. Bench runs are named by their plusargs.
      - The core marks a request that it first sees in a reset's later
        cycles (renewed) and treats it as it treats rif_waited. The
        interface says when a request counts as started.
-     - bench run test=release_sweep (back-to-back reads across one and two
-       resets)
+     - bench run test=release_sweep (back-to-back reads of ID across one
+       and two resets, 109 cases). The bench accepts every outcome that the
+       interface allows for each edge at which the second read may be
+       taken, and at every delay tried one of them falls in the window, so
+       release 1.1 passes it as well; the run shows the rule holds, not
+       that the fault is gone.
    * - E1.3
      - A waited write that is acknowledged from its first execution is
        cleared by the new reset, which the interface did not say. At the
@@ -262,7 +267,8 @@ reviewed the change as built. Bench runs are named by their plusargs.
        wrong for three or more resets.
      - none
      - The interface says "after each later reset that catches it".
-     - bench run test=release_sweep (MFD_COMMIT across a release)
+     - bench run test=release_sweep (MFD_COMMIT across releases of 20 to
+       25 cycles, 42 cases; release 1.1 fails 29 of them)
    * - E1.7
      - reg_rst_n during a waiting access fits "may or may not take effect";
        the case where it falls while the core is already in reset was not

@@ -76,7 +76,8 @@ global_route -start_incremental
 # models differ from flat timing by more than the bar, and each gets a BUFx2
 # at its pin again, which then drives the old wire. Buffering every register
 # port input over 15 um (36 of them) made the router move 300 neighbouring
-# nets and cost 4.5 ps of setup in the core.
+# nets and cost 4.5 ps of setup in the core, and a 14th buffer, on
+# reg_wdata[2], 35 ps.
 set buffered_ports {reg_addr[7] reg_wdata[3] reg_wdata[4] reg_wdata[8] reg_wdata[13] reg_wdata[16]
   reg_wdata[18] reg_wdata[20] reg_wdata[23] reg_wdata[24] reg_wdata[26] reg_wdata[27] reg_wdata[29]}
 foreach port $buffered_ports {

@@ -78,4 +78,5 @@ reason = "held while the acknowledge is high, and sampled only in the cycle that
 [frozen]
 start = "build/aoa/final/aoa.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "release 1.2 adds cells in free sites and reroutes only the nets that they join"
+except = ["u_rif.waited$_DFFE_PP_", "u_rif.rif_waited$_DFF_P_", "u_regs.renewed$_DFFE_PP_"]
+reason = "release 1.2 adds cells in free sites and reroutes only the nets that they join; the three new flops are new sinks of the clock trees"
