@@ -285,3 +285,70 @@ reviewed the change as built. Bench runs are named by their plusargs.
        sign-off configuration.
      - the sign-off command's crossings check; bench runs test=registers
        and test=resets
+   * - E2.1
+     - Two resets with an access started in the first: across 1,404 cases
+       (releases up to 32 ns, second resets of 16, 22 and 40 cycles) the
+       change gave no read of 0 and no lost write, against 187 failures of
+       the unchanged core side; back-to-back accesses went from 43 failures
+       to none.
+     - none
+     - none
+     - bench run test=release_sweep
+   * - E2.2
+     - Every failure of release 1.1 had its request taken within the window
+       of the second fall, where the rule for rst_n alone allowed any
+       outcome, so the text allowed the fault that the change removes.
+     - minor
+     - The interface says that the rule for later resets takes precedence
+       over the window.
+     - bench run test=release_sweep, which checks the later rule and fails
+       on release 1.1
+   * - E2.3
+     - Whether an access started while the core was in reset cannot be told
+       exactly at the ports, since the register side sees the core's reset
+       about 10 ns late at either edge.
+     - minor
+     - The interface leaves requests near either edge to the window rules.
+     - bench runs test=resets and test=release_sweep (requests placed after
+       the window)
+   * - E2.4
+     - Both resets at their minimum lengths, from a start state with a
+       request, rif_waited or renewed set and the holding registers full,
+       as scan shift or power-up can leave them: the core leaves its
+       16-cycle reset while it still sees the request, and carries it out,
+       so CONFIG took the holding register's value in 17 of 20 phases of a
+       simulation of the two units. Release 1.1 answered such a request as
+       stale. The state was forced, not shifted in.
+     - serious
+     - Not fixed. A register side that withdraws its request before the
+       core leaves reset, or a rule that rst_n stays low for 4 reg_clk
+       cycles after reg_rst_n falls when both are applied, would close it.
+     - open; the resets run starts both resets from random states but does
+       not reach this one
+   * - E2.5
+     - "Together" was not defined for both resets.
+     - minor
+     - The interface defines it as within one reg_clk cycle.
+     - bench run test=release_sweep (both resets together)
+   * - E2.6
+     - A commit that a core reset catches may already have written its
+       word, and one carried out after a reset writes a zero word to
+       manifold word 0; the text said the reset clears it.
+     - minor
+     - The interface states both, and that the host must stage again.
+     - bench run test=release_sweep (MFD_COMMIT across a release checks
+       MFD_ADDR and STATUS; the manifold contents are not read back)
+   * - E2.7
+     - A request held through reg_rst_n comes back unmarked and may then
+       be answered as in flight by a later reset.
+     - minor
+     - The interface says that it counts as a new request, started when
+       the register port takes it.
+     - not covered by a bench case
+   * - E2.8
+     - Normal accesses, the crossing of rif_waited, the marks' reach and
+       scan are unchanged or safe, and the bounds of 4 reg_clk cycles and
+       20 clk cycles in the text hold.
+     - none
+     - none
+     - bench runs test=registers, test=resets and test=release_sweep

@@ -276,7 +276,7 @@ follows.
   core is in reset waits, and is carried out normally after the core leaves
   reset. A request that starts from one reg_clk cycle before rst_n falls
   until the reaction delay plus 2 reg_clk cycles after it may be treated in
-  any of these ways.
+  any of these ways, except where the next rule applies.
 - rst_n falling again: rst_n has no minimum high time, so a short release can
   end before an access that started while the core was in reset has been
   acknowledged. The same holds for an access that reached the core while it
@@ -284,17 +284,24 @@ follows.
   Such an access is new to the core, and the core carries it out again after
   each later reset that catches it before the acknowledge, so a read returns
   the value that it reads after the last of them and a write takes effect
-  then. An execution before a reset has no lasting effect, because the reset
-  clears what it set (a write to MFD_COMMIT writes the same word to the same
-  address each time). Only an acknowledge that reaches the host no later than
-  4 reg_clk cycles after the core entered a reset may come from an execution
-  before it. A write acknowledged so is then cleared by that reset, except
-  that with rst_n low for fewer than 20 clk cycles the core may carry it out
-  once more after the reset.
+  then. This rule takes precedence over the window above. An execution
+  before a reset leaves no register value behind, because the reset clears
+  what it set. Only an acknowledge that reaches the host no later than
+  4 reg_clk cycles after the core entered a reset may come from an
+  execution before it. A write acknowledged so is then cleared by that
+  reset, except that with rst_n low for fewer than 20 clk cycles the core
+  may carry it out once more after the reset.
+- MFD_COMMIT and a core reset: a commit that a core reset catches may or may
+  not have written its word to the manifold, which is kept over the reset,
+  and a commit carried out after a core reset writes the staging as the
+  reset leaves it (a zero word to manifold word 0). The host must write
+  MFD_ADDR and the data words again after a core reset.
 - reg_rst_n alone, also while the core is in reset: an access in flight is
   abandoned. A write may or may not take effect in the core. The core domain
   is otherwise unaffected, and the next access after the register domain
-  leaves reset is carried out normally.
+  leaves reset is carried out normally. A request that the host holds high
+  through reg_rst_n counts as a new one, started when the register port
+  takes it after leaving reset.
 
 A request counts as started at the rising edge of reg_clk at which the
 register port takes it. An access whose request stays high through the
@@ -310,7 +317,8 @@ one that comes from before a reset, and the core answers the request again
 once it leaves reset: as in flight, or, for an access that is new to the
 core, by carrying it out again.
 
-When both resets fall together, an access that the register port has not
+Both resets fall together when they fall within one reg_clk cycle of each
+other. When both resets fall together, an access that the register port has not
 acknowledged when it enters reset is abandoned, and the core is reset as
 for rst_n alone. An abandoned write whose request starts before the window
 of rst_n has no effect, unless it is new to the core as above, and one that
