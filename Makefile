@@ -516,7 +516,7 @@ else
 # on the rows of tb/pending alone, and the ECO SIGNOFF PASS. The own checks
 # all run on the ECO's layout, whatever the verdicts, and the target fails if
 # any of them failed.
-signoff: final
+signoff: final $(NETLIST) $(ECO_SRC)/design.json
 	@mkdir -p $(LOGS)
 	$(FROZEN_SIGNOFF) > $(LOGS)/9_1_signoff_frozen.log 2>&1 & \
 	signoff run signoff/$(DESIGN_NAME)_$(ECO).toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$(DESIGN_NAME)_$(ECO) \
