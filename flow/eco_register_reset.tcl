@@ -114,8 +114,8 @@ set inner [new_net ${name}_out]
 }
 
 # Register side: an access that waited for the core
-# waited is stored inverted, so that its QN is the RTL's waited and the
-# holding register's QN is rif_waited inverted, as the core side uses it.
+# Both registers store their RTL value, as synthesis maps them, so that
+# their QN pins give waited and rif_waited inverted.
 set rif_req "u_rif.rif_req\$_DFFE_PP_"
 set core_sync "u_rif.u_core_rst_sync.second_stage\$_DFF_P_"
 set reg_rst [pin_net "u_reg_rst_sync.stages\[1\]\$_DFF_P_" QN]
@@ -128,26 +128,30 @@ set scan_enable [pin_net $rif_req SE]
 set hold_clock [pin_net "u_rif.rif_we\$_DFF_P_" CLK]
 
 set waited [new_net u_rif.waited]
-set waited_next_n [new_net u_rif.waited_next_n]
+set waited_n [new_net u_rif.waited_n]
+set waited_next [new_net u_rif.waited_next]
 set rif_waited_n [new_net u_rif.rif_waited_n]
 set core_in_reset [new_net u_rif.eco_core_in_reset]
-set wait_start [new_net u_rif.eco_wait_start]
+set wait_start_n [new_net u_rif.eco_wait_start_n]
 set wait_held [new_net u_rif.eco_wait_held]
 set wait_request_n [new_net u_rif.eco_wait_request_n]
 
 add_cell u_rif.eco_core_in_reset_inv INVx1_ASAP7_75t_R [list A $core_in_reset_n Y $core_in_reset] $core_sync
-add_cell u_rif.eco_wait_start_and AND3x1_ASAP7_75t_R [list A $core_in_reset B $reg_ack_n C $rif_req_n Y $wait_start] $rif_req
-add_cell u_rif.eco_wait_held_or OR2x2_ASAP7_75t_R [list A $waited B $wait_start Y $wait_held] $rif_req
+add_cell u_rif.eco_wait_start_nand NAND3x1_ASAP7_75t_R \
+  [list A $core_in_reset B $reg_ack_n C $rif_req_n Y $wait_start_n] $rif_req
+add_cell u_rif.eco_wait_held_nand NAND2x1_ASAP7_75t_R [list A $waited_n B $wait_start_n Y $wait_held] $rif_req
 add_cell u_rif.eco_wait_request_nand NAND2x1_ASAP7_75t_R [list A $reg_req B $wait_held Y $wait_request_n] $rif_req
-add_cell u_rif.eco_wait_next_or OR3x1_ASAP7_75t_R [list A $reg_rst B $start C $wait_request_n Y $waited_next_n] $rif_req
+add_cell u_rif.eco_wait_next_nor NOR3x1_ASAP7_75t_R \
+  [list A $reg_rst B $start C $wait_request_n Y $waited_next] $rif_req
+add_cell u_rif.eco_waited_inv INVx1_ASAP7_75t_R [list A $waited_n Y $waited] $rif_req
 
 # Both new registers join the register clock's scan chain after rif_req
 [[$block findInst $core_sync] findITerm SI] disconnect
 lappend touched $rif_req_n
 add_cell "u_rif.waited\$_DFFE_PP_" SDFHx1_ASAP7_75t_R \
-  [list CLK [pin_net $rif_req CLK] D $waited_next_n SE $scan_enable SI $rif_req_n QN $waited] $rif_req
+  [list CLK [pin_net $rif_req CLK] D $waited_next SE $scan_enable SI $rif_req_n QN $waited_n] $rif_req
 add_cell "u_rif.rif_waited\$_DFF_P_" SDFHx1_ASAP7_75t_R \
-  [list CLK $hold_clock D $waited SE [pin_net "u_rif.rif_we\$_DFF_P_" SE] SI $waited QN $rif_waited_n] \
+  [list CLK $hold_clock D $waited SE [pin_net "u_rif.rif_we\$_DFF_P_" SE] SI $waited_n QN $rif_waited_n] \
   "u_rif.rif_we\$_DFF_P_"
 [[$block findInst $core_sync] findITerm SI] connect $rif_waited_n
 
