@@ -680,11 +680,13 @@ final database. ``make ECO=`` builds the frozen design alone.
 
 The stage finds every net that it joins through the pins of the frozen
 netlist's registers and gates, whose names come from synthesis and do not
-change, and stops if one is missing. It adds 29 cells:
+change, and stops if one is missing. It adds 30 cells:
 
 * on the register side, the flag waited (a scan flop and five gates) and the
-  held copy rif_waited (a scan flop on the holding registers' gated clock),
-  next to rif_req near the north edge and next to rif_we;
+  held copy rif_waited (a scan flop on the holding registers' gated clock,
+  with an inverter at its input), next to rif_req near the north edge and
+  next to rif_we. Both store the RTL's value, as synthesis maps them, since
+  the equivalence checks compare each register by name;
 * on the core side, the flag renewed (a scan flop and five gates) and three
   gates that give stale its new next state, next to stale;
 * a BUFx2 at the pin of each of the 13 register port inputs whose timing
@@ -694,7 +696,7 @@ The kit's design has no spare cells, so the change cannot be metal-only.
 Fill comes out, every cell of the start is locked, and the detailed placer
 moves only the new cells to the nearest free sites (the port buffers end
 2.4 to 12.6 um from their pins), after which fill goes back into the gaps.
-The wires of the 58 nets that changed are removed, and global and detailed
+The wires of the 59 nets that changed are removed, and global and detailed
 routing run on them alone. The new flops join the scan chains next to their
 neighbours, so chain 15 (register clock) has 83 flops and chain 10 has 1,133.
 
@@ -706,7 +708,11 @@ first version of the stage buffered every register port input whose first
 cell was more than 15 um from its pin (36 of them). The router then
 rerouted about 300 other nets to make room, one of them on a long detour
 that doubled its load to 26.9 fF and gave a slew of 345 ps, and setup at SS
-lost 4.5 ps. With the 13 inputs alone setup stayed where it was.
+lost 4.5 ps. With the 13 inputs alone setup stayed where it was. A 14th
+buffer on reg_wdata[2], whose model then differed from flat timing by
+0.14 ps over the bar, cost 35 ps of setup at SS on release 1.1's database
+through a detour of a core net, so that port stays as it was and is listed
+in ``eco/register_reset.pending``.
 
 .. list-table::
    :header-rows: 1
