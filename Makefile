@@ -166,9 +166,9 @@ $(FINAL).odb: $(STAMPS)/final
 	INPUT_DB=$(BUILD_DIR)/6_1_fill.odb OUTPUT_DB=$@ SCAN_CHAINS_FILE=$(BUILD_DIR)/4_1_cts.chains \
 	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/6_2_final.log
 
-SCAN_CHAINS := $(BUILD_DIR)/4_1_cts.chains
+CHAIN_FILE := $(BUILD_DIR)/4_1_cts.chains
 PLACED := $(BUILD_DIR)/3_3_detail_place
-$(SCAN_CHAINS): $(BUILD_DIR)/4_1_cts.odb
+$(CHAIN_FILE): $(BUILD_DIR)/4_1_cts.odb
 $(PLACED).def: $(PLACED).odb
 
 else
@@ -207,9 +207,9 @@ $(FINAL).odb: $(STAMPS)/final
 	INPUT_DB=$(BUILD_DIR)/7_1_eco.odb OUTPUT_DB=$@ SCAN_CHAINS_FILE=$(BUILD_DIR)/7_1_eco.chains \
 	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/7_2_final.log
 
-SCAN_CHAINS := $(BUILD_DIR)/7_1_eco.chains
+CHAIN_FILE := $(BUILD_DIR)/7_1_eco.chains
 PLACED := $(BUILD_DIR)/7_1_eco_place
-$(SCAN_CHAINS) $(PLACED).def: $(BUILD_DIR)/7_1_eco.odb
+$(CHAIN_FILE) $(PLACED).def: $(BUILD_DIR)/7_1_eco.odb
 endif
 
 # GDS: the final DEF with the cells' layouts, merged by KLayout
@@ -244,14 +244,14 @@ $(BUILD_DIR)/$(DESIGN_NAME)_route.png: $(STAMPS)/route_picture
 # Scan shift through every chain of the final netlist
 SCAN_SIM_DIR := $(BUILD_DIR)/scan_sim
 SRAM_MODELS := tb/models/fakeram_256x128.sv tb/models/fakeregfile_128x64.sv
-$(STAMPS)/scan_sim: tests/scan_shift/scan_shift_tb.sv tests/scan_shift/cell_models.py tools/tools.mk $(SCAN_CHAINS) \
+$(STAMPS)/scan_sim: tests/scan_shift/scan_shift_tb.sv tests/scan_shift/cell_models.py tools/tools.mk $(CHAIN_FILE) \
   $(SRAM_MODELS) $(FINAL).odb
 $(SCAN_SIM_DIR)/passed: $(STAMPS)/scan_sim
 	@mkdir -p $(SCAN_SIM_DIR)
 	python3 tests/scan_shift/cell_models.py --kit $(PLATFORM_DIR)/verilog/stdcell --vt $(VT_LIST) \
 	  --out $(SCAN_SIM_DIR)/cells.v
 	$(SCAN_SIM_RUN) $(SCAN_SIM_DIR)/cells.v $(SRAM_MODELS) $(FINAL).v tests/scan_shift/scan_shift_tb.sv \
-	  +chains=$(SCAN_CHAINS) 2>&1 | tee $(LOGS)/7_1_scan_sim.log
+	  +chains=$(CHAIN_FILE) 2>&1 | tee $(LOGS)/7_1_scan_sim.log
 	touch $@
 
 # Floorplan and scan targets of the placed design
@@ -402,10 +402,10 @@ $(BUILD_DIR)/$(DESIGN_NAME)_units.png: $(STAMPS)/units_picture
 DESIGN_MIX := $(REPORT_DIR)/design_mix.rpt
 design_mix: $(DESIGN_MIX)
 
-$(DESIGN_MIX): flow/design_mix.py flow/netlist.py $(FINAL).odb $(SCAN_CHAINS) FORCE
+$(DESIGN_MIX): flow/design_mix.py flow/netlist.py $(FINAL).odb $(CHAIN_FILE) FORCE
 	@mkdir -p $(LOGS) $(REPORT_DIR)
 	rm -f $@ $@.tmp
-	python3 flow/design_mix.py --netlist $(FINAL).v --def $(FINAL).def --chains $(SCAN_CHAINS) \
+	python3 flow/design_mix.py --netlist $(FINAL).v --def $(FINAL).def --chains $(CHAIN_FILE) \
 	  --lef $(CELL_LEFS) $(MACRO_LEFS) --clocks $(CORE_CLOCK_PORT) $(REGISTER_CLOCK_PORT) --slvt-max $(SLVT_MAX_SHARE) \
 	  --out $@.tmp 2>&1 | tee $(LOGS)/8_7_design_mix.log
 	mv $@.tmp $@
