@@ -15,3 +15,19 @@ aoa,setup_slack_ns,0.009976
 aoa,synth_cells,71143
 aoa,timed_endpoints,73250
 aoa,wire_length_um,938515
+aoa_register_reset,bench_cycles_per_point,128.34
+aoa_register_reset,bench_lanes,8
+aoa_register_reset,cell_area_um2,13846.5
+aoa_register_reset,core_area_um2,45720.5
+aoa_register_reset,cycles_per_point_at_16_lanes,64.17
+aoa_register_reset,die_area_um2,47703.4
+aoa_register_reset,excepted_endpoints,1136
+aoa_register_reset,exceptions,14
+aoa_register_reset,hold_slack_ns,0.00531
+aoa_register_reset,max_delays_ns,0.7092
+aoa_register_reset,period_ns,0.7092
+aoa_register_reset,power_mw,163.945
+aoa_register_reset,setup_slack_ns,0.00996
+aoa_register_reset,synth_cells,70837
+aoa_register_reset,timed_endpoints,73262
+aoa_register_reset,wire_length_um,939112

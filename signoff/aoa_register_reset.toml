@@ -80,3 +80,25 @@ start = "build/aoa/final/aoa.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_rif.waited$_DFFE_PP_", "u_rif.rif_waited$_DFF_P_", "u_regs.renewed$_DFFE_PP_"]
 reason = "release 1.2 adds cells in free sites and reroutes only the nets that they join; the three new flops are new sinks of the clock trees"
+
+# Targets of the ECO against release 1.1: only new cells, in free sites, and
+# the router's changes held to a few hundred of the 94,500 nets
+[[goal]]
+figure = "cells_added"
+max = 30
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 600
