@@ -169,6 +169,13 @@ promises a normal answer in that case. The committed test keeps to releases
 below a reg_clk cycle, where the design keeps that promise. Either the
 interface needs a minimum high time for rst_n or the design needs a change.
 
+The sweep is now the bench run test=release_sweep (every release from 1.5
+to 29.5 clk cycles, each started in every clk cycle of a reg_clk period,
+reads of ID and CONFIG and writes of CONFIG, 609 cases, and 42 commits of
+the manifold). On the frozen RTL it fails 127 cases, at releases of 15.5 to
+27.5 cycles, and 29 commits, which ``signoff/pending`` lists. Release 1.2
+changes the design by an ECO and passes every case.
+
 Mutant 12 (``u_qfa.u_lane[0].lane.u_a_pending_gate.test_enable inverted at
 pin SE``) was proved equivalent in the first and third runs and set aside
 by rule in the second. Its verdict comes from the check's own analysis and
