@@ -512,29 +512,31 @@ signoff: final
 	  echo "sign-off: $$last (log in $(LOGS)/9_1_signoff.log)"; \
 	  case "$$last" in "SIGNOFF OPEN"*) ;; *) exit 1 ;; esac
 else
-# Both configurations, side by side: the frozen design must give SIGNOFF OPEN
-# on the rows of tb/pending alone, and the ECO SIGNOFF PASS. The own checks
-# all run on the ECO's layout, whatever the verdicts, and the target fails if
-# any of them failed.
+# Both configurations and the own checks on the ECO's layout, side by side:
+# the frozen design must give SIGNOFF OPEN on the rows of its open items
+# alone, and the ECO SIGNOFF PASS. The own checks all run, whatever the
+# verdicts, and the target fails if any of them failed.
 signoff: final $(NETLIST) $(ECO_SRC)/design.json
 	@mkdir -p $(LOGS)
+	rm -f $(LOGS)/9_2_failed
+	( failed=""; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(LOGS)/9_2_$$check.log 2>&1 || failed="$$failed $$check"; \
+	  done; \
+	  echo "$${failed:- none}" > $(LOGS)/9_2_failed ) & \
 	$(FROZEN_SIGNOFF) > $(LOGS)/9_1_signoff_frozen.log 2>&1 & \
 	signoff run signoff/$(DESIGN_NAME)_$(ECO).toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$(DESIGN_NAME)_$(ECO) \
 	  > $(LOGS)/9_1_signoff.log 2>&1; \
 	wait; \
 	frozen=$$(tail -n 1 $(LOGS)/9_1_signoff_frozen.log); \
 	last=$$(tail -n 1 $(LOGS)/9_1_signoff.log); \
+	failed=$$(cat $(LOGS)/9_2_failed 2>/dev/null || echo "unknown: no list"); \
 	echo "sign-off of the frozen design: $$frozen (log in $(LOGS)/9_1_signoff_frozen.log)"; \
 	echo "sign-off of the ECO: $$last (log in $(LOGS)/9_1_signoff.log)"; \
-	verdict=0; \
-	case "$$frozen" in "SIGNOFF OPEN"*) ;; *) verdict=1 ;; esac; \
-	case "$$last" in "SIGNOFF PASS"*) ;; *) verdict=1 ;; esac; \
-	failed=""; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > $(LOGS)/9_2_$$check.log 2>&1 || failed="$$failed $$check"; \
-	done; \
-	echo "own checks that failed:$${failed:- none} (logs in $(LOGS)/9_2_*.log)"; \
-	[ $$verdict -eq 0 ] && [ -z "$$failed" ]
+	echo "own checks that failed: $$failed (logs in $(LOGS)/9_2_*.log)"; \
+	case "$$frozen" in "SIGNOFF OPEN"*) ;; *) exit 1 ;; esac; \
+	case "$$last" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac; \
+	[ "$$failed" = "none" ]
 endif
 
 FORCE:
