@@ -886,6 +886,17 @@ of setup and hold slack.
 What is not done
 ----------------
 
+- The release 1.2 ECO relies on the router for the changed nets, and the
+  router also reroutes neighbours (549 nets changed by the sign-off
+  command's count). One more port buffer, on reg_wdata[2], cost 35 ps of
+  setup through such a detour, so that port's model stays 0.14 ps over the
+  bar. The stage does not hold the untouched wires, which a route of the
+  changed nets alone in a copy with the other nets made special would do.
+- Release 1.1's ECO stage (``flow/eco.tcl``) opens with a numbered summary
+  and carries fifteen procedures. It belongs to the frozen design and stays
+  as it is, so that ``make`` rebuilds release 1.1's database; the release
+  1.2 stage keeps to plain commands with three procedures for the repeated
+  net and cell edits.
 - The ECO stage's straightening also pulls together short runs of hold
   buffers on paths near the aim, which takes part of their delay; the routed
   repair after it keeps hold at its margin, but the step should leave hold
