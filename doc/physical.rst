@@ -725,20 +725,22 @@ in ``eco/register_reset.pending``.
      - +7.7 ps
    * - hold at FF, TT, SS
      - +7.3, +14.7, +20.6 ps
-     - +7.3, +14.7, +20.6 ps
+     - +7.3, +14.8, +20.5 ps
    * - new registers, worst hold at FF
      - none
-     - waited +29.0 ps, rif_waited +48.5 ps, renewed +23.3 ps (each at its
+     - waited +31.6 ps, rif_waited +50.0 ps, renewed +23.3 ps (each at its
        scan input)
    * - router violations
      - 0
-     - 0 after 29 s of detailed routing
+     - 0
    * - slew and load violators
      - none
      - none
 
-Source: ``reports/eco_register_reset.rpt`` of the ECO's build (commit
-1ce6e1c), which the stage writes before and after its edits.
+Source: ``reports/eco_register_reset.rpt`` of the release 1.2 build (run
+record *Release 1.2 sign-off run*), which the stage writes before and after
+its edits. The flow's final report of that build reads +7.9 ps of setup at
+SS and +7.8 ps of hold at FF, against +6.7 and +7.6 ps on release 1.1.
 
 Results of the releases
 -----------------------
