@@ -178,3 +178,25 @@ were coloured) and ``make final`` the second.
      - 0
      - 13,843 (standard cells without fill and taps)
      - "Release 1.1 sign-off run"
+   * - eco_try
+     - the release 1.2 stage with a 14th port buffer on reg_wdata[2] (not
+       committed), on release 1.1's final database
+     - ECO stage, hand-off models
+     - -28.1 routed (stage's own reading; +7.7 without the 14th buffer)
+     - not read
+     - +7.2 (FF)
+     - 0
+     - 0
+     - not read
+     - *Broadcloth-AOA physical design*, section *Release 1.2*
+   * - release_1.2
+     - d5378a3 (release 1.2: release 1.1's layout with the ECO
+       register_reset; stage script of 2958b94)
+     - GDS, sign-off runs of both configurations
+     - +7.9 routed (+8.3 by the sign-off command)
+     - 0.0 (release 1.1's build)
+     - +7.8 (FF)
+     - 0
+     - 0
+     - 13,847 (standard cells without fill and taps)
+     - "Release 1.2 sign-off run"
