@@ -889,8 +889,8 @@ What is not done
 ----------------
 
 - The release 1.2 ECO relies on the router for the changed nets, and the
-  router also reroutes neighbours (549 nets changed by the sign-off
-  command's count). One more port buffer, on reg_wdata[2], cost 35 ps of
+  router also reroutes neighbours (673 nets changed by the sign-off
+  command's count on release 1.2, 549 on a trial with one cell fewer). One more port buffer, on reg_wdata[2], cost 35 ps of
   setup through such a detour, so that port's model stays 0.14 ps over the
   bar. The stage does not hold the untouched wires, which a route of the
   changed nets alone in a copy with the other nets made special would do.
