@@ -21,7 +21,7 @@ stage script is the one of release 1.2; the later commits changed only the
 ``signoff`` target, the sign-off configurations, the list of open items and
 documents.
 
-A helper script that was to start ``make signoff`` once the layout was done
+A wrapper script that was to start ``make signoff`` once the layout was done
 read a result file of the first, stopped start and began at 21:31, beside
 the running ``make final``. It was stopped in release 1.1's routed repair,
 and make deleted that stage's database, which the running build had already
