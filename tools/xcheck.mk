@@ -36,16 +36,22 @@ $(BENCH_FILES): $(ECO_SRC)/design.json
 endif
 BENCH_RUNS := $(shell python3 -c 'import json; print(" ".join(a.lstrip("+").replace(" +", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# An ECO's design description may give the bench macros of its own
+BENCH_JSON := $(if $(ECO),$(ECO_SRC)/design.json,design.json)
 
 # Poppy exits 1 on a failed assertion even where the bench's own last line
 # is BENCH PASS, so a run passes only with both, and the target only when
 # every run of the list has passed.
 .PHONY: four_state_bench
-four_state_bench: $(RTL_FILES) $(BENCH_FILES) tb/models/ICGx2_ASAP7_75t_R.sv $(XCHECK_MACRO_MODELS) tools/xcheck.mk design.json
+four_state_bench: $(RTL_FILES) $(BENCH_FILES) tb/models/ICGx2_ASAP7_75t_R.sv $(XCHECK_MACRO_MODELS) tools/xcheck.mk \
+  $(BENCH_JSON)
 	@mkdir -p $(FOUR_STATE_DIR) $(LOGS)
 	rm -f $(FOUR_STATE_DIR)/*.log
-	printf '%s\n' tb/models/ICGx2_ASAP7_75t_R.sv $(RTL_FILES) $(XCHECK_MACRO_MODELS) $(BENCH_FILES) \
+	python3 -c 'import json, sys; defines = json.load(open(sys.argv[1]))["bench"].get("defines") or {}; \
+	  print("\n".join(f"-D{name}={value}" for name, value in defines.items()))' $(BENCH_JSON) \
 	  > $(FOUR_STATE_DIR)/files.f
+	printf '%s\n' tb/models/ICGx2_ASAP7_75t_R.sv $(RTL_FILES) $(XCHECK_MACRO_MODELS) $(BENCH_FILES) \
+	  >> $(FOUR_STATE_DIR)/files.f
 	for run in $(BENCH_RUNS); do \
 	  plusargs="+$${run//,/ +}"; \
 	  if poppy sim -f $(FOUR_STATE_DIR)/files.f --top aoa_tb --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps \
