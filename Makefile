@@ -10,16 +10,26 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Release 1.2 is an ECO on the final database of the frozen design (release
-# 1.1). ECO names the RTL patch eco/$(ECO).patch and the stage
-# flow/eco_$(ECO).tcl, and builds in a folder of its own; ECO= builds the
-# frozen design alone.
-ECO ?= register_reset
+# Releases 1.2 and 1.3 are ECOs, each on the final database of the release
+# before it: 1.2 (register_reset) on the frozen design, release 1.1, and
+# 1.3 (spare_cells) on release 1.2. ECO names the stage flow/eco_$(ECO).tcl,
+# the RTL patches that make applies to a copy, and a build folder of its own;
+# ECO= builds the frozen design alone.
+ECO ?= spare_cells
+ECO_BASE_register_reset :=
+ECO_BASE_spare_cells := register_reset
+ECO_PATCHES_register_reset := register_reset
+ECO_PATCHES_spare_cells := register_reset
+# Release 1.3 holds rst_n low for 8 reg_clk cycles at least, and the bench
+# applies the resets at their minimum lengths.
+ECO_BENCH_DEFINES_spare_cells := RST_N_MIN_REG_CLK=8
+ECO_BASE := $(ECO_BASE_$(ECO))
 FROZEN_BUILD_DIR := build/$(DESIGN_NAME)
 ifeq ($(ECO),)
 BUILD_DIR ?= $(FROZEN_BUILD_DIR)
 else
 BUILD_DIR ?= build/$(DESIGN_NAME)_$(ECO)
+BASE_BUILD_DIR := build/$(DESIGN_NAME)$(if $(ECO_BASE),_$(ECO_BASE))
 endif
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
@@ -172,44 +182,75 @@ $(CHAIN_FILE): $(BUILD_DIR)/4_1_cts.odb
 $(PLACED).def: $(PLACED).odb
 
 else
-# The ECO's sources: the frozen RTL and bench with the patch applied
+# The ECO's sources: the frozen RTL and bench with the patches applied
 .PHONY: eco_src
 eco_src: $(ECO_SRC)/design.json
-$(STAMPS)/eco_src: eco/$(ECO).patch design.json $(FROZEN_RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
+$(STAMPS)/eco_src: $(foreach patch,$(ECO_PATCHES_$(ECO)),eco/$(patch).patch) design.json $(FROZEN_RTL_FILES) \
+  $(wildcard tb/*.sv tb/models/*.sv)
 $(ECO_SRC)/design.json: $(STAMPS)/eco_src
 	@mkdir -p $(LOGS)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp -r rtl tb $(ECO_SRC)/
-	patch -p1 -d $(ECO_SRC) < eco/$(ECO).patch 2>&1 | tee $(LOGS)/0_eco_src.log
-	python3 -c 'import json, sys; d = json.load(open("design.json")); src = sys.argv[1]; \
-	  d["files"] = [src + "/" + f for f in d["files"]]; \
-	  d["bench"]["files"] = [src + "/" + f for f in d["bench"]["files"]]; \
-	  json.dump(d, open(src + "/design.json", "w"), indent=1)' $(ECO_SRC)
+	for patch in $(ECO_PATCHES_$(ECO)); do \
+	  patch -p1 -d $(ECO_SRC) < eco/$$patch.patch || exit 1; \
+	done 2>&1 | tee $(LOGS)/0_eco_src.log
+	python3 flow/eco_design.py --design design.json --src $(ECO_SRC) \
+	  $(addprefix --bench-define ,$(ECO_BENCH_DEFINES_$(ECO))) --out $@
 $(RTL_FILES): $(ECO_SRC)/design.json
 
-# The frozen design's final database, as its own stages build it
-START_DB := $(FROZEN_BUILD_DIR)/final/$(DESIGN_NAME).odb
-START_CHAINS := $(FROZEN_BUILD_DIR)/4_1_cts.chains
+# The base release's final database, as its own stages build it
+START_DB := $(BASE_BUILD_DIR)/final/$(DESIGN_NAME).odb
+ifeq ($(ECO_BASE),)
+START_CHAINS := $(BASE_BUILD_DIR)/4_1_cts.chains
+else
+START_CHAINS := $(BASE_BUILD_DIR)/7_1_eco.chains
+endif
 $(START_DB) $(START_CHAINS): FORCE
-	$(MAKE) --no-print-directory ECO= BUILD_DIR=$(FROZEN_BUILD_DIR) final
+	$(MAKE) --no-print-directory ECO=$(ECO_BASE) BUILD_DIR=$(BASE_BUILD_DIR) final
 
+ifeq ($(ECO),register_reset)
 # The ECO stage, then the final database as for the frozen design
+ECO_DB := $(BUILD_DIR)/7_1_eco.odb
 $(STAMPS)/eco: flow/eco_$(ECO).tcl $(COMMON) $(START_DB) $(START_CHAINS)
-$(BUILD_DIR)/7_1_eco.odb: $(STAMPS)/eco
+$(ECO_DB): $(STAMPS)/eco
 	@mkdir -p $(LOGS)
 	INPUT_DB=$(START_DB) OUTPUT_DB=$@ START_CHAINS=$(START_CHAINS) ECO_CHAINS=$(BUILD_DIR)/7_1_eco.chains \
 	  $(PNR_RUN) flow/eco_$(ECO).tcl 2>&1 | tee $(LOGS)/7_1_eco.log
+else
+# The new cells in free sites, their nets routed with every other wire held,
+# and timing and fill on the result
+ECO_NETS := $(BUILD_DIR)/7_1_eco.nets
+$(STAMPS)/eco_place: flow/eco_$(ECO).tcl $(COMMON) $(START_DB) $(START_CHAINS)
+$(BUILD_DIR)/7_1_eco_place.odb: $(STAMPS)/eco_place
+	@mkdir -p $(LOGS)
+	INPUT_DB=$(START_DB) OUTPUT_DB=$@ START_CHAINS=$(START_CHAINS) ECO_CHAINS=$(BUILD_DIR)/7_1_eco.chains \
+	  ECO_NETS=$(ECO_NETS) $(PNR_RUN) flow/eco_$(ECO).tcl 2>&1 | tee $(LOGS)/7_1_eco_place.log
 
-$(STAMPS)/final: flow/final.tcl $(COMMON) $(BUILD_DIR)/7_1_eco.odb
+$(STAMPS)/eco_route: flow/eco_route_held.tcl flow/def_splice.py flow/def_to_db.tcl flow/settings.mk \
+  $(BUILD_DIR)/7_1_eco_place.odb
+$(BUILD_DIR)/7_3_eco_routed.odb: $(STAMPS)/eco_route
+	INPUT_DEF=$(BUILD_DIR)/7_1_eco_place.def OUTPUT_DEF=$(BUILD_DIR)/7_2_eco_route.def ECO_NETS=$(ECO_NETS) \
+	  ECO_ROUTE_DRC=$(REPORT_DIR)/eco_route_drc.rpt $(PNR_RUN) flow/eco_route_held.tcl 2>&1 | tee $(LOGS)/7_2_eco_route.log
+	python3 flow/def_splice.py --into $(BUILD_DIR)/7_1_eco_place.def --routed $(BUILD_DIR)/7_2_eco_route.def \
+	  --nets $(ECO_NETS) --out $(BUILD_DIR)/7_3_eco_routed.def 2>&1 | tee $(LOGS)/7_3_eco_splice.log
+	INPUT_DEF=$(BUILD_DIR)/7_3_eco_routed.def OUTPUT_DB=$@ $(PNR_RUN) flow/def_to_db.tcl 2>&1 | tee -a $(LOGS)/7_3_eco_splice.log
+
+ECO_DB := $(BUILD_DIR)/7_4_eco.odb
+$(STAMPS)/eco: flow/eco_finish.tcl $(COMMON) $(BUILD_DIR)/7_3_eco_routed.odb
+$(ECO_DB): $(STAMPS)/eco
+	INPUT_DB=$(BUILD_DIR)/7_3_eco_routed.odb OUTPUT_DB=$@ $(PNR_RUN) flow/eco_finish.tcl 2>&1 | tee $(LOGS)/7_4_eco.log
+endif
+
+$(STAMPS)/final: flow/final.tcl $(COMMON) $(ECO_DB)
 $(FINAL).odb: $(STAMPS)/final
 	@mkdir -p $(dir $@)
-	INPUT_DB=$(BUILD_DIR)/7_1_eco.odb OUTPUT_DB=$@ SCAN_CHAINS_FILE=$(BUILD_DIR)/7_1_eco.chains \
-	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/7_2_final.log
+	INPUT_DB=$(ECO_DB) OUTPUT_DB=$@ SCAN_CHAINS_FILE=$(BUILD_DIR)/7_1_eco.chains \
+	  $(PNR_RUN) flow/final.tcl 2>&1 | tee $(LOGS)/7_5_final.log
 
 CHAIN_FILE := $(BUILD_DIR)/7_1_eco.chains
 PLACED := $(BUILD_DIR)/7_1_eco_place
-$(CHAIN_FILE) $(PLACED).def: $(BUILD_DIR)/7_1_eco.odb
+$(CHAIN_FILE) $(PLACED).def: $(ECO_DB)
 endif
 
 # GDS: the final DEF with the cells' layouts, merged by KLayout
@@ -498,46 +539,57 @@ endif
 # passes. The own checks all run, whatever the command or one of them gives,
 # and the target fails if any of them failed.
 SIGNOFF_RUNS := build/signoff
-FROZEN_SIGNOFF := signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$(DESIGN_NAME)
 OWN_CHECKS := check picture scan_sim handoff model_check xcheck four_state_bench clock_report units_picture design_mix \
   hold_cells route_check_test route_check equivalence equivalence_fault bad_inputs
-.NOTPARALLEL: signoff
+# The own checks run one at a time beside the sign-off command, with threads
+# of their own. Two sign-off runs of this size side by side, with the own
+# checks, outgrew a machine of 48 GiB.
+OWN_CHECK_THREADS ?= 4
+.NOTPARALLEL: signoff signoff_earlier
 ifeq ($(ECO),)
-# The frozen design fails the bench run of register accesses across a short
-# core release, which tb/pending lists, so its verdict is SIGNOFF OPEN.
+# The frozen design fails the bench runs that its open items list, so its
+# verdict is SIGNOFF OPEN.
 signoff: final
 	@mkdir -p $(LOGS)
-	$(FROZEN_SIGNOFF) > $(LOGS)/9_1_signoff.log 2>&1; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$(DESIGN_NAME) \
+	  > $(LOGS)/9_1_signoff.log 2>&1; \
 	  last=$$(tail -n 1 $(LOGS)/9_1_signoff.log); \
 	  echo "sign-off: $$last (log in $(LOGS)/9_1_signoff.log)"; \
 	  case "$$last" in "SIGNOFF OPEN"*) ;; *) exit 1 ;; esac
 else
-# Both configurations and the own checks on the ECO's layout, side by side:
-# the frozen design must give SIGNOFF OPEN on the rows of its open items
-# alone, and the ECO SIGNOFF PASS. The own checks all run, whatever the
-# verdicts, and the target fails if any of them failed.
 signoff: final $(NETLIST) $(ECO_SRC)/design.json
 	@mkdir -p $(LOGS)
 	rm -f $(LOGS)/9_2_failed
 	( failed=""; \
 	  for check in $(OWN_CHECKS); do \
-	    $(MAKE) --no-print-directory $$check > $(LOGS)/9_2_$$check.log 2>&1 || failed="$$failed $$check"; \
+	    $(MAKE) --no-print-directory $$check NUM_THREADS=$(OWN_CHECK_THREADS) > $(LOGS)/9_2_$$check.log 2>&1 \
+	      || failed="$$failed $$check"; \
 	  done; \
 	  echo "$${failed:- none}" > $(LOGS)/9_2_failed ) & \
-	$(FROZEN_SIGNOFF) > $(LOGS)/9_1_signoff_frozen.log 2>&1 & \
 	signoff run signoff/$(DESIGN_NAME)_$(ECO).toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$(DESIGN_NAME)_$(ECO) \
 	  > $(LOGS)/9_1_signoff.log 2>&1; \
 	wait; \
-	frozen=$$(tail -n 1 $(LOGS)/9_1_signoff_frozen.log); \
 	last=$$(tail -n 1 $(LOGS)/9_1_signoff.log); \
 	failed=$$(cat $(LOGS)/9_2_failed 2>/dev/null || echo "unknown: no list"); \
-	echo "sign-off of the frozen design: $$frozen (log in $(LOGS)/9_1_signoff_frozen.log)"; \
-	echo "sign-off of the ECO: $$last (log in $(LOGS)/9_1_signoff.log)"; \
+	echo "sign-off of $(DESIGN_NAME)_$(ECO): $$last (log in $(LOGS)/9_1_signoff.log)"; \
 	echo "own checks that failed: $$failed (logs in $(LOGS)/9_2_*.log)"; \
-	case "$$frozen" in "SIGNOFF OPEN"*) ;; *) exit 1 ;; esac; \
 	case "$$last" in "SIGNOFF PASS"*) ;; *) exit 1 ;; esac; \
 	[ "$$failed" = "none" ]
 endif
+
+# The earlier releases' configurations on the same build, one after the
+# other: each must give SIGNOFF OPEN on its own rows of signoff/pending.
+EARLIER_RELEASES := $(DESIGN_NAME) $(DESIGN_NAME)_register_reset
+.PHONY: signoff_earlier
+signoff_earlier:
+	@mkdir -p build/logs
+	$(MAKE) --no-print-directory ECO=register_reset eco_src
+	for name in $(EARLIER_RELEASES); do \
+	  signoff run signoff/$$name.toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$$name > build/logs/9_3_signoff_$$name.log 2>&1; \
+	  last=$$(tail -n 1 build/logs/9_3_signoff_$$name.log); \
+	  echo "sign-off of $$name: $$last (log in build/logs/9_3_signoff_$$name.log)"; \
+	  case "$$last" in "SIGNOFF OPEN"*) ;; *) exit 1 ;; esac; \
+	done
 
 FORCE:
 
