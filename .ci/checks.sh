@@ -29,18 +29,22 @@ step model python3 -m pytest -q -p no:cacheprovider model
 # The routed-design gate on small reports that must fail it
 step gate-test make route_check_test
 
-# Function on the RTL. The frozen design's bench fails the run of register
-# accesses across a short core release, which tb/pending lists; coverage and
-# mutants are judged on the patched RTL of release 1.2.
-step function-frozen signoff run signoff/aoa.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-frozen
-step sources make eco_src
-step function signoff run signoff/aoa_register_reset.toml --only lock,design,bench,coverage,mutants -j "$threads" \
+# Function on the RTL. Releases 1.1 and 1.2 fail the bench runs that their
+# rows of signoff/pending list; coverage and mutants are judged on release
+# 1.3, whose RTL is release 1.2's and whose bench applies the resets at
+# release 1.3's minimum lengths.
+step function-1.1 signoff run signoff/aoa.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-frozen
+step sources bash -c 'make eco_src ECO=register_reset && make eco_src'
+step function-1.2 signoff run signoff/aoa_register_reset.toml --only lock,design,bench -j "$threads" \
+  --out build/signoff/ci-function-1.2
+step function signoff run signoff/aoa_spare_cells.toml --only lock,design,bench,coverage,mutants -j "$threads" \
   --out build/signoff/ci-function
 
 # The bench's runs again in four states, with the block's assertions, on the patched RTL
 step four-state make four_state_bench
 
-# Flow at full size: the frozen design's stages, its final database, then the ECO on it
+# Flow at full size: the frozen design's stages and final database, then
+# release 1.2's ECO on it and release 1.3's on that
 step flow make place NUM_THREADS="$threads"
 step early signoff run signoff/aoa.toml --early build/aoa/3_3_detail_place.def -j "$threads" --out build/signoff/ci-early
 step route make final scan_sim NUM_THREADS="$threads"

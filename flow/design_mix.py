@@ -177,6 +177,19 @@ def main():
                  f"(DFF*, with or without asynchronous set and reset), {kinds['latch']} latches (DHL*, DLL*), "
                  f"{kinds['clock gate']} clock gates (ICG*)")
 
+    # Spare flops wait off the clock trees and the chains, with the clock pin
+    # tied low, until a fix joins them. One whose clock is not tied counts as
+    # a flop of the design.
+    spares = []
+    for name in flops:
+        if not name.startswith("spare_"):
+            continue
+        driver = netlist.driver(netlist.instances[name][1].get("CLK"))
+        if driver is not None and netlist.instances[driver[0]][0].startswith("TIELO"):
+            spares.append(name)
+    flops = [name for name in flops if name not in spares]
+    lines.append(f"INFO  spare flops with the clock pin tied low, left out below: {len(spares)}")
+
     # Scan chains, traced from each scan input to its scan output
     on_chain = set()
     chain_errors = []

@@ -25,6 +25,7 @@ GROUPS = [
     ("u_rif", "#00e5a0"),
     ("resets", "#000000"),
     ("clock tree", "#7f7f7f"),
+    ("spare cells", "#ff0000"),
     ("other", "#c7c7c7"),
 ]
 RESETS = {"u_rst_tree", "u_core_rst_sync", "u_reg_rst_sync"}
@@ -73,6 +74,9 @@ def attribute(netlist, macros):
         if macros[master].kind != "CORE" and not macros[master].kind.startswith("CORE TIE"):
             continue
         logic.append(name)
+        if name.startswith("spare_"):
+            label[name] = "spare cells"
+            continue
         unit = unit_of(name)
         if unit:
             label[name] = unit
@@ -152,10 +156,15 @@ def main():
     sram_layer = layout.layer(100, 0)
     die_layer = layout.layer(101, 0)
     text_layer = layout.layer(102, 0)
+    # A spare cell is drawn 3 um larger all round, or it would not show
+    spare_margin = round(3 * units)
     for name, group in label.items():
         master, x, y, _ = placed[name]
         macro = macros[master]
-        top.shapes(layers[group]).insert(db.Box(x, y, x + round(macro.width * units), y + round(macro.height * units)))
+        box = db.Box(x, y, x + round(macro.width * units), y + round(macro.height * units))
+        if group == "spare cells":
+            box = box.enlarged(spare_margin, spare_margin)
+        top.shapes(layers[group]).insert(box)
     banks = Counter()
     for name, (master, x, y, _) in placed.items():
         if macros[master].kind != "BLOCK":
