@@ -1,6 +1,18 @@
 // Self-checking top-level testbench of the angle-of-arrival estimator
 // Clock and reset delays come from plusargs
 /* verilator lint_off ZERODLY */
+
+// Minimum reset lengths of the interface
+`ifndef RST_N_MIN_CLK
+`define RST_N_MIN_CLK 16
+`endif
+`ifndef RST_N_MIN_REG_CLK
+`define RST_N_MIN_REG_CLK 0
+`endif
+`ifndef REG_RST_N_MIN_REG_CLK
+`define REG_RST_N_MIN_REG_CLK 8
+`endif
+
 module aoa_tb;
 
   timeprecision 1ps;
@@ -11,6 +23,17 @@ module aoa_tb;
   localparam real REG_PERIOD_NS = 5.0;
   localparam real REG_PHASE_NS = 1.2679;
   localparam int MAX_ERRORS = 20;
+
+  // Minimum low times of rst_n, in clk and in reg_clk cycles, and of reg_rst_n
+  localparam real RST_N_MIN_CLK = `RST_N_MIN_CLK;
+  localparam real RST_N_MIN_REG_CLK = `RST_N_MIN_REG_CLK;
+  localparam real REG_RST_N_MIN_REG_CLK = `REG_RST_N_MIN_REG_CLK;
+
+  // A core reset minimum in reg_clk cycles comes with stricter rules for
+  // both resets together: every register of the core holds its reset value
+  // afterwards, and no abandoned write takes effect. A write abandoned by
+  // reg_rst_n alone is settled by the time the register port leaves reset.
+  localparam bit STRICT_RESET_RULES = RST_N_MIN_REG_CLK > 0.0;
 
   // The interface's reaction delays, plus the cycle in which the output
   // register itself clears
@@ -1169,6 +1192,16 @@ module aoa_tb;
     wait_reg_cycles(6);
   endtask
 
+  // Core reset minimum in clk cycles, and a length raised to it
+  function automatic real core_reset_min();
+    real reg_bound = RST_N_MIN_REG_CLK * REG_PERIOD_NS / period_ns;
+    return reg_bound > RST_N_MIN_CLK ? reg_bound : RST_N_MIN_CLK;
+  endfunction
+
+  function automatic real core_reset_at_least(real cycles);
+    return cycles > core_reset_min() ? cycles : core_reset_min();
+  endfunction
+
   task automatic pulse_core_reset(real low_cycles);
     set_core_reset(1'b0);
     #(low_cycles * period_ns * ns_unit);
@@ -1613,7 +1646,7 @@ module aoa_tb;
     host_access access;
     bit core = kind != RESET_REG;
     bit port = kind == RESET_REG || kind == RESET_BOTH;
-    real core_low = kind == RESET_CORE_LONG ? 48.0 : 16.0;
+    real core_low = kind == RESET_CORE_LONG ? core_reset_at_least(48.0) : core_reset_min();
     real planned;
     real start;
     real fall;
@@ -1643,7 +1676,7 @@ module aoa_tb;
         #((planned + offset_ns - now_ns()) * ns_unit);
         fork
           if (core) pulse_core_reset(core_low);
-          if (port) pulse_reg_reset(8.0);
+          if (port) pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
         join
       end
     join
@@ -1660,7 +1693,7 @@ module aoa_tb;
     core_entry = fall + CORE_ENTRY_CYCLES * period_ns;
     core_leave = core_rise_time + CORE_ENTRY_CYCLES * period_ns;
     late_limit = core_entry + LATE_ACK_CYCLES * REG_PERIOD_NS;
-    settle = port ? fall + (8.0 + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS : fall;
+    settle = port ? fall + (REG_RST_N_MIN_REG_CLK + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS : fall;
     if (core && settle < core_leave + WINDOW_AFTER_ENTRY * REG_PERIOD_NS)
       settle = core_leave + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
     while (now_ns() < settle) @(posedge reg_clk);
@@ -1706,7 +1739,8 @@ module aoa_tb;
         if (write && !access.acked) allowed.push_back(new_value);
       end else begin
         allowed.push_back(CONFIG_RESET);
-        if (write && !access.acked && start >= fall - WINDOW_BEFORE_FALL * REG_PERIOD_NS) allowed.push_back(new_value);
+        if (!STRICT_RESET_RULES && write && !access.acked && start >= fall - WINDOW_BEFORE_FALL * REG_PERIOD_NS)
+          allowed.push_back(new_value);
       end
     end
 
@@ -1715,6 +1749,15 @@ module aoa_tb;
     foreach (allowed[n]) if (value === allowed[n]) found = 1'b1;
     if (!found)
       fail($sformatf("%s: CONFIG reads %h afterwards, expected one of %p", label, value, allowed));
+
+    // An abandoned write has settled once the register port is out of reset
+    if (STRICT_RESET_RULES && kind == RESET_REG && write && !access.acked) begin
+      bit [31:0] again;
+      wait_reg_cycles(10);
+      reg_read(REG_CONFIG, again);
+      if (again !== value)
+        fail($sformatf("%s: CONFIG reads %h after the register port left reset and %h later", label, value, again));
+    end
     sweep_cases[kind]++;
     if (!port && late) sweep_late[kind]++;
     if (!access.acked) sweep_abandoned[kind]++;
@@ -1777,7 +1820,7 @@ module aoa_tb;
         set_core_reset(1'b1);
         #(SHORT_RELEASE_CYCLES[n] * period_ns * ns_unit);
         set_core_reset(1'b0);
-        #(24.0 * period_ns * ns_unit);
+        #(core_reset_at_least(24.0) * period_ns * ns_unit);
         set_core_reset(1'b1);
         reg_wait(access);
 
@@ -2073,7 +2116,7 @@ module aoa_tb;
       if (k > 0) #(release_cycles * period_ns * ns_unit);
       set_core_reset(1'b0);
       case_fall[k] = core_fall_time;
-      #(PAIR_RESET_CYCLES * period_ns * ns_unit);
+      #(core_reset_at_least(PAIR_RESET_CYCLES) * period_ns * ns_unit);
       set_core_reset(1'b1);
       case_rise[k] = core_rise_time;
     end
@@ -2084,7 +2127,7 @@ module aoa_tb;
     phases = ack_phases(ack_time);
     label = $sformatf("back-to-back reads: read of ID taken from %0.3f to %0.3f ns behind one that moved at %0.3f ns, rst_n falling %0.3f ns after that edge for %0.0f clk cycles",
                       move_time + REG_PERIOD_NS, move_time + real'(TAKE_LIMIT_CYCLES) * REG_PERIOD_NS, move_time,
-                      delay_ns, PAIR_RESET_CYCLES);
+                      delay_ns, core_reset_at_least(PAIR_RESET_CYCLES));
     if (resets == 2)
       label = {label, $sformatf(", high for %0.1f clk cycles from %0.3f ns and low again from %0.3f ns",
                                 release_cycles, case_rise[0], case_fall[1])};
@@ -2150,7 +2193,8 @@ module aoa_tb;
   // The write waits through a core reset, and both resets fall together at
   // their minimum lengths after a release. Afterwards CONFIG holds the reset
   // value or the written one, whether the write was acknowledged before the
-  // register port entered reset or abandoned.
+  // register port entered reset or abandoned. Under the strict rules it
+  // holds the reset value.
   task automatic write_across_both_resets(int length_cycles, int phase);
     bit [31:0] old_value = sweep_config();
     bit [31:0] new_value;
@@ -2184,8 +2228,8 @@ module aoa_tb;
     #(real'(length_cycles) * period_ns * ns_unit);
     fall = now_ns();
     fork
-      pulse_core_reset(16.0);
-      pulse_reg_reset(8.0);
+      pulse_core_reset(core_reset_min());
+      pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
     join
     reg_wait(access);
     ack_time = ack_rise_time;
@@ -2193,7 +2237,7 @@ module aoa_tb;
     first_leave = release_time + CORE_ENTRY_CYCLES * period_ns;
     label = $sformatf("both resets during a waited write: write of CONFIG (%h) starting at %0.3f ns in a core reset, rst_n high for %0d clk cycles from %0.3f ns (phase %0d), both resets falling at %0.3f ns",
                       new_value, access.request_time + 0.5 * REG_PERIOD_NS, length_cycles, release_time, phase, fall);
-    settle = fall + (8.0 + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS;
+    settle = fall + (REG_RST_N_MIN_REG_CLK + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS;
     if (settle < core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS)
       settle = core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
     while (now_ns() < settle) @(posedge reg_clk);
@@ -2211,10 +2255,11 @@ module aoa_tb;
                           ack_time, fall + REG_ENTRY_CYCLES * REG_PERIOD_NS);
     else if (!check.acked)
       problem = "the read of CONFIG after both resets was not acknowledged";
-    else if (check.rdata !== CONFIG_RESET && check.rdata !== new_value)
-      problem = $sformatf("%s, CONFIG then reads %h, expected the reset value %h or the written %h (it held %h before)",
+    else if (check.rdata !== CONFIG_RESET && (STRICT_RESET_RULES || check.rdata !== new_value))
+      problem = $sformatf("%s, CONFIG then reads %h, expected the reset value %h%s (it held %h before)",
                           access.acked ? $sformatf("acknowledged at %0.3f ns", ack_time) : "abandoned",
-                          check.rdata, CONFIG_RESET, new_value, old_value);
+                          check.rdata, CONFIG_RESET,
+                          STRICT_RESET_RULES ? "" : $sformatf(" or the written %h", new_value), old_value);
 
     both_cases++;
     if (access.acked) both_acked++;
@@ -2384,8 +2429,8 @@ module aoa_tb;
     @(posedge clk);
     #(0.41 * period_ns * ns_unit);
     fork
-      pulse_core_reset(16.0);
-      pulse_reg_reset(8.0);
+      pulse_core_reset(core_reset_min());
+      pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
       begin
         wait_core_in_reset();
         $asserton;
@@ -2409,7 +2454,7 @@ module aoa_tb;
     for (int k = 0; k < 4; k++) send_ue(make_config(k[0], 0, 7, 0, 3, 2), 8'h70 + 8'(k), 2, 2048, 0);
     wait_cycles(rng_test.range(300, 900));
     fork
-      pulse_core_reset(16.0);
+      pulse_core_reset(core_reset_min());
       begin
         // A request that starts while the core is in reset waits for it
         wait_core_in_reset();
@@ -2435,7 +2480,7 @@ module aoa_tb;
     wait_cycles(50);
     #(0.77 * period_ns * ns_unit);
     fork
-      pulse_core_reset(16.0);
+      pulse_core_reset(core_reset_min());
       begin
         @(posedge rst_n);
         reg_check(REG_CONFIG);
@@ -2450,7 +2495,7 @@ module aoa_tb;
     access.expect_ack = 1'b0;
     @(host_started);
     wait_reg_cycles(1);
-    pulse_reg_reset(8.0);
+    pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
     reg_wait(access);
     reg_read(REG_MFD_DATA2, value);
     if (value !== 32'h1234_5678 && value !== mfd_staging[2]) fail($sformatf("MFD_DATA2 reads %h", value));
@@ -2465,8 +2510,8 @@ module aoa_tb;
     access.expect_ack = 1'b0;
     @(host_started);
     fork
-      pulse_core_reset(16.0);
-      pulse_reg_reset(8.0);
+      pulse_core_reset(core_reset_min());
+      pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
     join
     reg_wait(access);
     reg_check(REG_ID);
@@ -2594,7 +2639,7 @@ module aoa_tb;
     note($sformatf("directed case %s: %0d beats, %0d results", name, case_counts[0], case_counts[3]));
 
     #(0.5 * period_ns * ns_unit);
-    pulse_core_reset(20.0);
+    pulse_core_reset(core_reset_at_least(20.0));
     wait_cycles(10);
     dsp_file_mode = case_counts[4] > 0;
 
