@@ -62,8 +62,7 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=capon_deadlock +seed=1",
-      "+test=norm_stall +seed=1",
-      "+test=res_backpressure +seed=1",
+      "+test=backpressure_norm_stall +seed=1",
       "+test=minus2048 +seed=1",
       "+test=framing +seed=1",
       "+test=registers +seed=1",

@@ -1311,6 +1311,15 @@ module aoa_tb;
     check_all_registers();
   endtask
 
+  // Result backpressure first, then the normalizer stalls with the random
+  // sequences restarted from the seed, as in a run of its own. The stall
+  // test sets every agent setting that it relies on.
+  task automatic test_backpressure_norm_stall();
+    test_res_backpressure();
+    seed_generators();
+    test_norm_stall();
+  endtask
+
   // x0 = 2047 + 56j and x1 = j x0 round the imaginary part of R[0][1] to
   // -2048, which must clamp to -2047
   task automatic test_minus2048();
@@ -2679,6 +2688,14 @@ module aoa_tb;
 
   // Main sequence
   bit setup_done = 1'b0;
+
+  function automatic void seed_generators();
+    rng_test = new(64'(seed) * 64'd5 + 64'd1);
+    rng_srs = new(64'(seed) * 64'd5 + 64'd2);
+    rng_dsp = new(64'(seed) * 64'd5 + 64'd3);
+    rng_res = new(64'(seed) * 64'd5 + 64'd4);
+    rng_host = new(64'(seed) * 64'd5 + 64'd5);
+  endfunction
   real watchdog_ns = 0.0;
 
   initial begin : main
@@ -2686,11 +2703,7 @@ module aoa_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.7092;
     ns_unit = 1ns;
-    rng_test = new(64'(seed) * 64'd5 + 64'd1);
-    rng_srs = new(64'(seed) * 64'd5 + 64'd2);
-    rng_dsp = new(64'(seed) * 64'd5 + 64'd3);
-    rng_res = new(64'(seed) * 64'd5 + 64'd4);
-    rng_host = new(64'(seed) * 64'd5 + 64'd5);
+    seed_generators();
     foreach (mfd_staging[n]) mfd_staging[n] = '0;
     reset_register_shadows(0.0, 0.0);
     $display("aoa_tb: test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
@@ -2708,6 +2721,7 @@ module aoa_tb;
       "workload": watchdog_ns = 900000.0;
       "saturate": watchdog_ns = 400000.0;
       "resets": watchdog_ns = 300000.0;
+      "backpressure_norm_stall": watchdog_ns = 400000.0;
       default: watchdog_ns = 200000.0;
     endcase
 
@@ -2719,6 +2733,7 @@ module aoa_tb;
       "capon_deadlock": test_capon_deadlock();
       "norm_stall": test_norm_stall();
       "res_backpressure": test_res_backpressure();
+      "backpressure_norm_stall": test_backpressure_norm_stall();
       "minus2048": test_minus2048();
       "framing": test_framing();
       "registers": test_registers();
