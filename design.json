@@ -68,6 +68,7 @@
       "+test=registers +seed=1",
       "+test=resets +seed=1",
       "+test=release_sweep +seed=1",
+      "+test=reset_start +seed=1",
       "+test=basic_bounds +seed=1",
       "+test=saturate +seed=1",
       "+test=cases +seed=1"

@@ -189,6 +189,7 @@ module aoa_tb;
   bit core_checks = 1'b0;
   bit reg_checks = 1'b0;
   bit random_drive = 1'b0;
+  bit drop_request_at_reset = 1'b0;
 
   // The resets are driven only through these, so that the history is
   // current before any process sees the new level
@@ -206,6 +207,7 @@ module aoa_tb;
     if (!level) begin
       reg_fall_time = now_ns();
       reg_fall_count++;
+      if (drop_request_at_reset) reg_req = 1'b0;
     end
     reg_rst_n = level;
   endfunction
@@ -840,7 +842,11 @@ module aoa_tb;
         fail("reg_ack high while the register port is in reset");
       if (reg_ack === 1'b1) begin
         if (ack_previous) fail("reg_ack high for two cycles");
-        if (reg_req !== 1'b1) fail("reg_ack without a request");
+        // A host that drops its request as reg_rst_n falls can still see
+        // the acknowledge in the reaction delay
+        if (reg_req !== 1'b1 && !(drop_request_at_reset && reg_rst_n === 1'b0 &&
+                                  t <= reg_fall_time + REG_REACTION_CYCLES * REG_PERIOD_NS))
+          fail("reg_ack without a request");
         if (reg_we === 1'b1 && reg_rdata !== '0) fail($sformatf("reg_rdata %h with the acknowledgement of a write", reg_rdata));
         if (reg_we === 1'b0 && $isunknown(reg_rdata)) fail("unknown reg_rdata");
       end
@@ -917,8 +923,10 @@ module aoa_tb;
           access.rdata = reg_rdata;
           break;
         end
-        // Abandoned when the register port is in reset, given up after 2000 cycles
-        if (reg_rst_n === 1'b0 && now_ns() > reg_fall_time + REG_REACTION_CYCLES * REG_PERIOD_NS) break;
+        // Abandoned when the register port is in reset, unless held through
+        // it, and given up after 2000 cycles
+        if (!access.hold && reg_rst_n === 1'b0 && now_ns() > reg_fall_time + REG_REACTION_CYCLES * REG_PERIOD_NS)
+          break;
         if (cycles == 2000) break;
       end
       access.done_time = now_ns();
@@ -2410,6 +2418,168 @@ module aoa_tb;
              commit_cases, commit_early_acks, commit_failed);
   endtask
 
+  // Both resets at their minimum lengths while a write of CONFIG is up at
+  // the core side, in one of two ways. Either the register port takes the
+  // write as rst_n falls, before it has seen the core in reset, so that the
+  // core first sees the request in its reset, or the write waits through a
+  // long core reset and rst_n falls again around the edge at which the port
+  // takes it after a release. reg_rst_n falls within one reg_clk cycle of
+  // the last fall of rst_n, and the host drops reg_req with it. Afterwards
+  // every register must hold its reset value and the next write and read of
+  // CONFIG must work.
+  localparam int START_TAKE_STEPS = 7;
+  localparam int START_PHASES = 7;
+  localparam int START_RELEASE_FIRST_CYCLES = 10;
+  localparam int START_RELEASES = 18;
+  localparam real START_PORT_DELAYS [3] = '{-0.5, 0.25, 0.9};
+
+  int start_cases = 0;
+  int start_failed = 0;
+  int start_acked = 0;
+
+  // Reads of CONFIG, or of every register, after both resets, then a write
+  // and a read of CONFIG
+  task automatic check_start_case(string label, host_access access, bit all_registers);
+    bit [7:0] registers [13] = '{REG_CONFIG, REG_ID, REG_STATUS, REG_ERRORS, REG_RESULTS, REG_MFD_ADDR,
+                                 REG_MFD_DATA0, REG_MFD_DATA1, REG_MFD_DATA2, REG_MFD_DATA3, 8'h05, 8'h0E, 8'hFF};
+    host_access reads [13];
+    host_access write;
+    host_access read_back;
+    bit [31:0] expected;
+    bit [31:0] value;
+    real settle;
+    string problem;
+
+    settle = reg_fall_time + (REG_RST_N_MIN_REG_CLK + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS;
+    if (settle < core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS)
+      settle = core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
+    while (!access.done || now_ns() < settle) @(posedge reg_clk);
+
+    // Reset values
+    problem = "";
+    foreach (registers[k]) if (k == 0 || all_registers) reads[k] = reg_post(1'b0, registers[k], 32'h0, 1'b0);
+    reg_wait(all_registers ? reads[12] : reads[0]);
+    foreach (registers[k]) begin
+      if (reads[k] == null) continue;
+      expected = registers[k] == REG_ID ? ID_VALUE : registers[k] == REG_CONFIG ? CONFIG_RESET : 32'h0;
+      if (!reads[k].acked && problem == "")
+        problem = $sformatf("the read of register %02h afterwards was not acknowledged", registers[k]);
+      else if (reads[k].rdata !== expected && problem == "")
+        problem = $sformatf("register %02h then reads %h, expected %h", registers[k], reads[k].rdata, expected);
+    end
+
+    // The next accesses
+    do value = sweep_config(); while (value == access.wdata);
+    write = reg_post(1'b1, REG_CONFIG, value, 1'b0);
+    read_back = reg_post(1'b0, REG_CONFIG, 32'h0, 1'b0);
+    reg_wait(read_back);
+    if (problem == "" && (!write.acked || !read_back.acked || read_back.rdata !== value))
+      problem = $sformatf("the next write of CONFIG (%h) %s, and the read after it %s with %h",
+                          value, write.acked ? "was acknowledged" : "was not acknowledged",
+                          read_back.acked ? "was acknowledged" : "was not acknowledged", read_back.rdata);
+
+    start_cases++;
+    if (access.acked) start_acked++;
+    if (problem != "") begin
+      start_failed++;
+      fail($sformatf("%s: %s", label, problem));
+    end
+    config_register = read_back.acked ? read_back.rdata : CONFIG_RESET;
+    config_uncertain = !read_back.acked;
+    wait_reg_cycles(2);
+  endtask
+
+  // rst_n falls (step + 0.5) clk cycles before the edge at which the port
+  // takes the write, or after it for a negative step, and reg_rst_n falls
+  // halfway from that edge to one reg_clk cycle after rst_n
+  task automatic start_at_core_fall(int step);
+    bit [31:0] new_value = sweep_config();
+    host_access access;
+    real take;
+    real fall;
+    real port_fall;
+    string label;
+
+    @(posedge reg_clk);
+    take = now_ns() + 4.0 * REG_PERIOD_NS;
+    fall = take - (real'(step) + 0.5) * period_ns;
+    port_fall = 0.5 * (take + fall + REG_PERIOD_NS);
+    fork
+      begin
+        wait_reg_cycles(3);
+        access = reg_post(1'b1, REG_CONFIG, new_value, 1'b0);
+        access.expect_ack = 1'b0;
+      end
+      begin
+        #((fall - now_ns()) * ns_unit);
+        pulse_core_reset(core_reset_min());
+      end
+      begin
+        #((port_fall - now_ns()) * ns_unit);
+        pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
+      end
+    join
+    label = $sformatf("reset start: write of CONFIG (%h) taken at %0.3f ns, rst_n falling at %0.3f ns for %0.1f clk cycles, reg_rst_n at %0.3f ns for %0.0f reg_clk cycles",
+                      new_value, take, fall, core_reset_min(), port_fall, REG_RST_N_MIN_REG_CLK);
+    if (access.request_time + 0.5 * REG_PERIOD_NS < take - 0.001 || access.request_time + 0.5 * REG_PERIOD_NS > take + 0.001)
+      fail($sformatf("bench: %s, presented at %0.3f ns", label, access.request_time));
+    check_start_case(label, access, 1'b1);
+  endtask
+
+  // The write waits through a long core reset, rst_n is released for
+  // length_cycles from phase clk cycles after a reg_clk edge, and both
+  // resets fall, reg_rst_n port_delay reg_clk cycles after rst_n
+  task automatic start_after_release(int phase, int length_cycles, real port_delay);
+    bit [31:0] new_value = sweep_config();
+    host_access access;
+    real release_time;
+    string label;
+
+    set_core_reset(1'b0);
+    while (now_ns() < core_fall_time + CORE_ENTRY_CYCLES * period_ns + (WINDOW_AFTER_ENTRY + 1.0) * REG_PERIOD_NS)
+      @(posedge reg_clk);
+    access = reg_post(1'b1, REG_CONFIG, new_value, 1'b0);
+    access.expect_ack = 1'b0;
+    @(host_started);
+    wait_reg_cycles(4);
+
+    @(posedge reg_clk);
+    #(real'(phase) * period_ns * ns_unit);
+    release_time = now_ns();
+    set_core_reset(1'b1);
+    #(real'(length_cycles) * period_ns * ns_unit);
+    fork
+      begin
+        if (port_delay < 0.0) #(-port_delay * REG_PERIOD_NS * ns_unit);
+        pulse_core_reset(core_reset_min());
+      end
+      begin
+        if (port_delay > 0.0) #(port_delay * REG_PERIOD_NS * ns_unit);
+        pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
+      end
+    join
+    label = $sformatf("reset start: write of CONFIG (%h) waiting in a core reset, rst_n high for %0d clk cycles from %0.3f ns (phase %0d), then low for %0.1f clk cycles from %0.3f ns, reg_rst_n low for %0.0f reg_clk cycles from %0.3f ns",
+                      new_value, length_cycles, release_time, phase, core_reset_min(), core_fall_time,
+                      REG_RST_N_MIN_REG_CLK, reg_fall_time);
+    check_start_case(label, access, phase == 0);
+  endtask
+
+  task automatic test_reset_start();
+    drop_request_at_reset = 1'b1;
+    error_limit = MAX_ERRORS + 2 * START_TAKE_STEPS + START_PHASES * START_RELEASES * $size(START_PORT_DELAYS);
+    for (int step = -START_TAKE_STEPS; step < START_TAKE_STEPS; step++) start_at_core_fall(step);
+    for (int phase = 0; phase < START_PHASES; phase++) begin
+      for (int length_index = 0; length_index < START_RELEASES; length_index++) begin
+        foreach (START_PORT_DELAYS[n])
+          start_after_release(phase, START_RELEASE_FIRST_CYCLES + length_index, START_PORT_DELAYS[n]);
+      end
+    end
+    $display("SUMMARY reset start: %0d cases with rst_n low for %0.1f clk cycles and reg_rst_n for %0.0f reg_clk cycles, %0d failed, %0d writes acknowledged",
+             start_cases, core_reset_min(), REG_RST_N_MIN_REG_CLK, start_failed, start_acked);
+    drop_request_at_reset = 1'b0;
+    check_all_registers();
+  endtask
+
   task automatic test_release_sweep();
     release_sweep();
     back_to_back_sweep();
@@ -2722,6 +2892,7 @@ module aoa_tb;
       "saturate": watchdog_ns = 400000.0;
       "resets": watchdog_ns = 300000.0;
       "backpressure_norm_stall": watchdog_ns = 400000.0;
+      "reset_start": watchdog_ns = 400000.0;
       default: watchdog_ns = 200000.0;
     endcase
 
@@ -2743,6 +2914,7 @@ module aoa_tb;
       "basic_bounds": test_basic_bounds();
       "cases": test_cases();
       "release_sweep": test_release_sweep();
+      "reset_start": test_reset_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
