@@ -2588,6 +2588,51 @@ module aoa_tb;
     check_all_registers();
   endtask
 
+  // The host keeps reg_req high through a reg_rst_n pulse that falls at the
+  // edge at which the register port takes the access. Once the port is out
+  // of reset the access counts as a new one and must be carried out
+  // normally, after the core has left reset if it is held in reset.
+  localparam real HELD_CORE_RESET_CYCLES = 150.0;
+
+  task automatic held_through_port_reset(bit write, bit [7:0] address, bit [31:0] data, bit core_reset);
+    host_access access;
+    real port_rise = 0.0;
+    bit [31:0] value;
+    string label;
+
+    fork
+      if (core_reset) pulse_core_reset(core_reset_at_least(HELD_CORE_RESET_CYCLES));
+      begin
+        if (core_reset) wait_core_in_reset();
+        access = reg_post(write, address, data, 1'b0);
+        access.hold = 1'b1;
+        @(host_started);
+        wait_reg_cycles(1);
+        pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
+        port_rise = now_ns();
+        reg_wait(access);
+      end
+    join
+    label = $sformatf("%s of register %02h held through reg_rst_n from %0.3f ns%s", write ? "write" : "read", address,
+                      reg_fall_time, core_reset ? $sformatf(", the core in reset until %0.3f ns", core_rise_time) : "");
+
+    if (!access.acked) begin
+      fail($sformatf("%s: not acknowledged", label));
+    end else if (access.done_time <= port_rise) begin
+      fail($sformatf("%s: acknowledged at %0.3f ns, before the register port left reset", label, access.done_time));
+    end else if (core_reset && access.done_time <= core_rise_time) begin
+      fail($sformatf("%s: acknowledged at %0.3f ns, before the core left reset", label, access.done_time));
+    end else if (!write && access.rdata !== ID_VALUE) begin
+      fail($sformatf("%s: returns %h, expected %h", label, access.rdata, ID_VALUE));
+    end
+
+    if (write) begin
+      reg_read(address, value);
+      if (value !== data) fail($sformatf("%s: the register then reads %h, expected %h", label, value, data));
+      mfd_staging[int'(address) - int'(REG_MFD_DATA0)] = value;
+    end
+  endtask
+
   task automatic test_resets();
     bit [31:0] value;
     ue_config_t cfg;
@@ -2680,6 +2725,13 @@ module aoa_tb;
     if (value !== 32'h1234_5678 && value !== mfd_staging[2]) fail($sformatf("MFD_DATA2 reads %h", value));
     mfd_staging[2] = value;
     wait_idle(200000);
+    check_all_registers();
+
+    // Requests held through reg_rst_n, with the core running and in reset
+    held_through_port_reset(1'b0, REG_ID, 32'h0, 1'b0);
+    held_through_port_reset(1'b1, REG_MFD_DATA1, 32'h5A5A_0F0F, 1'b0);
+    held_through_port_reset(1'b0, REG_ID, 32'h0, 1'b1);
+    held_through_port_reset(1'b1, REG_MFD_DATA1, 32'hC3C3_1234, 1'b1);
     check_all_registers();
 
     // Both together in traffic
