@@ -2580,9 +2580,107 @@ module aoa_tb;
     check_all_registers();
   endtask
 
+  // A read of ID whose request starts (step + 0.5) clk cycles after the
+  // core has entered reset, before the register port sees the reset, so it
+  // reaches the core in its reset without the mark of an access that
+  // waited. rst_n is then released for length_cycles and falls again for
+  // 48 cycles. The start lies in the window of the first reset, but the
+  // access is new to the core, so it must return ID: from the release
+  // within the late limit of the second reset, or after the second reset.
+  localparam int TAKEN_STEPS = 7;
+  localparam real TAKEN_FIRST_RESET_CYCLES = 20.0;
+
+  int taken_cases = 0;
+  int taken_failed = 0;
+  int taken_early_acks = 0;
+
+  task automatic read_taken_in_reset(int step, real length_cycles);
+    host_access access;
+    real take;
+    real fall;
+    real release_time;
+    real first_leave;
+    real second_entry;
+    real second_leave;
+    real late_limit;
+    real ack_time;
+    bit early;
+    string label;
+    string timing;
+    string problem;
+
+    @(posedge reg_clk);
+    take = now_ns() + 4.0 * REG_PERIOD_NS;
+    fall = take - (CORE_ENTRY_CYCLES + real'(step) + 0.5) * period_ns;
+    fork
+      begin
+        wait_reg_cycles(3);
+        access = reg_post(1'b0, REG_ID, 32'h0, 1'b0);
+        access.expect_ack = 1'b0;
+      end
+      begin
+        #((fall - now_ns()) * ns_unit);
+        set_core_reset(1'b0);
+        #(core_reset_at_least(TAKEN_FIRST_RESET_CYCLES) * period_ns * ns_unit);
+        release_time = now_ns();
+        set_core_reset(1'b1);
+        #(length_cycles * period_ns * ns_unit);
+        set_core_reset(1'b0);
+        #(SECOND_RESET_CYCLES * period_ns * ns_unit);
+        set_core_reset(1'b1);
+      end
+    join
+    reg_wait(access);
+    ack_time = ack_rise_time;
+
+    first_leave = release_time + CORE_ENTRY_CYCLES * period_ns;
+    second_entry = core_fall_time + CORE_ENTRY_CYCLES * period_ns;
+    second_leave = core_rise_time + CORE_ENTRY_CYCLES * period_ns;
+    late_limit = second_entry + LATE_ACK_CYCLES * REG_PERIOD_NS;
+    early = access.acked && ack_time <= late_limit;
+    label = $sformatf("read taken in a reset: read of ID starting at %0.3f ns, rst_n falling at %0.3f ns, high for %0.1f clk cycles from %0.3f ns and low again for %0.0f cycles",
+                      take, fall, length_cycles, release_time, SECOND_RESET_CYCLES);
+    timing = $sformatf("acknowledged at %0.3f ns, the core in the second reset from %0.3f to %0.3f ns",
+                       ack_time, second_entry, second_leave);
+    if (access.request_time + 0.5 * REG_PERIOD_NS < take - 0.001 || access.request_time + 0.5 * REG_PERIOD_NS > take + 0.001)
+      fail($sformatf("bench: %s, presented at %0.3f ns", label, access.request_time));
+    while (now_ns() < second_leave + WINDOW_AFTER_ENTRY * REG_PERIOD_NS) @(posedge reg_clk);
+
+    problem = "";
+    if (!access.acked)
+      problem = "not acknowledged";
+    else if (ack_time <= first_leave)
+      problem = $sformatf("%s, before the core left the first reset at %0.3f ns", timing, first_leave);
+    else if (!early && ack_time <= second_leave)
+      problem = $sformatf("%s, later than %0.3f ns for an acknowledge from before it", timing, late_limit);
+    else if (access.rdata !== ID_VALUE)
+      problem = $sformatf("returns %h, expected %h (%s)", access.rdata, ID_VALUE, timing);
+
+    taken_cases++;
+    if (early) taken_early_acks++;
+    if (problem != "") begin
+      taken_failed++;
+      fail($sformatf("%s: %s", label, problem));
+    end
+    wait_reg_cycles(2);
+  endtask
+
+  // Every release length of the release sweep, from 7 start steps that
+  // cover one reg_clk period
+  task automatic taken_in_reset_sweep();
+    error_limit += TAKEN_STEPS * RELEASE_LENGTHS;
+    for (int step = 0; step < TAKEN_STEPS; step++) begin
+      for (int length_index = 0; length_index < RELEASE_LENGTHS; length_index++)
+        read_taken_in_reset(step, RELEASE_FIRST_CYCLES + real'(length_index));
+    end
+    $display("SUMMARY reads taken in a reset: %0d cases, %0d acknowledged in time to come from the release, %0d failed",
+             taken_cases, taken_early_acks, taken_failed);
+  endtask
+
   task automatic test_release_sweep();
     release_sweep();
     back_to_back_sweep();
+    taken_in_reset_sweep();
     both_resets_sweep();
     commit_sweep();
     check_all_registers();
