@@ -2426,7 +2426,9 @@ module aoa_tb;
   // takes it after a release. reg_rst_n falls within one reg_clk cycle of
   // the last fall of rst_n, and the host drops reg_req with it. Afterwards
   // every register must hold its reset value and the next write and read of
-  // CONFIG must work.
+  // CONFIG must work. The run holds every minimum length to these checks, so
+  // at a core minimum of 16 clk cycles it shows the cases in which the core
+  // leaves reset while it still sees the abandoned write.
   localparam int START_TAKE_STEPS = 7;
   localparam int START_PHASES = 7;
   localparam int START_RELEASE_FIRST_CYCLES = 10;
