@@ -62,13 +62,13 @@
     "plusargs": [
       "+test=workload +seed=1",
       "+test=capon_deadlock +seed=1",
-      "+test=norm_stall +seed=1",
-      "+test=res_backpressure +seed=1",
+      "+test=backpressure_norm_stall +seed=1",
       "+test=minus2048 +seed=1",
       "+test=framing +seed=1",
       "+test=registers +seed=1",
       "+test=resets +seed=1",
       "+test=release_sweep +seed=1",
+      "+test=reset_start +seed=1",
       "+test=basic_bounds +seed=1",
       "+test=saturate +seed=1",
       "+test=cases +seed=1"

@@ -1,6 +1,18 @@
 // Self-checking top-level testbench of the angle-of-arrival estimator
 // Clock and reset delays come from plusargs
 /* verilator lint_off ZERODLY */
+
+// Minimum reset lengths of the interface
+`ifndef RST_N_MIN_CLK
+`define RST_N_MIN_CLK 16
+`endif
+`ifndef RST_N_MIN_REG_CLK
+`define RST_N_MIN_REG_CLK 0
+`endif
+`ifndef REG_RST_N_MIN_REG_CLK
+`define REG_RST_N_MIN_REG_CLK 8
+`endif
+
 module aoa_tb;
 
   timeprecision 1ps;
@@ -11,6 +23,17 @@ module aoa_tb;
   localparam real REG_PERIOD_NS = 5.0;
   localparam real REG_PHASE_NS = 1.2679;
   localparam int MAX_ERRORS = 20;
+
+  // Minimum low times of rst_n, in clk and in reg_clk cycles, and of reg_rst_n
+  localparam real RST_N_MIN_CLK = `RST_N_MIN_CLK;
+  localparam real RST_N_MIN_REG_CLK = `RST_N_MIN_REG_CLK;
+  localparam real REG_RST_N_MIN_REG_CLK = `REG_RST_N_MIN_REG_CLK;
+
+  // A core reset minimum in reg_clk cycles comes with stricter rules for
+  // both resets together: every register of the core holds its reset value
+  // afterwards, and no abandoned write takes effect. A write abandoned by
+  // reg_rst_n alone is settled by the time the register port leaves reset.
+  localparam bit STRICT_RESET_RULES = RST_N_MIN_REG_CLK > 0.0;
 
   // The interface's reaction delays, plus the cycle in which the output
   // register itself clears
@@ -166,6 +189,7 @@ module aoa_tb;
   bit core_checks = 1'b0;
   bit reg_checks = 1'b0;
   bit random_drive = 1'b0;
+  bit drop_request_at_reset = 1'b0;
 
   // The resets are driven only through these, so that the history is
   // current before any process sees the new level
@@ -183,6 +207,7 @@ module aoa_tb;
     if (!level) begin
       reg_fall_time = now_ns();
       reg_fall_count++;
+      if (drop_request_at_reset) reg_req = 1'b0;
     end
     reg_rst_n = level;
   endfunction
@@ -817,7 +842,11 @@ module aoa_tb;
         fail("reg_ack high while the register port is in reset");
       if (reg_ack === 1'b1) begin
         if (ack_previous) fail("reg_ack high for two cycles");
-        if (reg_req !== 1'b1) fail("reg_ack without a request");
+        // A host that drops its request as reg_rst_n falls can still see
+        // the acknowledge in the reaction delay
+        if (reg_req !== 1'b1 && !(drop_request_at_reset && reg_rst_n === 1'b0 &&
+                                  t <= reg_fall_time + REG_REACTION_CYCLES * REG_PERIOD_NS))
+          fail("reg_ack without a request");
         if (reg_we === 1'b1 && reg_rdata !== '0) fail($sformatf("reg_rdata %h with the acknowledgement of a write", reg_rdata));
         if (reg_we === 1'b0 && $isunknown(reg_rdata)) fail("unknown reg_rdata");
       end
@@ -894,8 +923,10 @@ module aoa_tb;
           access.rdata = reg_rdata;
           break;
         end
-        // Abandoned when the register port is in reset, given up after 2000 cycles
-        if (reg_rst_n === 1'b0 && now_ns() > reg_fall_time + REG_REACTION_CYCLES * REG_PERIOD_NS) break;
+        // Abandoned when the register port is in reset, unless held through
+        // it, and given up after 2000 cycles
+        if (!access.hold && reg_rst_n === 1'b0 && now_ns() > reg_fall_time + REG_REACTION_CYCLES * REG_PERIOD_NS)
+          break;
         if (cycles == 2000) break;
       end
       access.done_time = now_ns();
@@ -1169,6 +1200,16 @@ module aoa_tb;
     wait_reg_cycles(6);
   endtask
 
+  // Core reset minimum in clk cycles, and a length raised to it
+  function automatic real core_reset_min();
+    real reg_bound = RST_N_MIN_REG_CLK * REG_PERIOD_NS / period_ns;
+    return reg_bound > RST_N_MIN_CLK ? reg_bound : RST_N_MIN_CLK;
+  endfunction
+
+  function automatic real core_reset_at_least(real cycles);
+    return cycles > core_reset_min() ? cycles : core_reset_min();
+  endfunction
+
   task automatic pulse_core_reset(real low_cycles);
     set_core_reset(1'b0);
     #(low_cycles * period_ns * ns_unit);
@@ -1276,6 +1317,15 @@ module aoa_tb;
     wait_idle(300000);
     res_mode = 0;
     check_all_registers();
+  endtask
+
+  // Result backpressure first, then the normalizer stalls with the random
+  // sequences restarted from the seed, as in a run of its own. The stall
+  // test sets every agent setting that it relies on.
+  task automatic test_backpressure_norm_stall();
+    test_res_backpressure();
+    seed_generators();
+    test_norm_stall();
   endtask
 
   // x0 = 2047 + 56j and x1 = j x0 round the imaginary part of R[0][1] to
@@ -1613,7 +1663,7 @@ module aoa_tb;
     host_access access;
     bit core = kind != RESET_REG;
     bit port = kind == RESET_REG || kind == RESET_BOTH;
-    real core_low = kind == RESET_CORE_LONG ? 48.0 : 16.0;
+    real core_low = kind == RESET_CORE_LONG ? core_reset_at_least(48.0) : core_reset_min();
     real planned;
     real start;
     real fall;
@@ -1643,7 +1693,7 @@ module aoa_tb;
         #((planned + offset_ns - now_ns()) * ns_unit);
         fork
           if (core) pulse_core_reset(core_low);
-          if (port) pulse_reg_reset(8.0);
+          if (port) pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
         join
       end
     join
@@ -1660,7 +1710,7 @@ module aoa_tb;
     core_entry = fall + CORE_ENTRY_CYCLES * period_ns;
     core_leave = core_rise_time + CORE_ENTRY_CYCLES * period_ns;
     late_limit = core_entry + LATE_ACK_CYCLES * REG_PERIOD_NS;
-    settle = port ? fall + (8.0 + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS : fall;
+    settle = port ? fall + (REG_RST_N_MIN_REG_CLK + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS : fall;
     if (core && settle < core_leave + WINDOW_AFTER_ENTRY * REG_PERIOD_NS)
       settle = core_leave + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
     while (now_ns() < settle) @(posedge reg_clk);
@@ -1706,7 +1756,8 @@ module aoa_tb;
         if (write && !access.acked) allowed.push_back(new_value);
       end else begin
         allowed.push_back(CONFIG_RESET);
-        if (write && !access.acked && start >= fall - WINDOW_BEFORE_FALL * REG_PERIOD_NS) allowed.push_back(new_value);
+        if (!STRICT_RESET_RULES && write && !access.acked && start >= fall - WINDOW_BEFORE_FALL * REG_PERIOD_NS)
+          allowed.push_back(new_value);
       end
     end
 
@@ -1715,6 +1766,15 @@ module aoa_tb;
     foreach (allowed[n]) if (value === allowed[n]) found = 1'b1;
     if (!found)
       fail($sformatf("%s: CONFIG reads %h afterwards, expected one of %p", label, value, allowed));
+
+    // An abandoned write has settled once the register port is out of reset
+    if (STRICT_RESET_RULES && kind == RESET_REG && write && !access.acked) begin
+      bit [31:0] again;
+      wait_reg_cycles(10);
+      reg_read(REG_CONFIG, again);
+      if (again !== value)
+        fail($sformatf("%s: CONFIG reads %h after the register port left reset and %h later", label, value, again));
+    end
     sweep_cases[kind]++;
     if (!port && late) sweep_late[kind]++;
     if (!access.acked) sweep_abandoned[kind]++;
@@ -1777,7 +1837,7 @@ module aoa_tb;
         set_core_reset(1'b1);
         #(SHORT_RELEASE_CYCLES[n] * period_ns * ns_unit);
         set_core_reset(1'b0);
-        #(24.0 * period_ns * ns_unit);
+        #(core_reset_at_least(24.0) * period_ns * ns_unit);
         set_core_reset(1'b1);
         reg_wait(access);
 
@@ -2073,7 +2133,7 @@ module aoa_tb;
       if (k > 0) #(release_cycles * period_ns * ns_unit);
       set_core_reset(1'b0);
       case_fall[k] = core_fall_time;
-      #(PAIR_RESET_CYCLES * period_ns * ns_unit);
+      #(core_reset_at_least(PAIR_RESET_CYCLES) * period_ns * ns_unit);
       set_core_reset(1'b1);
       case_rise[k] = core_rise_time;
     end
@@ -2084,7 +2144,7 @@ module aoa_tb;
     phases = ack_phases(ack_time);
     label = $sformatf("back-to-back reads: read of ID taken from %0.3f to %0.3f ns behind one that moved at %0.3f ns, rst_n falling %0.3f ns after that edge for %0.0f clk cycles",
                       move_time + REG_PERIOD_NS, move_time + real'(TAKE_LIMIT_CYCLES) * REG_PERIOD_NS, move_time,
-                      delay_ns, PAIR_RESET_CYCLES);
+                      delay_ns, core_reset_at_least(PAIR_RESET_CYCLES));
     if (resets == 2)
       label = {label, $sformatf(", high for %0.1f clk cycles from %0.3f ns and low again from %0.3f ns",
                                 release_cycles, case_rise[0], case_fall[1])};
@@ -2150,7 +2210,8 @@ module aoa_tb;
   // The write waits through a core reset, and both resets fall together at
   // their minimum lengths after a release. Afterwards CONFIG holds the reset
   // value or the written one, whether the write was acknowledged before the
-  // register port entered reset or abandoned.
+  // register port entered reset or abandoned. Under the strict rules it
+  // holds the reset value.
   task automatic write_across_both_resets(int length_cycles, int phase);
     bit [31:0] old_value = sweep_config();
     bit [31:0] new_value;
@@ -2184,8 +2245,8 @@ module aoa_tb;
     #(real'(length_cycles) * period_ns * ns_unit);
     fall = now_ns();
     fork
-      pulse_core_reset(16.0);
-      pulse_reg_reset(8.0);
+      pulse_core_reset(core_reset_min());
+      pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
     join
     reg_wait(access);
     ack_time = ack_rise_time;
@@ -2193,7 +2254,7 @@ module aoa_tb;
     first_leave = release_time + CORE_ENTRY_CYCLES * period_ns;
     label = $sformatf("both resets during a waited write: write of CONFIG (%h) starting at %0.3f ns in a core reset, rst_n high for %0d clk cycles from %0.3f ns (phase %0d), both resets falling at %0.3f ns",
                       new_value, access.request_time + 0.5 * REG_PERIOD_NS, length_cycles, release_time, phase, fall);
-    settle = fall + (8.0 + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS;
+    settle = fall + (REG_RST_N_MIN_REG_CLK + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS;
     if (settle < core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS)
       settle = core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
     while (now_ns() < settle) @(posedge reg_clk);
@@ -2211,10 +2272,11 @@ module aoa_tb;
                           ack_time, fall + REG_ENTRY_CYCLES * REG_PERIOD_NS);
     else if (!check.acked)
       problem = "the read of CONFIG after both resets was not acknowledged";
-    else if (check.rdata !== CONFIG_RESET && check.rdata !== new_value)
-      problem = $sformatf("%s, CONFIG then reads %h, expected the reset value %h or the written %h (it held %h before)",
+    else if (check.rdata !== CONFIG_RESET && (STRICT_RESET_RULES || check.rdata !== new_value))
+      problem = $sformatf("%s, CONFIG then reads %h, expected the reset value %h%s (it held %h before)",
                           access.acked ? $sformatf("acknowledged at %0.3f ns", ack_time) : "abandoned",
-                          check.rdata, CONFIG_RESET, new_value, old_value);
+                          check.rdata, CONFIG_RESET,
+                          STRICT_RESET_RULES ? "" : $sformatf(" or the written %h", new_value), old_value);
 
     both_cases++;
     if (access.acked) both_acked++;
@@ -2356,12 +2418,319 @@ module aoa_tb;
              commit_cases, commit_early_acks, commit_failed);
   endtask
 
+  // Both resets at their minimum lengths while a write of CONFIG is up at
+  // the core side, in one of two ways. Either the register port takes the
+  // write as rst_n falls, before it has seen the core in reset, so that the
+  // core first sees the request in its reset, or the write waits through a
+  // long core reset and rst_n falls again around the edge at which the port
+  // takes it after a release. reg_rst_n falls within one reg_clk cycle of
+  // the last fall of rst_n, and the host drops reg_req with it. Afterwards
+  // every register must hold its reset value and the next write and read of
+  // CONFIG must work. The run holds every minimum length to these checks, so
+  // at a core minimum of 16 clk cycles it shows the cases in which the core
+  // leaves reset while it still sees the abandoned write.
+  localparam int START_TAKE_STEPS = 7;
+  localparam int START_PHASES = 7;
+  localparam int START_RELEASE_FIRST_CYCLES = 10;
+  localparam int START_RELEASES = 18;
+  localparam real START_PORT_DELAYS [3] = '{-0.5, 0.25, 0.9};
+
+  int start_cases = 0;
+  int start_failed = 0;
+  int start_acked = 0;
+
+  // Reads of CONFIG, or of every register, after both resets, then a write
+  // and a read of CONFIG
+  task automatic check_start_case(string label, host_access access, bit all_registers);
+    bit [7:0] registers [13] = '{REG_CONFIG, REG_ID, REG_STATUS, REG_ERRORS, REG_RESULTS, REG_MFD_ADDR,
+                                 REG_MFD_DATA0, REG_MFD_DATA1, REG_MFD_DATA2, REG_MFD_DATA3, 8'h05, 8'h0E, 8'hFF};
+    host_access reads [13];
+    host_access write;
+    host_access read_back;
+    bit [31:0] expected;
+    bit [31:0] value;
+    real settle;
+    string problem;
+
+    settle = reg_fall_time + (REG_RST_N_MIN_REG_CLK + REG_ENTRY_CYCLES + 1.0) * REG_PERIOD_NS;
+    if (settle < core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS)
+      settle = core_rise_time + CORE_ENTRY_CYCLES * period_ns + WINDOW_AFTER_ENTRY * REG_PERIOD_NS;
+    while (!access.done || now_ns() < settle) @(posedge reg_clk);
+
+    // Reset values
+    problem = "";
+    foreach (registers[k]) if (k == 0 || all_registers) reads[k] = reg_post(1'b0, registers[k], 32'h0, 1'b0);
+    reg_wait(all_registers ? reads[12] : reads[0]);
+    foreach (registers[k]) begin
+      if (reads[k] == null) continue;
+      expected = registers[k] == REG_ID ? ID_VALUE : registers[k] == REG_CONFIG ? CONFIG_RESET : 32'h0;
+      if (!reads[k].acked && problem == "")
+        problem = $sformatf("the read of register %02h afterwards was not acknowledged", registers[k]);
+      else if (reads[k].rdata !== expected && problem == "")
+        problem = $sformatf("register %02h then reads %h, expected %h", registers[k], reads[k].rdata, expected);
+    end
+
+    // The next accesses
+    do value = sweep_config(); while (value == access.wdata);
+    write = reg_post(1'b1, REG_CONFIG, value, 1'b0);
+    read_back = reg_post(1'b0, REG_CONFIG, 32'h0, 1'b0);
+    reg_wait(read_back);
+    if (problem == "" && (!write.acked || !read_back.acked || read_back.rdata !== value))
+      problem = $sformatf("the next write of CONFIG (%h) %s, and the read after it %s with %h",
+                          value, write.acked ? "was acknowledged" : "was not acknowledged",
+                          read_back.acked ? "was acknowledged" : "was not acknowledged", read_back.rdata);
+
+    start_cases++;
+    if (access.acked) start_acked++;
+    if (problem != "") begin
+      start_failed++;
+      fail($sformatf("%s: %s", label, problem));
+    end
+    config_register = read_back.acked ? read_back.rdata : CONFIG_RESET;
+    config_uncertain = !read_back.acked;
+    wait_reg_cycles(2);
+  endtask
+
+  // rst_n falls (step + 0.5) clk cycles before the edge at which the port
+  // takes the write, or after it for a negative step, and reg_rst_n falls
+  // halfway from that edge to one reg_clk cycle after rst_n
+  task automatic start_at_core_fall(int step);
+    bit [31:0] new_value = sweep_config();
+    host_access access;
+    real take;
+    real fall;
+    real port_fall;
+    string label;
+
+    @(posedge reg_clk);
+    take = now_ns() + 4.0 * REG_PERIOD_NS;
+    fall = take - (real'(step) + 0.5) * period_ns;
+    port_fall = 0.5 * (take + fall + REG_PERIOD_NS);
+    fork
+      begin
+        wait_reg_cycles(3);
+        access = reg_post(1'b1, REG_CONFIG, new_value, 1'b0);
+        access.expect_ack = 1'b0;
+      end
+      begin
+        #((fall - now_ns()) * ns_unit);
+        pulse_core_reset(core_reset_min());
+      end
+      begin
+        #((port_fall - now_ns()) * ns_unit);
+        pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
+      end
+    join
+    label = $sformatf("reset start: write of CONFIG (%h) taken at %0.3f ns, rst_n falling at %0.3f ns for %0.1f clk cycles, reg_rst_n at %0.3f ns for %0.0f reg_clk cycles",
+                      new_value, take, fall, core_reset_min(), port_fall, REG_RST_N_MIN_REG_CLK);
+    if (access.request_time + 0.5 * REG_PERIOD_NS < take - 0.001 || access.request_time + 0.5 * REG_PERIOD_NS > take + 0.001)
+      fail($sformatf("bench: %s, presented at %0.3f ns", label, access.request_time));
+    check_start_case(label, access, 1'b1);
+  endtask
+
+  // The write waits through a long core reset, rst_n is released for
+  // length_cycles from phase clk cycles after a reg_clk edge, and both
+  // resets fall, reg_rst_n port_delay reg_clk cycles after rst_n
+  task automatic start_after_release(int phase, int length_cycles, real port_delay);
+    bit [31:0] new_value = sweep_config();
+    host_access access;
+    real release_time;
+    string label;
+
+    set_core_reset(1'b0);
+    while (now_ns() < core_fall_time + CORE_ENTRY_CYCLES * period_ns + (WINDOW_AFTER_ENTRY + 1.0) * REG_PERIOD_NS)
+      @(posedge reg_clk);
+    access = reg_post(1'b1, REG_CONFIG, new_value, 1'b0);
+    access.expect_ack = 1'b0;
+    @(host_started);
+    wait_reg_cycles(4);
+
+    @(posedge reg_clk);
+    #(real'(phase) * period_ns * ns_unit);
+    release_time = now_ns();
+    set_core_reset(1'b1);
+    #(real'(length_cycles) * period_ns * ns_unit);
+    fork
+      begin
+        if (port_delay < 0.0) #(-port_delay * REG_PERIOD_NS * ns_unit);
+        pulse_core_reset(core_reset_min());
+      end
+      begin
+        if (port_delay > 0.0) #(port_delay * REG_PERIOD_NS * ns_unit);
+        pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
+      end
+    join
+    label = $sformatf("reset start: write of CONFIG (%h) waiting in a core reset, rst_n high for %0d clk cycles from %0.3f ns (phase %0d), then low for %0.1f clk cycles from %0.3f ns, reg_rst_n low for %0.0f reg_clk cycles from %0.3f ns",
+                      new_value, length_cycles, release_time, phase, core_reset_min(), core_fall_time,
+                      REG_RST_N_MIN_REG_CLK, reg_fall_time);
+    check_start_case(label, access, phase == 0);
+  endtask
+
+  task automatic test_reset_start();
+    drop_request_at_reset = 1'b1;
+    error_limit = MAX_ERRORS + 2 * START_TAKE_STEPS + START_PHASES * START_RELEASES * $size(START_PORT_DELAYS);
+    for (int step = -START_TAKE_STEPS; step < START_TAKE_STEPS; step++) start_at_core_fall(step);
+    for (int phase = 0; phase < START_PHASES; phase++) begin
+      for (int length_index = 0; length_index < START_RELEASES; length_index++) begin
+        foreach (START_PORT_DELAYS[n])
+          start_after_release(phase, START_RELEASE_FIRST_CYCLES + length_index, START_PORT_DELAYS[n]);
+      end
+    end
+    $display("SUMMARY reset start: %0d cases with rst_n low for %0.1f clk cycles and reg_rst_n for %0.0f reg_clk cycles, %0d failed, %0d writes acknowledged",
+             start_cases, core_reset_min(), REG_RST_N_MIN_REG_CLK, start_failed, start_acked);
+    drop_request_at_reset = 1'b0;
+    check_all_registers();
+  endtask
+
+  // A read of ID whose request starts (step + 0.5) clk cycles after the
+  // core has entered reset, before the register port sees the reset, so it
+  // reaches the core in its reset without the mark of an access that
+  // waited. rst_n is then released for length_cycles and falls again for
+  // 48 cycles. The start lies in the window of the first reset, but the
+  // access is new to the core, so it must return ID: from the release
+  // within the late limit of the second reset, or after the second reset.
+  localparam int TAKEN_STEPS = 7;
+  localparam real TAKEN_FIRST_RESET_CYCLES = 20.0;
+
+  int taken_cases = 0;
+  int taken_failed = 0;
+  int taken_early_acks = 0;
+
+  task automatic read_taken_in_reset(int step, real length_cycles);
+    host_access access;
+    real take;
+    real fall;
+    real release_time;
+    real first_leave;
+    real second_entry;
+    real second_leave;
+    real late_limit;
+    real ack_time;
+    bit early;
+    string label;
+    string timing;
+    string problem;
+
+    @(posedge reg_clk);
+    take = now_ns() + 4.0 * REG_PERIOD_NS;
+    fall = take - (CORE_ENTRY_CYCLES + real'(step) + 0.5) * period_ns;
+    fork
+      begin
+        wait_reg_cycles(3);
+        access = reg_post(1'b0, REG_ID, 32'h0, 1'b0);
+        access.expect_ack = 1'b0;
+      end
+      begin
+        #((fall - now_ns()) * ns_unit);
+        set_core_reset(1'b0);
+        #(core_reset_at_least(TAKEN_FIRST_RESET_CYCLES) * period_ns * ns_unit);
+        release_time = now_ns();
+        set_core_reset(1'b1);
+        #(length_cycles * period_ns * ns_unit);
+        set_core_reset(1'b0);
+        #(SECOND_RESET_CYCLES * period_ns * ns_unit);
+        set_core_reset(1'b1);
+      end
+    join
+    reg_wait(access);
+    ack_time = ack_rise_time;
+
+    first_leave = release_time + CORE_ENTRY_CYCLES * period_ns;
+    second_entry = core_fall_time + CORE_ENTRY_CYCLES * period_ns;
+    second_leave = core_rise_time + CORE_ENTRY_CYCLES * period_ns;
+    late_limit = second_entry + LATE_ACK_CYCLES * REG_PERIOD_NS;
+    early = access.acked && ack_time <= late_limit;
+    label = $sformatf("read taken in a reset: read of ID starting at %0.3f ns, rst_n falling at %0.3f ns, high for %0.1f clk cycles from %0.3f ns and low again for %0.0f cycles",
+                      take, fall, length_cycles, release_time, SECOND_RESET_CYCLES);
+    timing = $sformatf("acknowledged at %0.3f ns, the core in the second reset from %0.3f to %0.3f ns",
+                       ack_time, second_entry, second_leave);
+    if (access.request_time + 0.5 * REG_PERIOD_NS < take - 0.001 || access.request_time + 0.5 * REG_PERIOD_NS > take + 0.001)
+      fail($sformatf("bench: %s, presented at %0.3f ns", label, access.request_time));
+    while (now_ns() < second_leave + WINDOW_AFTER_ENTRY * REG_PERIOD_NS) @(posedge reg_clk);
+
+    problem = "";
+    if (!access.acked)
+      problem = "not acknowledged";
+    else if (ack_time <= first_leave)
+      problem = $sformatf("%s, before the core left the first reset at %0.3f ns", timing, first_leave);
+    else if (!early && ack_time <= second_leave)
+      problem = $sformatf("%s, later than %0.3f ns for an acknowledge from before it", timing, late_limit);
+    else if (access.rdata !== ID_VALUE)
+      problem = $sformatf("returns %h, expected %h (%s)", access.rdata, ID_VALUE, timing);
+
+    taken_cases++;
+    if (early) taken_early_acks++;
+    if (problem != "") begin
+      taken_failed++;
+      fail($sformatf("%s: %s", label, problem));
+    end
+    wait_reg_cycles(2);
+  endtask
+
+  // Every release length of the release sweep, from 7 start steps that
+  // cover one reg_clk period
+  task automatic taken_in_reset_sweep();
+    error_limit += TAKEN_STEPS * RELEASE_LENGTHS;
+    for (int step = 0; step < TAKEN_STEPS; step++) begin
+      for (int length_index = 0; length_index < RELEASE_LENGTHS; length_index++)
+        read_taken_in_reset(step, RELEASE_FIRST_CYCLES + real'(length_index));
+    end
+    $display("SUMMARY reads taken in a reset: %0d cases, %0d acknowledged in time to come from the release, %0d failed",
+             taken_cases, taken_early_acks, taken_failed);
+  endtask
+
   task automatic test_release_sweep();
     release_sweep();
     back_to_back_sweep();
+    taken_in_reset_sweep();
     both_resets_sweep();
     commit_sweep();
     check_all_registers();
+  endtask
+
+  // The host keeps reg_req high through a reg_rst_n pulse that falls at the
+  // edge at which the register port takes the access. Once the port is out
+  // of reset the access counts as a new one and must be carried out
+  // normally, after the core has left reset if it is held in reset.
+  localparam real HELD_CORE_RESET_CYCLES = 150.0;
+
+  task automatic held_through_port_reset(bit write, bit [7:0] address, bit [31:0] data, bit core_reset);
+    host_access access;
+    real port_rise = 0.0;
+    bit [31:0] value;
+    string label;
+
+    fork
+      if (core_reset) pulse_core_reset(core_reset_at_least(HELD_CORE_RESET_CYCLES));
+      begin
+        if (core_reset) wait_core_in_reset();
+        access = reg_post(write, address, data, 1'b0);
+        access.hold = 1'b1;
+        @(host_started);
+        wait_reg_cycles(1);
+        pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
+        port_rise = now_ns();
+        reg_wait(access);
+      end
+    join
+    label = $sformatf("%s of register %02h held through reg_rst_n from %0.3f ns%s", write ? "write" : "read", address,
+                      reg_fall_time, core_reset ? $sformatf(", the core in reset until %0.3f ns", core_rise_time) : "");
+
+    if (!access.acked) begin
+      fail($sformatf("%s: not acknowledged", label));
+    end else if (access.done_time <= port_rise) begin
+      fail($sformatf("%s: acknowledged at %0.3f ns, before the register port left reset", label, access.done_time));
+    end else if (core_reset && access.done_time <= core_rise_time) begin
+      fail($sformatf("%s: acknowledged at %0.3f ns, before the core left reset", label, access.done_time));
+    end else if (!write && access.rdata !== ID_VALUE) begin
+      fail($sformatf("%s: returns %h, expected %h", label, access.rdata, ID_VALUE));
+    end
+
+    if (write) begin
+      reg_read(address, value);
+      if (value !== data) fail($sformatf("%s: the register then reads %h, expected %h", label, value, data));
+      mfd_staging[int'(address) - int'(REG_MFD_DATA0)] = value;
+    end
   endtask
 
   task automatic test_resets();
@@ -2384,8 +2753,8 @@ module aoa_tb;
     @(posedge clk);
     #(0.41 * period_ns * ns_unit);
     fork
-      pulse_core_reset(16.0);
-      pulse_reg_reset(8.0);
+      pulse_core_reset(core_reset_min());
+      pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
       begin
         wait_core_in_reset();
         $asserton;
@@ -2409,7 +2778,7 @@ module aoa_tb;
     for (int k = 0; k < 4; k++) send_ue(make_config(k[0], 0, 7, 0, 3, 2), 8'h70 + 8'(k), 2, 2048, 0);
     wait_cycles(rng_test.range(300, 900));
     fork
-      pulse_core_reset(16.0);
+      pulse_core_reset(core_reset_min());
       begin
         // A request that starts while the core is in reset waits for it
         wait_core_in_reset();
@@ -2435,7 +2804,7 @@ module aoa_tb;
     wait_cycles(50);
     #(0.77 * period_ns * ns_unit);
     fork
-      pulse_core_reset(16.0);
+      pulse_core_reset(core_reset_min());
       begin
         @(posedge rst_n);
         reg_check(REG_CONFIG);
@@ -2450,12 +2819,19 @@ module aoa_tb;
     access.expect_ack = 1'b0;
     @(host_started);
     wait_reg_cycles(1);
-    pulse_reg_reset(8.0);
+    pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
     reg_wait(access);
     reg_read(REG_MFD_DATA2, value);
     if (value !== 32'h1234_5678 && value !== mfd_staging[2]) fail($sformatf("MFD_DATA2 reads %h", value));
     mfd_staging[2] = value;
     wait_idle(200000);
+    check_all_registers();
+
+    // Requests held through reg_rst_n, with the core running and in reset
+    held_through_port_reset(1'b0, REG_ID, 32'h0, 1'b0);
+    held_through_port_reset(1'b1, REG_MFD_DATA1, 32'h5A5A_0F0F, 1'b0);
+    held_through_port_reset(1'b0, REG_ID, 32'h0, 1'b1);
+    held_through_port_reset(1'b1, REG_MFD_DATA1, 32'hC3C3_1234, 1'b1);
     check_all_registers();
 
     // Both together in traffic
@@ -2465,8 +2841,8 @@ module aoa_tb;
     access.expect_ack = 1'b0;
     @(host_started);
     fork
-      pulse_core_reset(16.0);
-      pulse_reg_reset(8.0);
+      pulse_core_reset(core_reset_min());
+      pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
     join
     reg_wait(access);
     reg_check(REG_ID);
@@ -2594,7 +2970,7 @@ module aoa_tb;
     note($sformatf("directed case %s: %0d beats, %0d results", name, case_counts[0], case_counts[3]));
 
     #(0.5 * period_ns * ns_unit);
-    pulse_core_reset(20.0);
+    pulse_core_reset(core_reset_at_least(20.0));
     wait_cycles(10);
     dsp_file_mode = case_counts[4] > 0;
 
@@ -2634,6 +3010,14 @@ module aoa_tb;
 
   // Main sequence
   bit setup_done = 1'b0;
+
+  function automatic void seed_generators();
+    rng_test = new(64'(seed) * 64'd5 + 64'd1);
+    rng_srs = new(64'(seed) * 64'd5 + 64'd2);
+    rng_dsp = new(64'(seed) * 64'd5 + 64'd3);
+    rng_res = new(64'(seed) * 64'd5 + 64'd4);
+    rng_host = new(64'(seed) * 64'd5 + 64'd5);
+  endfunction
   real watchdog_ns = 0.0;
 
   initial begin : main
@@ -2641,11 +3025,7 @@ module aoa_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.7092;
     ns_unit = 1ns;
-    rng_test = new(64'(seed) * 64'd5 + 64'd1);
-    rng_srs = new(64'(seed) * 64'd5 + 64'd2);
-    rng_dsp = new(64'(seed) * 64'd5 + 64'd3);
-    rng_res = new(64'(seed) * 64'd5 + 64'd4);
-    rng_host = new(64'(seed) * 64'd5 + 64'd5);
+    seed_generators();
     foreach (mfd_staging[n]) mfd_staging[n] = '0;
     reset_register_shadows(0.0, 0.0);
     $display("aoa_tb: test %s seed %0d period %0.4f ns", test_name, seed, period_ns);
@@ -2663,6 +3043,8 @@ module aoa_tb;
       "workload": watchdog_ns = 900000.0;
       "saturate": watchdog_ns = 400000.0;
       "resets": watchdog_ns = 300000.0;
+      "backpressure_norm_stall": watchdog_ns = 400000.0;
+      "reset_start": watchdog_ns = 400000.0;
       default: watchdog_ns = 200000.0;
     endcase
 
@@ -2674,6 +3056,7 @@ module aoa_tb;
       "capon_deadlock": test_capon_deadlock();
       "norm_stall": test_norm_stall();
       "res_backpressure": test_res_backpressure();
+      "backpressure_norm_stall": test_backpressure_norm_stall();
       "minus2048": test_minus2048();
       "framing": test_framing();
       "registers": test_registers();
@@ -2683,6 +3066,7 @@ module aoa_tb;
       "basic_bounds": test_basic_bounds();
       "cases": test_cases();
       "release_sweep": test_release_sweep();
+      "reset_start": test_reset_start();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
