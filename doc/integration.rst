@@ -14,7 +14,8 @@ database that corrects register accesses across a short core release
 with the patch ``eco/register_reset.patch``. Release 1.1 (commit f008d38)
 carries that fault and must not be integrated. Release 1.0 (commit
 9d4ee54) missed setup at SS by 7.4 ps and the slew limit at two pins
-(*Release 1.0 sign-off run*).
+(*Release 1.0 sign-off run*). Release 1.3 keeps the RTL of release 1.2 and
+only lengthens the minimum low time of rst_n (section *Resets*).
 
 Every figure names the run that made it. "release" is the layout of release
 1.1 and its sign-off run, and handoff_models the comparison of its timing
@@ -283,8 +284,8 @@ Resets
 ------
 
 Both resets are active low and asynchronous at the port, and each is
-synchronized to its own clock inside the block. Each clock must run while
-its reset is low.
+synchronized to its own clock inside the block. Both clocks must run while
+either reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -295,7 +296,7 @@ its reset is low.
      - pin (north edge, M5)
    * - rst_n
      - clk
-     - 16 clk cycles
+     - 16 clk cycles and 6 reg_clk cycles, whichever is longer (30 ns)
      - x = 95.484 um
    * - reg_rst_n
      - reg_clk
@@ -303,9 +304,33 @@ its reset is low.
      - x = 9.228 um
 
 Source: *Broadcloth-AOA interface*, section *Clocks and resets*, which also
-gives the reaction delays and what a reset of one domain alone does to a
-register access. Pins from the final layout. In timing both resets are
-bounded to one core period (709.2 ps) from the port, with no hold check.
+gives the reaction delays, what each reset does to a register access and
+the recommended reset sequence. Pins from the final layout. In timing both
+resets are bounded to one core period (709.2 ps) from the port, with no hold
+check.
+
+Changes from release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps the RTL of release 1.2 and lengthens the minimum low time
+of rst_n, so that a core reset lasts until the register side's withdrawn
+request has reached the core (*Broadcloth-AOA specification*, section
+*Clocks, resets and modes*). For the top this changes the following.
+
+- rst_n must be low for at least 6 reg_clk cycles as well as 16 clk cycles,
+  30 ns at the specification's clocks instead of 11.3 ns.
+- reg_clk must run while rst_n is low, and clk while reg_rst_n is low.
+  Release 1.2 asked each clock to run only during its own reset.
+- The outcome of both resets together is now fully defined. No access that
+  reg_rst_n abandoned takes effect after the core leaves reset, and every
+  register holds its reset value once both domains are out of reset.
+- The exception for rst_n low for fewer than 20 clk cycles is gone. A write
+  that is acknowledged from an execution just before a reset is always
+  cleared by that reset, and the core never carries it out again.
+
+Holding rst_n low for its minimum after reg_rst_n has fallen, with both
+clocks running, also clears the state that power-up or scan shift can leave
+in the register handshake.
 
 Port timing
 -----------
@@ -486,8 +511,8 @@ known.
 What the top must provide
 -------------------------
 
-- clk and reg_clk, running while their resets are low, and resets of at
-  least the minimum lengths above.
+- clk and reg_clk, both running while either reset is low, and resets of
+  at least the minimum lengths above.
 - A reset of the DSP cluster together with rst_n, because the block cannot
   tell an inverse of a matrix from before the reset from a valid one when
   its tag matches (*Broadcloth-AOA interface*, section *Clocks and resets*).

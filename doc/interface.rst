@@ -221,8 +221,10 @@ Clocks and resets
 -----------------
 
 clk and reg_clk are unrelated. Each reset is asynchronous at the port, is
-synchronized to its own clock inside the block and then acts synchronously, so
-each clock must run while its reset is low.
+synchronized to its own clock inside the block and then acts synchronously.
+The register handshake crosses between the two domains, and a reset of
+either domain is complete only when the other domain has answered it, so
+both clocks must run while either reset is low.
 
 .. list-table::
    :header-rows: 1
@@ -232,21 +234,26 @@ each clock must run while its reset is low.
      - reaction delay
      - what it clears
    * - rst_n
-     - 16 clk cycles
+     - 16 clk cycles and 6 reg_clk cycles, whichever is longer (30 ns, or
+       43 clk cycles, at 709.2 ps and 5 ns)
      - 4 clk cycles
      - every register of the core domain: snapshot assembly, both covariance
        contexts, DSP pulls and returns, all scan slots and results, the
-       register file and manifold staging
+       register file, manifold staging and the core side of a register
+       access
    * - reg_rst_n
      - 8 reg_clk cycles
      - 3 reg_clk cycles
-     - the register port's handshake logic
+     - the register port's handshake logic and the request of an access in
+       flight
 
 The reaction delay is the time from a falling edge of the reset at the port
 until the logic behind the ports is in reset, and also from the rising edge
-until it leaves reset. The minimum lengths cover the synchronizer, the
-reset distribution registers and the two-flop crossings of the register
-handshake with margin. SRAM contents, the manifold among them, are kept over
+until it leaves reset. Each minimum covers the round trip of the register
+handshake that its reset must clear. When the core leaves reset it no longer
+sees a request that the register side withdrew during the reset, and when
+the register port leaves reset no acknowledge of an abandoned access is
+still on its way. SRAM contents, the manifold among them, are kept over
 either reset.
 
 While the core domain is in reset, srs_tready, dsp_inv_tready,
@@ -263,50 +270,74 @@ a valid one when its tag matches the oldest pull.
 
 While the register domain is in reset, reg_ack is low.
 
-A reset of one domain alone affects an access of the register port as
-follows.
-
-- rst_n alone: an access whose request starts more than one reg_clk cycle
-  before rst_n falls is carried out before the core enters reset and is
-  acknowledged normally. The acknowledge can reach the host up to 4 reg_clk
-  cycles after the core entered reset, because it still has to cross back.
-  An access that is in flight but not yet carried out when the core enters
-  reset is acknowledged after the core leaves reset. A read then returns 0,
-  and a write is not carried out. An access whose request starts while the
-  core is in reset waits, and is carried out normally after the core leaves
-  reset. A request that starts from one reg_clk cycle before rst_n falls
-  until the reaction delay plus 2 reg_clk cycles after it may be treated in
-  any of these ways, except where the next rule applies.
-- rst_n falling again: rst_n has no minimum high time, so a short release can
-  end before an access that started while the core was in reset has been
-  acknowledged. The same holds for an access that reached the core while it
-  was in reset, as a request held back behind the previous acknowledge can.
-  Such an access is new to the core, and the core carries it out again after
-  each later reset that catches it before the acknowledge, so a read returns
-  the value that it reads after the last of them and a write takes effect
-  then. This rule takes precedence over the window above. An execution
-  before a reset leaves no register value behind, because the reset clears
-  what it set. Only an acknowledge that reaches the host no later than
-  4 reg_clk cycles after the core entered a reset may come from an
-  execution before it. A write acknowledged so is then cleared by that
-  reset, except that with rst_n low for fewer than 20 clk cycles the core
-  may carry it out once more after the reset.
-- MFD_COMMIT and a core reset: a commit that a core reset catches may or may
-  not have written its word to the manifold, which is kept over the reset,
-  and a commit carried out after a core reset writes the staging as the
-  reset leaves it (a zero word to manifold word 0). The host must write
-  MFD_ADDR and the data words again after a core reset.
-- reg_rst_n alone, also while the core is in reset: an access in flight is
-  abandoned. A write may or may not take effect in the core. The core domain
-  is otherwise unaffected, and the next access after the register domain
-  leaves reset is carried out normally. A request that the host holds high
-  through reg_rst_n counts as a new one, started when the register port
-  takes it after leaving reset.
+Register accesses across a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A request counts as started at the rising edge of reg_clk at which the
 register port takes it. An access whose request stays high through the
 reg_ack of the previous one is taken up to 3 reg_clk cycles after that
 reg_ack, once the previous acknowledge has fallen again.
+
+The table below uses three terms. The window of rst_n runs from one reg_clk
+cycle before rst_n falls until the reaction delay plus 2 reg_clk cycles
+after it. An access is new to the core when its request started while the
+core was in reset, or reached the core while it was in reset, as a request
+held behind the previous acknowledge can. The two resets fall together when
+their falling edges are at most one reg_clk cycle apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - rst_n alone, request started before the window
+     - Unless it has to wait in the core (next row), the access is carried
+       out before the core enters reset and is acknowledged normally.
+       reg_ack can come up to 4 reg_clk cycles after the core entered
+       reset, because the acknowledge still has to cross back. The reset
+       then clears what a write set.
+   * - rst_n alone, access in flight but not yet carried out when the core
+       enters reset (for example a manifold access waiting for a pending
+       word)
+     - The access is acknowledged after the core leaves reset. A read
+       returns 0 and a write is not carried out.
+   * - rst_n alone, request started in the window
+     - Any outcome of the rows above or of the next row. The order is free.
+   * - rst_n alone, request started while the core is in reset
+     - The access waits and is carried out normally after the core leaves
+       reset.
+   * - rst_n falls again before an access that is new to the core has been
+       acknowledged (rst_n has no minimum high time)
+     - The core carries the access out again after each later reset that
+       catches it before the acknowledge. A read returns the value read
+       after the last of them, and a write takes effect then. This row takes
+       precedence over the window. An acknowledge that reaches the host
+       within 4 reg_clk cycles after the core entered a reset may come from
+       an execution before that reset, and a write acknowledged so is
+       cleared by it.
+   * - MFD_COMMIT caught by a core reset
+     - The commit may or may not have written its word to the manifold,
+       which keeps its contents. A commit carried out after the reset writes
+       the staging as the reset leaves it (a zero word to manifold word 0).
+       The host must write MFD_ADDR and the data words again.
+   * - reg_rst_n alone, with the core running or in reset
+     - An access in flight is abandoned and gets no reg_ack. A write may
+       take effect in the core before the register port leaves reset, but
+       never after. The core is otherwise unaffected, and the next access is
+       carried out normally.
+   * - request held high through reg_rst_n
+     - The request counts as a new one, started when the register port
+       takes it after leaving reset.
+   * - both resets together
+     - The register port abandons an access that it has not acknowledged,
+       and the core is reset as for rst_n alone. No abandoned access takes
+       effect after the core leaves reset. One may have taken effect before
+       the core entered reset, and the reset cleared it again, but a commit
+       may have written its word to the manifold. After both domains leave
+       reset every register holds its reset value (ERRORS and RESULTS count
+       only the stream events since the core left reset), and the next
+       access is carried out normally.
 
 The window of rst_n opens one reg_clk cycle before the fall because the
 core's acknowledge and its reset state cross to the register side through
@@ -314,17 +345,29 @@ equal synchronizers. When the core carries out an access less than one
 reg_clk cycle before it enters reset, both can arrive in the same reg_clk
 cycle. The register side then holds the acknowledge back, as it does for
 one that comes from before a reset, and the core answers the request again
-once it leaves reset: as in flight, or, for an access that is new to the
-core, by carrying it out again.
+once it leaves reset. It answers it as in flight or, for an access that is
+new to the core, carries it out again.
 
-Both resets fall together when they fall within one reg_clk cycle of each
-other. When both resets fall together, an access that the register port has not
-acknowledged when it enters reset is abandoned, and the core is reset as
-for rst_n alone. An abandoned write whose request starts before the window
-of rst_n has no effect, unless it is new to the core as above, and one that
-starts in the window or later, or is new to the core, may take effect after
-the core leaves reset. The next access after both domains
-leave reset is carried out normally.
+Reset sequence
+~~~~~~~~~~~~~~
+
+After power-up or scan shift both domains can hold any state, including a
+register request that the core would carry out. Only a reset of both
+domains clears it, and we recommend the following sequence.
+
+1. Run clk and reg_clk, with scan_en low.
+2. Pull reg_rst_n and rst_n low together, or reg_rst_n first.
+3. Hold reg_rst_n low for at least 8 reg_clk cycles, and rst_n for at least
+   its minimum counted from the fall of reg_rst_n. Reset the DSP cluster
+   with the core.
+4. Release the two resets in either order. The host may post an access as
+   soon as reg_rst_n is high, and the access waits while the core is in
+   reset.
+
+Holding rst_n for its minimum after reg_rst_n has fallen gives the outcome
+of both resets together whatever the order of the falls. rst_n can also be
+pulled alone at any time, with the outcomes in the table. The host must
+then write CONFIG again, because the reset returns it to its reset value.
 
 SRS stream
 ----------

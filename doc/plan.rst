@@ -413,8 +413,87 @@ u_regs carries the access out once on the rising request and raises the
 acknowledge level, u_rif acknowledges the host and drops the request, and
 u_regs drops the acknowledge. After a core reset u_regs takes a request level
 that is already high as stale: it acknowledges without carrying it out, which
-gives the outcome stated in the interface document. u_rif starts no request
-while its synchronized copy of the core reset is high.
+gives the outcome stated in *Broadcloth-AOA interface*, section *Clocks and
+resets*. A request that is new to the core (rif_waited, or renewed in
+u_regs) is carried out again instead. u_rif starts no request while its
+synchronized copy of the core reset is high.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+Each reset must last until the register handshake that it cuts has gone
+quiet in the other domain. u_regs clears its marks (stale and renewed) only
+when it sees the request fall, and it carries out a request that is new to
+it as soon as it leaves reset. So rst_n must stay low until a request that
+u_rif withdraws because of the reset has reached u_regs. Otherwise the core
+carries out a write once more after the host has its reg_ack, or an access
+that reg_rst_n abandoned. reg_rst_n must stay low until u_regs has dropped
+the acknowledge of an abandoned access and the drop has crossed back.
+
+We count with Tc for the clk period (0.7092 ns) and Tr for the reg_clk period
+(5 ns), and assume Tc <= Tr/2, as in mode func. A level that crosses a
+sync_cell is acted on within 3 cycles of the receiving clock (up to one
+cycle to the first edge, then the two flops). A first stage that resolves
+late adds one cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 20 20
+
+   * - term
+     - path
+     - length
+     - func
+   * - rst_n 1
+     - core pipelines and the reset tree
+     - 16 Tc
+     - 11.3 ns
+   * - rst_n 2
+     - the core reset level stays high long enough for one reg_clk edge in
+       u_rif to sample it with full setup and hold
+     - 2 Tr
+     - 10.0 ns
+   * - rst_n 3
+     - an acknowledge from an execution just before the reset finishes the
+       access up to 4 Tr after the core entered reset (3 to cross, 1 for a
+       late first stage), and the falling request reaches u_regs within
+       3 Tc
+     - 4 Tr + 3 Tc
+     - 22.1 ns
+   * - rst_n 4
+     - both resets together, reg_rst_n up to 1 Tr after rst_n. u_rif drops
+       its request 3 Tr after that, and the request reaches u_regs within
+       3 Tc. The core leaves reset no earlier than the low time after the
+       fall.
+     - 4 Tr + 3 Tc
+     - 22.1 ns
+   * - reg_rst_n 1
+     - u_reg_rst_sync and the handshake logic of u_rif
+     - 3 Tr
+     - 15.0 ns
+   * - reg_rst_n 2
+     - the request falls as u_rif enters reset, reaches u_regs within 3 Tc,
+       u_regs drops its acknowledge in the next cycle, and the drop crosses
+       back within 4 Tr
+     - 4 Tr + 4 Tc
+     - 22.8 ns
+
+rst_n must therefore stay low for 16 clk cycles and 6 reg_clk cycles,
+whichever is longer. At the specification's clocks that is 30 ns
+(43 clk cycles), 7.9 ns over terms 3 and 4. The margin also takes what the
+table leaves out. With a late first stage in every synchronizer and the
+rounding of rst_n to clk edges, term 3 needs at most 4 Tr + 5 Tc (23.5 ns).
+A late first stage in u_reg_rst_sync delays term 4 by one Tr, but the core
+also leaves reset at least 3 Tc after rst_n rises, so term 4 needs at most
+5 Tr (25 ns). That still leaves 5 ns. For any Tc up to Tr the longer of
+16 Tc and 6 Tr covers every term, which includes mode shift with both clocks
+at 10 ns.
+
+reg_rst_n keeps its minimum of 8 reg_clk cycles (40 ns). That leaves
+17.2 ns over term 2, after which no abandoned access can be carried out and
+no acknowledge is on its way when u_rif leaves reset. Both clocks must run
+while either reset is low, because every term but the first needs the
+other domain to answer.
 
 Floorplan
 ---------
