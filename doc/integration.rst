@@ -296,7 +296,7 @@ either reset is low.
      - pin (north edge, M5)
    * - rst_n
      - clk
-     - 16 clk cycles and 6 reg_clk cycles, whichever is longer (30 ns)
+     - 8 reg_clk cycles and 16 clk cycles, whichever is longer (40 ns)
      - x = 95.484 um
    * - reg_rst_n
      - reg_clk
@@ -317,8 +317,9 @@ of rst_n, so that a core reset lasts until the register side's withdrawn
 request has reached the core (*Broadcloth-AOA specification*, section
 *Clocks, resets and modes*). For the top this changes the following.
 
-- rst_n must be low for at least 6 reg_clk cycles as well as 16 clk cycles,
-  30 ns at the specification's clocks instead of 11.3 ns.
+- rst_n must be low for at least 8 reg_clk cycles as well as 16 clk cycles,
+  40 ns at the specification's clocks instead of 11.3 ns, the same 8 reg_clk
+  cycles as reg_rst_n.
 - reg_clk must run while rst_n is low, and clk while reg_rst_n is low.
   Release 1.2 asked each clock to run only during its own reset.
 - The outcome of both resets together is now fully defined. No access that

@@ -234,8 +234,8 @@ both clocks must run while either reset is low.
      - reaction delay
      - what it clears
    * - rst_n
-     - 16 clk cycles and 6 reg_clk cycles, whichever is longer (30 ns, or
-       43 clk cycles, at 709.2 ps and 5 ns)
+     - 8 reg_clk cycles and 16 clk cycles, whichever is longer (40 ns, or
+       57 clk cycles, at 709.2 ps and 5 ns)
      - 4 clk cycles
      - every register of the core domain: snapshot assembly, both covariance
        contexts, DSP pulls and returns, all scan slots and results, the

@@ -431,10 +431,12 @@ that reg_rst_n abandoned. reg_rst_n must stay low until u_regs has dropped
 the acknowledge of an abandoned access and the drop has crossed back.
 
 We count with Tc for the clk period (0.7092 ns) and Tr for the reg_clk period
-(5 ns), and assume Tc <= Tr/2, as in mode func. A level that crosses a
-sync_cell is acted on within 3 cycles of the receiving clock (up to one
-cycle to the first edge, then the two flops). A first stage that resolves
-late adds one cycle.
+(5 ns). A level that crosses a sync_cell or a reset synchronizer is acted on
+within 3 cycles of the receiving clock (up to one cycle to the first edge,
+then the two flops), and within 4 when the first stage resolves late. The
+core's reset can also be up to 2 Tc shorter than rst_n's low time, since
+both of its edges are taken on clk edges. The table gives each term at its
+worst.
 
 .. list-table::
    :header-rows: 1
@@ -455,45 +457,38 @@ late adds one cycle.
      - 10.0 ns
    * - rst_n 3
      - an acknowledge from an execution just before the reset finishes the
-       access up to 4 Tr after the core entered reset (3 to cross, 1 for a
-       late first stage), and the falling request reaches u_regs within
-       3 Tc
-     - 4 Tr + 3 Tc
-     - 22.1 ns
+       access up to 4 Tr after the core entered reset, the falling request
+       reaches u_regs within 4 Tc, and the core's reset may be 2 Tc short
+     - 4 Tr + 6 Tc
+     - 24.3 ns
    * - rst_n 4
      - both resets together, reg_rst_n up to 1 Tr after rst_n. u_rif drops
-       its request 3 Tr after that, and the request reaches u_regs within
-       3 Tc. The core leaves reset no earlier than the low time after the
-       fall.
-     - 4 Tr + 3 Tc
-     - 22.1 ns
+       its request up to 4 Tr after that, the request reaches u_regs within
+       4 Tc, and the core's reset may be 2 Tc short
+     - 5 Tr + 6 Tc
+     - 29.3 ns
    * - reg_rst_n 1
      - u_reg_rst_sync and the handshake logic of u_rif
-     - 3 Tr
-     - 15.0 ns
+     - 4 Tr
+     - 20.0 ns
    * - reg_rst_n 2
-     - the request falls as u_rif enters reset, reaches u_regs within 3 Tc,
+     - the request falls as u_rif enters reset, reaches u_regs within 4 Tc,
        u_regs drops its acknowledge in the next cycle, and the drop crosses
        back within 4 Tr
-     - 4 Tr + 4 Tc
-     - 22.8 ns
+     - 4 Tr + 5 Tc
+     - 23.5 ns
 
-rst_n must therefore stay low for 16 clk cycles and 6 reg_clk cycles,
-whichever is longer. At the specification's clocks that is 30 ns
-(43 clk cycles), 7.9 ns over terms 3 and 4. The margin also takes what the
-table leaves out. With a late first stage in every synchronizer and the
-rounding of rst_n to clk edges, term 3 needs at most 4 Tr + 5 Tc (23.5 ns).
-A late first stage in u_reg_rst_sync delays term 4 by one Tr, but the core
-also leaves reset at least 3 Tc after rst_n rises, so term 4 needs at most
-5 Tr (25 ns). That still leaves 5 ns. For any Tc up to Tr the longer of
-16 Tc and 6 Tr covers every term, which includes mode shift with both clocks
-at 10 ns.
-
-reg_rst_n keeps its minimum of 8 reg_clk cycles (40 ns). That leaves
-17.2 ns over term 2, after which no abandoned access can be carried out and
-no acknowledge is on its way when u_rif leaves reset. Both clocks must run
-while either reset is low, because every term but the first needs the
-other domain to answer.
+Both resets must therefore stay low for 8 reg_clk cycles, and rst_n for
+16 clk cycles as well. At the specification's clocks that is 40 ns (57 clk
+cycles), 10.7 ns (more than 2 reg_clk cycles) over the longest term of
+rst_n and 16.5 ns over that of reg_rst_n. Six reg_clk cycles would cover
+the terms with 0.7 ns to spare, which is less than one cycle of either
+clock, so we take the same 8 reg_clk cycles that reg_rst_n already had.
+The longer of 16 Tc and 8 Tr covers every term of rst_n for any Tc up to Tr,
+and 8 Tr covers those of reg_rst_n for Tc up to 0.8 Tr, which includes mode
+func. In mode shift (both clocks at 10 ns) the register port carries no
+access. Both clocks must run while either reset is low, because every term
+but the first needs the other domain to answer.
 
 Floorplan
 ---------
