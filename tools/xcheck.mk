@@ -48,7 +48,7 @@ four_state_bench: $(RTL_FILES) $(BENCH_FILES) tb/models/ICGx2_ASAP7_75t_R.sv $(X
 	@mkdir -p $(FOUR_STATE_DIR) $(LOGS)
 	rm -f $(FOUR_STATE_DIR)/*.log
 	python3 -c 'import json, sys; defines = json.load(open(sys.argv[1]))["bench"].get("defines") or {}; \
-	  print("\n".join(f"-D{name}={value}" for name, value in defines.items()))' $(BENCH_JSON) \
+	  print("\n".join(f"-D{define}" for define in defines))' $(BENCH_JSON) \
 	  > $(FOUR_STATE_DIR)/files.f
 	printf '%s\n' tb/models/ICGx2_ASAP7_75t_R.sv $(RTL_FILES) $(XCHECK_MACRO_MODELS) $(BENCH_FILES) \
 	  >> $(FOUR_STATE_DIR)/files.f
