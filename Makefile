@@ -185,8 +185,8 @@ else
 # The ECO's sources: the frozen RTL and bench with the patches applied
 .PHONY: eco_src
 eco_src: $(ECO_SRC)/design.json
-$(STAMPS)/eco_src: $(foreach patch,$(ECO_PATCHES_$(ECO)),eco/$(patch).patch) design.json $(FROZEN_RTL_FILES) \
-  $(wildcard tb/*.sv tb/models/*.sv)
+$(STAMPS)/eco_src: $(foreach patch,$(ECO_PATCHES_$(ECO)),eco/$(patch).patch) design.json flow/eco_design.py \
+  $(FROZEN_RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
 $(ECO_SRC)/design.json: $(STAMPS)/eco_src
 	@mkdir -p $(LOGS)
 	rm -rf $(ECO_SRC)

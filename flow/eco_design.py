@@ -16,11 +16,7 @@ def main():
     design["files"] = [f"{args.src}/{name}" for name in design["files"]]
     design["bench"]["files"] = [f"{args.src}/{name}" for name in design["bench"]["files"]]
     if args.bench_define:
-        defines = dict(design["bench"].get("defines") or {})
-        for item in args.bench_define:
-            name, _, value = item.partition("=")
-            defines[name] = value
-        design["bench"]["defines"] = defines
+        design["bench"]["defines"] = list(design["bench"].get("defines") or []) + args.bench_define
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=1)
 
