@@ -18,9 +18,16 @@ foreach master [concat {*}[lmap library [[ord::get_db] getLibs] {$library getMas
   }
 }
 set macros [concat {*}[lmap name $macro_cells {get_cells -quiet -filter "ref_name == $name" *}]]
+# Spare flops wait with the clock pin tied low, so they have no clock; any
+# other register without one fails the report.
+set unclocked {}
 proc add_sink {kind pin} {
-  global sinks
+  global sinks unclocked
   set names [lmap clock [get_property $pin clocks] {get_name $clock}]
+  if {[llength $names] == 0} {
+    lappend unclocked [get_full_name $pin]
+    return
+  }
   if {[llength $names] != 1} {
     set names [list "[llength $names] clocks"]
   }
@@ -125,6 +132,13 @@ if {$first} {
     [expr {100 * ($cells + $taps + $macro_area) / $core_area}]]
   puts $report ""
 }
+
+set spares [llength [lsearch -all -glob $unclocked spare_*]]
+set others [lsearch -all -inline -not -glob $unclocked spare_*]
+puts $report [format "%s %s %s: registers without a clock: %d spare flops, %d others%s" \
+  [expr {[llength $others] ? "FAIL" : "PASS"}] $::env(REPORT_CORNER) $::env(REPORT_MODE) $spares [llength $others] \
+  [expr {[llength $others] ? ", such as [lindex $others 0]" : ""}]]
+puts $report ""
 
 # Arrival, spread and slew of each group
 # Each arrival is midway between the early and the late one, which takes the
