@@ -544,8 +544,8 @@ FORCE:
 clean:
 	rm -rf $(BUILD_DIR)
 
-# Equivalence, four-state reset and abstract checks
-include tools/eqcheck.mk tools/xcheck.mk tools/abstract.mk
+# Equivalence, four-state reset, abstract and synchronizer jitter checks
+include tools/eqcheck.mk tools/xcheck.mk tools/abstract.mk tools/sync_jitter.mk
 
 # The test command of the README
 .PHONY: ci
