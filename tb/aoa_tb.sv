@@ -217,8 +217,10 @@ module aoa_tb;
            now_ns() > core_fall_time + CORE_REACTION_CYCLES * period_ns;
   endfunction
 
+  // A clk edge that falls exactly on the end of the reaction delay still
+  // counts as before it, whichever way the time sum rounds.
   function automatic bit core_in_reset();
-    return rst_n === 1'b0 && now_ns() > core_fall_time + CORE_REACTION_CYCLES * period_ns;
+    return rst_n === 1'b0 && now_ns() > core_fall_time + CORE_REACTION_CYCLES * period_ns + 0.001;
   endfunction
 
   // SRS source
@@ -1616,9 +1618,12 @@ module aoa_tb;
   // Register accesses under reset, with the figures of the interface. The
   // window of free outcomes runs from WINDOW_BEFORE_FALL reg_clk cycles
   // before rst_n falls to the reaction delay plus 2 reg_clk cycles after it.
+  // Release 1.3's window opens 3 cycles before the fall, since either
+  // synchronizer of the acknowledge and of the core's reset state may
+  // resolve a cycle early or late.
   localparam real CORE_ENTRY_CYCLES = 4.0;
   localparam real REG_ENTRY_CYCLES = 3.0;
-  localparam real WINDOW_BEFORE_FALL = 1.0;
+  localparam real WINDOW_BEFORE_FALL = STRICT_RESET_RULES ? 3.0 : 1.0;
   localparam real WINDOW_AFTER_ENTRY = 2.0;
   localparam real LATE_ACK_CYCLES = 4.0;
   localparam real SWEEP_FIRST_NS = -16.0;
