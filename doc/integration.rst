@@ -328,6 +328,11 @@ request has reached the core (*Broadcloth-AOA specification*, section
 - The exception for rst_n low for fewer than 20 clk cycles is gone. A write
   that is acknowledged from an execution just before a reset is always
   cleared by that reset, and the core never carries it out again.
+- The window of rst_n, in which an access may have any of the neighbouring
+  outcomes, now opens three reg_clk cycles before rst_n falls instead of
+  one, because each synchronizer of the handshake may resolve a cycle early
+  or late. The block behaves as before; release 1.2's interface stated the
+  window too narrow.
 
 Holding rst_n low for its minimum after reg_rst_n has fallen, with both
 clocks running, also clears the state that power-up or scan shift can leave

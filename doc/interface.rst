@@ -278,9 +278,9 @@ register port takes it. An access whose request stays high through the
 reg_ack of the previous one is taken up to 3 reg_clk cycles after that
 reg_ack, once the previous acknowledge has fallen again.
 
-The table below uses three terms. The window of rst_n runs from one reg_clk
-cycle before rst_n falls until the reaction delay plus 2 reg_clk cycles
-after it. An access is new to the core when its request started while the
+The table below uses three terms. The window of rst_n runs from three
+reg_clk cycles before rst_n falls until the reaction delay plus 2 reg_clk
+cycles after it. An access is new to the core when its request started while the
 core was in reset, or reached the core while it was in reset, as a request
 held behind the previous acknowledge can. The two resets fall together when
 their falling edges are at most one reg_clk cycle apart.
@@ -339,11 +339,13 @@ their falling edges are at most one reg_clk cycle apart.
        only the stream events since the core left reset), and the next
        access is carried out normally.
 
-The window of rst_n opens one reg_clk cycle before the fall because the
+The window of rst_n opens three reg_clk cycles before the fall because the
 core's acknowledge and its reset state cross to the register side through
-equal synchronizers. When the core carries out an access less than one
-reg_clk cycle before it enters reset, both can arrive in the same reg_clk
-cycle. The register side then holds the acknowledge back, as it does for
+equal synchronizers, and either of them may resolve a cycle early or late.
+An acknowledge of an access that the core carries out up to two reg_clk
+cycles before it enters reset can therefore arrive together with the reset
+state, or after it, and a request takes up to one more cycle to reach the
+core. The register side then holds the acknowledge back, as it does for
 one that comes from before a reset, and the core answers the request again
 once it leaves reset. It answers it as in flight or, for an access that is
 new to the core, carries it out again.
