@@ -742,6 +742,127 @@ record *Release 1.2 sign-off run*), which the stage writes before and after
 its edits. The flow's final report of that build reads +7.9 ps of setup at
 SS and +7.8 ps of hold at FF, against +6.7 and +7.6 ps on release 1.1.
 
+Release 1.3: spare cells and wires held
+--------------------------------------
+
+Release 1.3 keeps release 1.2's netlist and adds a set of spare cells, so
+that a later fix can be made in the metal layers alone, and a buffer at the
+pin of reg_wdata[2]. ``flow/eco_spare_cells.tcl`` starts from release 1.2's
+final database as ``make ECO=register_reset`` rebuilds it, and ``make``
+builds release 1.1, release 1.2 and release 1.3 in turn, in ``build/aoa``,
+``build/aoa_register_reset`` and ``build/aoa_spare_cells``.
+
+Spare cells
+~~~~~~~~~~~
+
+Fixes so far have come in the register port (releases 1.2 and 1.3), and the
+control of the scan (sequencer and peak tracker), the normalizer, the
+accumulator and the lane array are the other places where a late change is
+likely. Release 1.2's fix needed 17 gates and three flops in two units, so
+a cluster holds one such fix for one unit: three INVx2, three BUFx2, three
+NAND2x1, three NOR2x1, one NAND3x1, one NOR3x1, two AOI22x1, two OAI22x1,
+one AO22x1 and two SDFHx1 scan flops. The library has no 2:1 mux cell, so
+the AO22 with a spare inverter on the select serves as one. Each cluster
+has its own TIELOx1, which ties every spare input low, the flops' clock and
+scan pins included. The flops stay off the clock trees and the scan chains
+until a fix joins them, and every spare is marked dont_touch so that a
+repair leaves it alone. The core's clusters use LVT cells, since a fix
+there must meet 709 ps, and the register port's cluster RVT.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cluster
+     - anchor (um)
+     - units it serves
+     - spread from the anchor (median, largest)
+   * - register_port
+     - 216.1, 101.0
+     - u_rif, u_regs
+     - 5.0, 10.2 um
+   * - sequencer
+     - 256.6, 123.9
+     - u_seq, u_peak
+     - 4.2, 7.3 um
+   * - normalizer
+     - 186.7, 104.2
+     - u_norm
+     - 9.0, 20.9 um
+   * - accumulator_west
+     - 64.0, 111.5
+     - u_acc, west half
+     - 17.1, 28.6 um
+   * - accumulator_east
+     - 163.4, 123.7
+     - u_acc, east half
+     - 13.4, 32.7 um
+   * - lanes_south
+     - 47.1, 25.1
+     - u_qfa, south half
+     - 2.8, 4.5 um
+   * - lanes_north
+     - 56.6, 60.8
+     - u_qfa, north half
+     - 2.1, 5.4 um
+
+A cluster's anchor is the median place of its units' cells, or of the
+named half of them. 147 spares and 7 tie cells take 19.1 um2, 0.14% of the
+cell area. Each cell goes to the nearest stretch of fill whose area no M1
+or M2 wire and no V1 via crosses, with 60 nm of clearance, so that the
+router reaches its pins without moving another net and a later fix can
+reach them by metal alone. In the accumulator such stretches are scarce, so
+its clusters spread over up to 33 um. The spares are drawn in red, 3 um
+larger than they are, in the units picture (``make units_picture``).
+
+Routing with the other wires held
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router moves neighbouring wires of the nets that it routes, which on
+release 1.2 changed 673 nets for the 59 that the stage touched. Release
+1.3's stage therefore writes the placed DEF and routes in a copy of it:
+``flow/eco_route_held.tcl`` reads the DEF in a session of its own, turns the
+wire of every net that the stage did not touch into special shapes (94,223
+nets, 2.13 million shapes) and marks the net special, so that the router
+sees fixed metal there, and routes the nine nets of the stage (the seven tie
+nets and the two halves of reg_wdata[2]) with no violation.
+``flow/def_splice.py`` copies the wiring of those nine nets into the placed
+DEF, and ``flow/def_to_db.tcl`` reads the result into a database and joins
+the supply pins again, whose rules the DEF does not carry. The sign-off
+command counts nine nets rerouted, 155 cells added and none moved, removed
+or resized, and every other line of the DEF's components, pins, special
+nets and nets is unchanged from release 1.2.
+
+The buffer at reg_wdata[2] stands 2.7 um from the pin. On release 1.2 a
+buffer there made the router detour a core net and lose 35 ps of setup;
+with the other wires held the port's two nets take what room is left and
+nothing else moves.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's final reports, extracted)
+     - release 1.2 (start)
+     - release 1.3
+   * - setup at SS, functional mode
+     - +7.9 ps
+     - +6.7 ps
+   * - hold at FF, TT, SS
+     - +7.8, +14.8, +20.5 ps
+     - +7.0, +14.3, +19.5 ps
+   * - reg_wdata[2], setup at SS and hold at FF
+     - not reported
+     - +1,984.9 ps and +104.9 ps
+   * - router violations
+     - 0
+     - 0
+
+The worst setup path in both is the input dsp_inv_tvalid to the DSP head
+clock gate, whose budget counts from the mean clock arrival at the core's
+registers (*Broadcloth-AOA integration*, section *Port timing*). That mean
+moved 1.1 ps between the two builds, and the path's own delays agree to
+0.01 ps, so the setup figure moved with the reference and not with the
+path. Why the mean moved has not been traced.
+
 Results of the releases
 -----------------------
 
