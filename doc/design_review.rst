@@ -39,7 +39,7 @@ covers the arrangement that is built.
      - serious
      - Stage A (address, counters, element select, prefetch swap) holds on
        the stall cause itself, and C1 onward on the registered stall.
-     - bench run test=norm_stall, the row assertion at C5
+     - bench run test=backpressure_norm_stall, the row assertion at C5
    * - 3
      - A result that arrived while res held the previous one was lost,
        because the registered stall acts one edge late, and holding the output
@@ -48,7 +48,7 @@ covers the arrangement that is built.
      - The result buffer has two places and is outside the stall; the cause
        is raised while both are full. A UE gives one result after at least
        25 points, so no second result can arrive before the hold.
-     - bench run test=res_backpressure
+     - bench run test=backpressure_norm_stall
    * - 4
      - One snapshot with x0 = 2047+56j and x1 = j x0 gives Im R01 = -2047.53
        after scaling, which rounds to -2048. Its conjugate +2048 wrapped to
@@ -213,7 +213,8 @@ reviewed the change as built. Bench runs are named by their plusargs.
      - minor
      - The interface now says that an abandoned write which is new to the
        core may take effect after the core leaves reset. Narrowing it would
-       need a longer minimum low time for rst_n.
+       need a longer minimum low time for rst_n, which release 1.3 gives
+       (8 reg_clk cycles), and its interface drops the rule.
      - bench run test=release_sweep (both resets together after releases
        of 19 to 27 cycles, 63 cases: the written value remained 17 times
        on release 1.2 and twice on release 1.1, which the rule allows)
@@ -231,8 +232,10 @@ reviewed the change as built. Bench runs are named by their plusargs.
        and two resets, 109 cases). The bench accepts every outcome that the
        interface allows for each edge at which the second read may be
        taken, and at every delay tried one of them falls in the window, so
-       release 1.1 passes it as well; the run shows the rule holds, not
-       that the fault is gone.
+       release 1.1 passes it as well. The run also holds single reads of ID
+       that the register port takes after the core has entered reset and
+       before it sees the reset, so the request reaches the core in the
+       reset: release 1.1 answers 28 of 203 with 0, release 1.2 none.
    * - E1.3
      - A waited write that is acknowledged from its first execution is
        cleared by the new reset, which the interface did not say. At the
@@ -243,8 +246,11 @@ reviewed the change as built. Bench runs are named by their plusargs.
      - minor
      - The interface states the rule and the exception below 20 clk cycles
        of rst_n low time. The RTL is unchanged for it.
-     - the release sweep checks the cleared write; the one-cycle-early
-       synchronizer is not simulated (open)
+     - the release sweep checks the cleared write; the early and late
+       synchronizer is simulated by ``make sync_jitter`` (the reset runs
+       with synchronizers of random latency), which did not show this case
+       at 16 cycles; release 1.3's minimum of 8 reg_clk cycles removes the
+       exception
    * - E1.4
      - An access that waited for the core was not defined at the ports,
        and the new rule contradicted the rule that an access in flight at
@@ -320,11 +326,12 @@ reviewed the change as built. Bench runs are named by their plusargs.
        simulation of the two units. Release 1.1 answered such a request as
        stale. The state was forced, not shifted in.
      - serious
-     - Not fixed. A register side that withdraws its request before the
-       core leaves reset, or a rule that rst_n stays low for 4 reg_clk
-       cycles after reg_rst_n falls when both are applied, would close it.
-     - open; the resets run starts both resets from random states but does
-       not reach this one
+     - Not fixed in release 1.2. Release 1.3 gives rst_n a minimum of
+       8 reg_clk cycles, which outlasts the register side's withdrawal of
+       the request, with no change to the RTL.
+     - bench run test=reset_start (the state built at the ports, both
+       resets at their minimum lengths, 392 cases): release 1.2 fails 108
+       and release 1.1 34 at their lengths, release 1.3 none
    * - E2.5
      - "Together" was not defined for both resets.
      - minor
@@ -344,7 +351,8 @@ reviewed the change as built. Bench runs are named by their plusargs.
      - minor
      - The interface says that it counts as a new request, started when
        the register port takes it.
-     - not covered by a bench case
+     - bench run test=resets (requests held through reg_rst_n, with the
+       core running and in reset)
    * - E2.8
      - Normal accesses, the crossing of rif_waited, the marks' reach and
        scan are unchanged or safe, and the bounds of 4 reg_clk cycles and
