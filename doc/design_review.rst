@@ -352,3 +352,189 @@ reviewed the change as built. Bench runs are named by their plusargs.
      - none
      - none
      - bench runs test=registers, test=resets and test=release_sweep
+
+Release 1.3 reset lengths
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 keeps the RTL of release 1.2 and holds rst_n low for at least
+8 reg_clk cycles as well as 16 clk cycles (40 ns in mode func), so that the
+request that the register side withdraws in a reset reaches the core before
+the core leaves it. We worked the cases below through the RTL, the bench and
+a unit simulation of the two register-port units, in which the start state
+was forced and both resets were placed at fine offsets. The unit simulation
+is not committed. Unless a row says otherwise, every run used both minimum
+lengths of release 1.3, and the bench was built with RST_N_MIN_REG_CLK=8.
+"Jitter models" means that the two-flop synchronizers were replaced by
+models whose latency is drawn from one to three cycles at every change, so
+that each can resolve one cycle early or late.
+
+In the unit simulation the cases of E3.1 to E3.3 first passed at a core
+reset of 20 ns with nominal synchronizers and at 25 ns with the jitter
+models, and failed at 17.5 ns and 22.5 ns. The 40 ns minimum therefore leaves at least
+15 ns beyond what the RTL needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E3.1
+     - E2.4 again. Both resets at their minimum lengths from a forced start
+       state with the request up, rif_waited or renewed set, a write of
+       CONFIG in the holding registers and the acknowledge either up or
+       not. rst_n fell at 15 points across a reg_clk period and reg_rst_n
+       from one reg_clk cycle before to one after (540 cases). CONFIG held
+       its reset value every time. After 3,000 random start states of both
+       units and the reset synchronizers, CONFIG, ERRORS and the manifold
+       staging held their reset values. At 16 clk cycles the forced cases
+       fail.
+     - none
+     - E2.4 is fixed by the new minimum.
+     - bench run test=reset_start (392 cases pass at seeds 1 to 4; 108
+       fail at release 1.2's lengths)
+   * - E3.2
+     - Both resets together at 9 offsets within one reg_clk cycle, either
+       first, and rst_n falling from 0 to 21 ns after a write of CONFIG was
+       posted. That covers the request not yet taken, up but not carried
+       out, carried out but not acknowledged, and the acknowledge crossing
+       back. The same for a waited write after 60 release lengths,
+       and for a manifold write held up by a pending word. No abandoned
+       access was carried out after the core left reset, and every register
+       held its reset value (1,226 cases, nominal and jitter models).
+     - none
+     - none
+     - bench runs test=reset_start and test=release_sweep (both resets
+       during a waited write, 63 cases, reset value every time)
+   * - E3.3
+     - A waited write across a release of rst_n from 0.05 to 28 ns, then
+       a core reset of the minimum length (320 cases). The host always got
+       exactly one reg_ack. After an acknowledge from the execution before
+       the second reset CONFIG held the reset value, and after a later one
+       the written value. The core never carried the write out after the
+       reg_ack, so the old exception below 20 clk cycles is indeed gone.
+     - none
+     - none
+     - bench run test=release_sweep (609, 109, 203 and 42 cases pass at
+       seeds 1 to 4, and at seeds 1 to 8 with the jitter models)
+   * - E3.4
+     - E1.3 at the new lengths. With the jitter models in every
+       synchronizer, the forced start states and the cases of E3.2 and E3.3
+       pass at seeds 1 to 4, and they keep passing down to a core reset of
+       25 ns.
+     - none
+     - E1.3 is closed.
+     - bench runs test=reset_start and test=release_sweep with the jitter
+       models in the sync_cell instances (seeds 1 to 8)
+   * - E3.5
+     - The window of rst_n opens one reg_clk cycle before the fall. That
+       holds for synchronizers that resolve late only for a change within
+       a flop's aperture of the edge. With the jitter models, reads and
+       writes whose request started 5.0 to 12.5 ns before rst_n fell had
+       their acknowledge held back and were answered as stale after the
+       core left reset. A read then returns 0 and a write is not carried
+       out, although the interface promises a normal acknowledge. The plan
+       itself counts a late first stage in its derivation.
+     - minor
+     - Open. The window must open 3 reg_clk cycles and one clk cycle
+       before the fall if the interface is to hold for the jitter models,
+       or the interface must state which synchronizer model its bounds
+       assume.
+     - bench run test=resets with the jitter models in the sync_cell
+       instances fails at seeds 1 to 8 (open)
+   * - E3.6
+     - A request that the host holds through reg_rst_n is carried out
+       twice when the port sent it to the core before entering reset. The
+       abandoned copy is carried out first and the new request after the
+       reset, with the core running and after an access that waited for
+       the core alike. For MFD_COMMIT this writes
+       the staging to two manifold words for one reg_ack. It happened in
+       29 of 48 held commits with reg_rst_n falling up to 10 ns after the
+       request, and in 12 of 81 waiting commits with reg_rst_n falling 5 to
+       19 ns after rst_n rose. The rows of the interface allow it only when
+       read together.
+     - minor
+     - Open. The row for a held request should say that the write can
+       take effect twice, and that a held MFD_COMMIT can commit two words.
+     - not covered (the resets run holds writes of MFD_DATA1 only)
+   * - E3.7
+     - reg_rst_n during an access that waits for the core, the host
+       dropping its request, with rst_n released from 25 ns before the
+       fall of reg_rst_n to 75 ns after it (81 cases, nominal and jitter
+       models). No reg_ack came after the reaction delay, and no write was
+       carried out after the register port left reset.
+     - none
+     - none
+     - bench run test=resets (reset sweep, reg_rst_n)
+   * - E3.8
+     - The interface says that the core no longer sees a request that the
+       register side withdrew during the reset. With reg_rst_n falling
+       29.8 ns or more after rst_n, which is not together, a waited write
+       was carried out after the core left reset (18 of 40 cases). The row
+       for reg_rst_n alone allows that, but the general sentence does not.
+     - minor
+     - Open. The sentence should be limited to a withdrawal within
+       4 reg_clk cycles after rst_n falls, as from an acknowledge before
+       the reset or from both resets together.
+     - not covered
+   * - E3.9
+     - The reset sequence lets reg_rst_n fall first by any amount and
+       counts rst_n from that fall, so rst_n may fall after reg_rst_n has
+       risen. A host access posted as soon as reg_rst_n is high then does
+       not wait for the core, and may be answered before the reset and
+       cleared by it. The row for both resets also says that every
+       register holds its reset value afterwards, which an access posted
+       in step 4 changes.
+     - minor
+     - Open. Step 2 should ask for rst_n to fall before reg_rst_n rises,
+       and the row should say "until the first access".
+     - not covered
+   * - E3.10
+     - The derivation's figures match the RTL (reaction delays of 4 clk
+       and 3 reg_clk cycles, crossings within 3 cycles or 4 with a late
+       first stage, and the sums). Term reg_rst_n 2 leaves out that the
+       register port's own reset can be one reg_clk cycle shorter than
+       reg_rst_n's low time, as the core's is up to 2 clk cycles shorter.
+       With it the term is 5 Tr + 5 Tc (28.5 ns), the margin 11.5 ns
+       rather than 16.5 ns, and 8 reg_clk cycles cover it for Tc up to
+       0.6 Tr. With a reset synchronizer that resolves early at one edge
+       and late at the other, the core's reset is up to 3 clk cycles short.
+       Terms 3 and 4 are conservative, as the measured thresholds above
+       show.
+     - minor
+     - Open. The plan's table should carry the corrected term and margin.
+       The minimum itself stands.
+     - unit simulation of the two units (not committed)
+   * - E3.11
+     - The bench's reset lengths default to release 1.2's, and the
+       design description passes no macros, so the sign-off runs check
+       release 1.2's looser rules for both resets. Only a bench built
+       with RST_N_MIN_REG_CLK=8 checks that CONFIG holds its reset value.
+     - minor
+     - Open. The default of RST_N_MIN_REG_CLK must be 8 for release 1.3.
+     - bench run test=reset_start built with RST_N_MIN_REG_CLK=8
+   * - E3.12
+     - Bench run test=resets fails at seeds 3, 5, 6 and 8, on release
+       1.2's bench as well. rst_n falls in the same time step as a rising
+       edge of clk, the synchronizer takes it one edge later, and the check
+       that the stream ports are quiet 5 clk cycles after the fall fires
+       at exactly 5 cycles. The RTL is not at fault.
+     - minor
+     - Open. The bench should move the fall off the clock edge.
+     - bench run test=resets +seed=3 (fails, open)
+   * - E3.13
+     - With the jitter models also in the reset synchronizers, every bench
+       reset run fails on the same quiet-port check, because a late first
+       stage makes the reaction delay 5 clk cycles instead of 4. The few
+       register errors in those runs come from the same shift at the ports,
+       such as a read that reaches the core just before its reset and is
+       then answered as stale, or a held request acknowledged 3 reg_clk
+       cycles after reg_rst_n fell.
+     - minor
+     - Open. The bench should allow one more cycle with those models.
+       The register cases were run with them in the unit simulation.
+     - bench runs test=reset_start, test=resets and test=release_sweep
+       with the jitter models in every synchronizer fail (open)
