@@ -251,9 +251,10 @@ The reaction delay is the time from a falling edge of the reset at the port
 until the logic behind the ports is in reset, and also from the rising edge
 until it leaves reset. Each minimum covers the round trip of the register
 handshake that its reset must clear. When the core leaves reset it no longer
-sees a request that the register side withdrew during the reset, and when
-the register port leaves reset no acknowledge of an abandoned access is
-still on its way. SRAM contents, the manifold among them, are kept over
+sees a request that the register side withdrew within 4 reg_clk cycles
+after rst_n fell (one whose acknowledge came from before the reset, or one
+abandoned when both resets fall together), and when the register port
+leaves reset no acknowledge of an abandoned access is still on its way. SRAM contents, the manifold among them, are kept over
 either reset.
 
 While the core domain is in reset, srs_tready, dsp_inv_tready,
@@ -328,16 +329,19 @@ their falling edges are at most one reg_clk cycle apart.
        carried out normally.
    * - request held high through reg_rst_n
      - The request counts as a new one, started when the register port
-       takes it after leaving reset.
+       takes it after leaving reset. The abandoned copy may have been
+       carried out before the register port entered reset, so a write held
+       so can take effect twice, and a held MFD_COMMIT can write the
+       staging to two manifold words.
    * - both resets together
      - The register port abandons an access that it has not acknowledged,
        and the core is reset as for rst_n alone. No abandoned access takes
        effect after the core leaves reset. One may have taken effect before
        the core entered reset, and the reset cleared it again, but a commit
        may have written its word to the manifold. After both domains leave
-       reset every register holds its reset value (ERRORS and RESULTS count
-       only the stream events since the core left reset), and the next
-       access is carried out normally.
+       reset every register holds its reset value until the first access
+       (ERRORS and RESULTS count only the stream events since the core left
+       reset), and the next access is carried out normally.
 
 The window of rst_n opens three reg_clk cycles before the fall because the
 core's acknowledge and its reset state cross to the register side through
@@ -358,7 +362,8 @@ register request that the core would carry out. Only a reset of both
 domains clears it, and we recommend the following sequence.
 
 1. Run clk and reg_clk, with scan_en low.
-2. Pull reg_rst_n and rst_n low together, or reg_rst_n first.
+2. Pull reg_rst_n and rst_n low together, or reg_rst_n first and rst_n
+   before reg_rst_n rises.
 3. Hold reg_rst_n low for at least 8 reg_clk cycles, and rst_n for at least
    its minimum counted from the fall of reg_rst_n. Reset the DSP cluster
    with the core.

@@ -434,9 +434,10 @@ We count with Tc for the clk period (0.7092 ns) and Tr for the reg_clk period
 (5 ns). A level that crosses a sync_cell or a reset synchronizer is acted on
 within 3 cycles of the receiving clock (up to one cycle to the first edge,
 then the two flops), and within 4 when the first stage resolves late. The
-core's reset can also be up to 2 Tc shorter than rst_n's low time, since
-both of its edges are taken on clk edges. The table gives each term at its
-worst.
+core's reset can also be up to 3 Tc shorter than rst_n's low time, since
+both of its edges are taken on clk edges and the synchronizer may resolve
+one of them early and the other late, and the register port's reset up to
+one Tr shorter than reg_rst_n's. The table gives each term at its worst.
 
 .. list-table::
    :header-rows: 1
@@ -458,36 +459,35 @@ worst.
    * - rst_n 3
      - an acknowledge from an execution just before the reset finishes the
        access up to 4 Tr after the core entered reset, the falling request
-       reaches u_regs within 4 Tc, and the core's reset may be 2 Tc short
-     - 4 Tr + 6 Tc
-     - 24.3 ns
+       reaches u_regs within 4 Tc, and the core's reset may be 3 Tc short
+     - 4 Tr + 7 Tc
+     - 25.0 ns
    * - rst_n 4
      - both resets together, reg_rst_n up to 1 Tr after rst_n. u_rif drops
        its request up to 4 Tr after that, the request reaches u_regs within
-       4 Tc, and the core's reset may be 2 Tc short
-     - 5 Tr + 6 Tc
-     - 29.3 ns
+       4 Tc, and the core's reset may be 3 Tc short
+     - 5 Tr + 7 Tc
+     - 30.0 ns
    * - reg_rst_n 1
      - u_reg_rst_sync and the handshake logic of u_rif
      - 4 Tr
      - 20.0 ns
    * - reg_rst_n 2
      - the request falls as u_rif enters reset, reaches u_regs within 4 Tc,
-       u_regs drops its acknowledge in the next cycle, and the drop crosses
-       back within 4 Tr
-     - 4 Tr + 5 Tc
-     - 23.5 ns
+       u_regs drops its acknowledge in the next cycle, the drop crosses
+       back within 4 Tr, and the register port's reset may be 1 Tr short
+     - 5 Tr + 5 Tc
+     - 28.5 ns
 
 Both resets must therefore stay low for 8 reg_clk cycles, and rst_n for
 16 clk cycles as well. At the specification's clocks that is 40 ns (57 clk
-cycles), 10.7 ns (more than 2 reg_clk cycles) over the longest term of
-rst_n and 16.5 ns over that of reg_rst_n. Six reg_clk cycles would cover
-the terms with 0.7 ns to spare, which is less than one cycle of either
-clock, so we take the same 8 reg_clk cycles that reg_rst_n already had.
-The longer of 16 Tc and 8 Tr covers every term of rst_n for any Tc up to Tr,
-and 8 Tr covers those of reg_rst_n for Tc up to 0.8 Tr, which includes mode
-func. In mode shift (both clocks at 10 ns) the register port carries no
-access. Both clocks must run while either reset is low, because every term
+cycles), 10.0 ns (2 reg_clk cycles) over the longest term of rst_n and
+11.5 ns over that of reg_rst_n. Six reg_clk cycles would only just equal
+the longest term, so we take the same 8 reg_clk cycles that reg_rst_n
+already had. The longer of 16 Tc and 8 Tr covers every term of rst_n for Tc
+up to 0.43 Tr and from 0.56 Tr up, and 8 Tr covers those of reg_rst_n for
+Tc up to 0.6 Tr. Mode func has Tc at 0.14 Tr. In mode shift (both clocks
+at 10 ns) the register port carries no access. Both clocks must run while either reset is low, because every term
 but the first needs the other domain to answer.
 
 Floorplan
