@@ -447,12 +447,12 @@ models, and failed at 17.5 ns and 22.5 ns. The 40 ns minimum therefore leaves at
        out, although the interface promises a normal acknowledge. The plan
        itself counts a late first stage in its derivation.
      - minor
-     - Open. The window must open 3 reg_clk cycles and one clk cycle
-       before the fall if the interface is to hold for the jitter models,
-       or the interface must state which synchronizer model its bounds
-       assume.
-     - bench run test=resets with the jitter models in the sync_cell
-       instances fails at seeds 1 to 8 (open)
+     - Fixed in the interface. The window opens three reg_clk cycles
+       (15 ns) before the fall, over the 12.5 ns seen.
+     - ``make sync_jitter`` (the runs test=resets, test=release_sweep and
+       test=reset_start with the sync_cell instances jittered, 16 seeds
+       each): all pass with release 1.3's settings, and test=resets and
+       test=reset_start fail on all 16 seeds with release 1.2's
    * - E3.6
      - A request that the host holds through reg_rst_n is carried out
        twice when the port sent it to the core before entering reset. The
@@ -465,9 +465,10 @@ models, and failed at 17.5 ns and 22.5 ns. The 40 ns minimum therefore leaves at
        19 ns after rst_n rose. The rows of the interface allow it only when
        read together.
      - minor
-     - Open. The row for a held request should say that the write can
-       take effect twice, and that a held MFD_COMMIT can commit two words.
-     - not covered (the resets run holds writes of MFD_DATA1 only)
+     - Fixed in the interface. The row for a held request says that the
+       write can take effect twice, and that a held MFD_COMMIT can write
+       two manifold words.
+     - ``make reg_units`` counts the held requests carried out twice
    * - E3.7
      - reg_rst_n during an access that waits for the core, the host
        dropping its request, with rst_n released from 25 ns before the
@@ -484,10 +485,10 @@ models, and failed at 17.5 ns and 22.5 ns. The 40 ns minimum therefore leaves at
        was carried out after the core left reset (18 of 40 cases). The row
        for reg_rst_n alone allows that, but the general sentence does not.
      - minor
-     - Open. The sentence should be limited to a withdrawal within
-       4 reg_clk cycles after rst_n falls, as from an acknowledge before
-       the reset or from both resets together.
-     - not covered
+     - Fixed in the interface, whose sentence is now limited to a
+       withdrawal within 4 reg_clk cycles after rst_n falls.
+     - ``make reg_units`` counts the waited writes carried out after the
+       core left reset
    * - E3.9
      - The reset sequence lets reg_rst_n fall first by any amount and
        counts rst_n from that fall, so rst_n may fall after reg_rst_n has
@@ -497,9 +498,9 @@ models, and failed at 17.5 ns and 22.5 ns. The 40 ns minimum therefore leaves at
        register holds its reset value afterwards, which an access posted
        in step 4 changes.
      - minor
-     - Open. Step 2 should ask for rst_n to fall before reg_rst_n rises,
-       and the row should say "until the first access".
-     - not covered
+     - Fixed in the interface. Step 2 asks for rst_n to fall before
+       reg_rst_n rises, and the row says "until the first access".
+     - not covered by a simulation
    * - E3.10
      - The derivation's figures match the RTL (reaction delays of 4 clk
        and 3 reg_clk cycles, crossings within 3 cycles or 4 with a late
@@ -513,17 +514,21 @@ models, and failed at 17.5 ns and 22.5 ns. The 40 ns minimum therefore leaves at
        Terms 3 and 4 are conservative, as the measured thresholds above
        show.
      - minor
-     - Open. The plan's table should carry the corrected term and margin.
-       The minimum itself stands.
-     - unit simulation of the two units (not committed)
+     - Fixed in the specification. Its table carries the corrected terms
+       (3 Tc short for the core's reset, 5 Tr + 5 Tc for reg_rst_n 2) and
+       margins of 10.0 and 11.5 ns. The minimum stands.
+     - ``make reg_units`` (the unit simulation of the two units)
    * - E3.11
      - The bench's reset lengths default to release 1.2's, and the
        design description passes no macros, so the sign-off runs check
        release 1.2's looser rules for both resets. Only a bench built
        with RST_N_MIN_REG_CLK=8 checks that CONFIG holds its reset value.
      - minor
-     - Open. The default of RST_N_MIN_REG_CLK must be 8 for release 1.3.
-     - bench run test=reset_start built with RST_N_MIN_REG_CLK=8
+     - Not a fault. Release 1.3's sign-off configuration reads the design
+       description that make writes for it, which sets
+       RST_N_MIN_REG_CLK=8. The defaults are the lengths of releases 1.1
+       and 1.2, so that their configurations check their own rules.
+     - the sign-off bench of release 1.3 (every run, RST_N_MIN_REG_CLK=8)
    * - E3.12
      - Bench run test=resets fails at seeds 3, 5, 6 and 8, on release
        1.2's bench as well. rst_n falls in the same time step as a rising
@@ -531,8 +536,11 @@ models, and failed at 17.5 ns and 22.5 ns. The 40 ns minimum therefore leaves at
        that the stream ports are quiet 5 clk cycles after the fall fires
        at exactly 5 cycles. The RTL is not at fault.
      - minor
-     - Open. The bench should move the fall off the clock edge.
-     - bench run test=resets +seed=3 (fails, open)
+     - Fixed in the bench, which now counts an edge at exactly the end of
+       the reaction delay as before it; the time sum's rounding had
+       decided it.
+     - bench run test=resets at +seed=3, 5, 6 and 8 in the simulator: all
+       pass with release 1.3's settings
    * - E3.13
      - With the jitter models also in the reset synchronizers, every bench
        reset run fails on the same quiet-port check, because a late first
@@ -542,7 +550,8 @@ models, and failed at 17.5 ns and 22.5 ns. The 40 ns minimum therefore leaves at
        then answered as stale, or a held request acknowledged 3 reg_clk
        cycles after reg_rst_n fell.
      - minor
-     - Open. The bench should allow one more cycle with those models.
-       The register cases were run with them in the unit simulation.
-     - bench runs test=reset_start, test=resets and test=release_sweep
-       with the jitter models in every synchronizer fail (open)
+     - Open. The interface's reaction delays leave out a late first
+       stage of the reset synchronizers, and the bench with them. The
+       register cases were run with those models in the unit simulation.
+     - ``make sync_jitter SYNC_JITTER_MODELS="sync_cell reset_sync"``
+       fails (open)
