@@ -4,7 +4,7 @@ set clock_tree_built 1
 set parasitics extracted
 source [file dirname [info script]]/load.tcl
 
-set report [open $::env(REPORT_DIR)/eco_spare_cells.rpt a]
+set report [open $::env(REPORT_DIR)/eco_spare_cells_timing.rpt w]
 foreach corner $corners {
   set path [lindex [find_timing_paths -path_delay min -corner $corner -group_path_count 1 -sort_by_slack] 0]
   puts $report [format "after: worst hold at %s %.1f ps to %s" $corner [get_property $path slack] \
