@@ -60,8 +60,11 @@ set buffer [add_cell port_buffer_reg_wdata_2 BUFx2_ASAP7_75t_R [list $pin_x $pin
 # Spare cells
 # Each cluster holds what a small fix in its unit uses. The library has no
 # mux cell, so an AO22 with a spare inverter on the select serves as one.
-# Every input of a cluster is tied low by its own tie cell, and the flops
-# stay off the clock trees and the scan chains until a fix joins them.
+# Every spare has a tie cell of its own next to it, which ties its inputs
+# low. One tie cell for a whole cluster made tie nets of 30 um that ran on
+# M4 to M7 beside the clock wires and moved the clock arrival of nearby
+# flops by over a picosecond. The flops stay off the clock trees and the
+# scan chains until a fix joins them.
 set spare_kinds {
   INVx2 3 BUFx2 3 NAND2x1 3 NOR2x1 3 NAND3x1 1 NOR3x1 1
   AOI22x1 2 OAI22x1 2 AO22x1 1 SDFHx1 2
@@ -129,20 +132,22 @@ proc cluster_anchor {prefixes part} {
 }
 
 set spare_count 0
+set tie_of [dict create]
 foreach {cluster prefixes part vt} $clusters {
   set anchor [cluster_anchor $prefixes $part]
-  set tie_net [new_net spare_${cluster}_low]
-  set tie [add_cell spare_${cluster}_tie TIELOx1_ASAP7_75t_$vt $anchor]
-  [$tie findITerm L] connect $tie_net
   foreach {kind count} $spare_kinds {
     for {set index 0} {$index < $count} {incr index} {
       set name spare_${cluster}_[string tolower $kind]_$index
       set inst [add_cell $name ${kind}_ASAP7_75t_$vt $anchor]
+      set tie_net [new_net ${name}_low]
+      set tie [add_cell ${name}_tie TIELOx1_ASAP7_75t_$vt $anchor]
+      [$tie findITerm L] connect $tie_net
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           $iterm connect $tie_net
         }
       }
+      dict set tie_of $inst $tie
       incr spare_count
     }
   }
@@ -236,9 +241,15 @@ dict for {index spans} $free {
   }
 }
 
-proc place_free {inst anchor} {
+# A spare and its tie cell go side by side, the tie cell on the left
+proc place_free {inst anchor {companion ""}} {
   global usable site_width row_height row_base row_orient
   set width [[$inst getMaster] getWidth]
+  set offset 0
+  if {$companion ne ""} {
+    set offset [[$companion getMaster] getWidth]
+    incr width $offset
+  }
   lassign $anchor anchor_x anchor_y
   set best ""
   dict for {index spans} $usable {
@@ -272,14 +283,25 @@ proc place_free {inst anchor} {
     lappend rest [list [expr {$x + $width}] $high]
   }
   dict set usable $index $rest
+  if {$companion ne ""} {
+    $companion setOrient [dict get $row_orient $index]
+    $companion setLocation $x $y
+    $companion setPlacementStatus PLACED
+  }
   $inst setOrient [dict get $row_orient $index]
-  $inst setLocation $x $y
+  $inst setLocation [expr {$x + $offset}] $y
   $inst setPlacementStatus PLACED
 }
 
 remove_fillers
+set ties [dict values $tie_of]
 foreach inst $added {
-  place_free $inst [dict get $anchors [$inst getName]]
+  if {[lsearch -exact $ties $inst] >= 0} continue
+  set companion ""
+  if {[dict exists $tie_of $inst]} {
+    set companion [dict get $tie_of $inst]
+  }
+  place_free $inst [dict get $anchors [$inst getName]] $companion
 }
 set held {}
 foreach inst [$block getInsts] {
