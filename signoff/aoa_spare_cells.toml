@@ -82,14 +82,14 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["spare_*_sdfhx1_*"]
 reason = "release 1.3 adds spare cells and a port buffer in free sites and routes only the nets that they join, with every other wire held; the spare flops are new registers with their clock pins tied low, on no clock tree until a fix joins one"
 
-# Targets of the ECO against release 1.2, from what the stage changes: 154
-# spare and tie cells in seven clusters and one port buffer, no start cell
-# moved, removed or resized, and the nine nets that the stage joins (seven
-# tie nets and the two halves of reg_wdata[2]) routed, with no other wire
-# moved.
+# Targets of the ECO against release 1.2, from what the stage changes: 147
+# spare cells in seven clusters, each with a tie cell beside it, and one
+# port buffer (295 cells), no start cell moved, removed or resized, and the
+# 149 nets that the stage joins (a tie net for each spare and the two halves
+# of reg_wdata[2]) routed, with no other wire moved.
 [[goal]]
 figure = "cells_added"
-max = 155
+max = 295
 
 [[goal]]
 figure = "cells_moved"
@@ -105,4 +105,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 9
+max = 149
