@@ -762,12 +762,21 @@ likely. Release 1.2's fix needed 17 gates and three flops in two units, so
 a cluster holds one such fix for one unit: three INVx2, three BUFx2, three
 NAND2x1, three NOR2x1, one NAND3x1, one NOR3x1, two AOI22x1, two OAI22x1,
 one AO22x1 and two SDFHx1 scan flops. The library has no 2:1 mux cell, so
-the AO22 with a spare inverter on the select serves as one. Each cluster
-has its own TIELOx1, which ties every spare input low, the flops' clock and
-scan pins included. The flops stay off the clock trees and the scan chains
-until a fix joins them, and every spare is marked dont_touch so that a
-repair leaves it alone. The core's clusters use LVT cells, since a fix
-there must meet 709 ps, and the register port's cluster RVT.
+the AO22 with a spare inverter on the select serves as one. The core's
+clusters use LVT cells, since a fix there must meet 709 ps, and the
+register port's cluster RVT.
+
+Each spare has a TIELOx1 of its own on its left, which ties every input
+low, the flops' clock and scan pins included, so that a fix cuts one short
+net and leaves the other spares as they are. A first version had one tie
+cell for each cluster. Its tie nets ran up to 30 um, on M4 to M7 beside the
+clock wires, and moved the latest clock arrival at SS from 353.6 to
+354.8 ps (a spread of 29.6 ps against the limit of 30) and the worst setup
+at SS from +7.9 to +6.7 ps. With a tie cell beside each spare the tie nets
+stay on M1 to M3 (168 um of global route for all 149 nets), the spread
+stays at 28.4 ps and setup reads +7.2 ps. The flops stay off the clock
+trees and the scan chains until a fix joins them, and every spare and tie
+cell is marked dont_touch so that a repair leaves it alone.
 
 .. list-table::
    :header-rows: 1
@@ -779,40 +788,41 @@ there must meet 709 ps, and the register port's cluster RVT.
    * - register_port
      - 216.1, 101.0
      - u_rif, u_regs
-     - 5.0, 10.2 um
+     - 6.0, 11.9 um
    * - sequencer
      - 256.6, 123.9
      - u_seq, u_peak
-     - 4.2, 7.3 um
+     - 4.8, 8.5 um
    * - normalizer
      - 186.7, 104.2
      - u_norm
-     - 9.0, 20.9 um
+     - 10.9, 33.9 um
    * - accumulator_west
      - 64.0, 111.5
      - u_acc, west half
-     - 17.1, 28.6 um
+     - 18.5, 29.1 um
    * - accumulator_east
      - 163.4, 123.7
      - u_acc, east half
-     - 13.4, 32.7 um
+     - 29.5, 38.5 um
    * - lanes_south
      - 47.1, 25.1
      - u_qfa, south half
-     - 2.8, 4.5 um
+     - 3.1, 6.4 um
    * - lanes_north
      - 56.6, 60.8
      - u_qfa, north half
-     - 2.1, 5.4 um
+     - 2.6, 5.9 um
 
 A cluster's anchor is the median place of its units' cells, or of the
-named half of them. 147 spares and 7 tie cells take 19.1 um2, 0.14% of the
-cell area. Each cell goes to the nearest stretch of fill whose area no M1
-or M2 wire and no V1 via crosses, with 60 nm of clearance, so that the
-router reaches its pins without moving another net and a later fix can
-reach them by metal alone. In the accumulator such stretches are scarce, so
-its clusters spread over up to 33 um. The spares are drawn in red, 3 um
-larger than they are, in the units picture (``make units_picture``).
+named half of them. The 147 spares take 18.8 um2 and their 147 tie cells
+6.4 um2, together 0.18% of the cell area. Each spare and its tie cell go to
+the nearest stretch of fill whose area no M1 or M2 wire and no V1 via
+crosses, with 60 nm of clearance, so that the router reaches their pins
+without moving another net and a later fix can reach them by metal alone.
+In the accumulator such stretches are scarce, so its clusters spread over
+up to 38 um. The spares are drawn in red, 3 um larger than they are, in the
+units picture (``make units_picture``).
 
 Routing with the other wires held
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -823,19 +833,20 @@ release 1.2 changed 673 nets for the 59 that the stage touched. Release
 ``flow/eco_route_held.tcl`` reads the DEF in a session of its own, turns the
 wire of every net that the stage did not touch into special shapes (94,223
 nets, 2.13 million shapes) and marks the net special, so that the router
-sees fixed metal there, and routes the nine nets of the stage (the seven tie
-nets and the two halves of reg_wdata[2]) with no violation.
-``flow/def_splice.py`` copies the wiring of those nine nets into the placed
-DEF, and ``flow/def_to_db.tcl`` reads the result into a database and joins
-the supply pins again, whose rules the DEF does not carry. The sign-off
-command counts nine nets rerouted, 155 cells added and none moved, removed
-or resized, and every other line of the DEF's components, pins, special
-nets and nets is unchanged from release 1.2.
+sees fixed metal there, and routes the 149 nets of the stage (a tie net for
+each spare and the two halves of reg_wdata[2]) with no violation.
+``flow/def_splice.py`` copies the wiring of those nets into the placed DEF,
+and ``flow/def_to_db.tcl`` reads the result into a database and joins the
+supply pins again, whose rules the DEF does not carry. Only the stage's
+nets differ from release 1.2 in the final DEF, and the components, pins
+and special nets differ only by the new cells and the fill.
 
 The buffer at reg_wdata[2] stands 2.7 um from the pin. On release 1.2 a
 buffer there made the router detour a core net and lose 35 ps of setup;
 with the other wires held the port's two nets take what room is left and
-nothing else moves.
+nothing else moves. Its timing model now agrees with flat timing within
+0.1 ps (hold at TT, -0.19 ps in the model against -0.25 ps flat), where
+release 1.2 missed the 2 ps bar by 0.14 ps.
 
 .. list-table::
    :header-rows: 1
@@ -845,10 +856,13 @@ nothing else moves.
      - release 1.3
    * - setup at SS, functional mode
      - +7.9 ps
-     - +6.7 ps
+     - +7.2 ps
    * - hold at FF, TT, SS
      - +7.8, +14.8, +20.5 ps
-     - +7.0, +14.3, +19.5 ps
+     - +7.6, +14.8, +20.5 ps
+   * - clk spread at SS (clock report)
+     - 28.4 ps
+     - 28.4 ps
    * - reg_wdata[2], setup at SS and hold at FF
      - not reported
      - +1,984.9 ps and +104.9 ps
@@ -858,10 +872,8 @@ nothing else moves.
 
 The worst setup path in both is the input dsp_inv_tvalid to the DSP head
 clock gate, whose budget counts from the mean clock arrival at the core's
-registers (*Broadcloth-AOA integration*, section *Port timing*). That mean
-moved 1.1 ps between the two builds, and the path's own delays agree to
-0.01 ps, so the setup figure moved with the reference and not with the
-path. Why the mean moved has not been traced.
+registers (*Broadcloth-AOA integration*, section *Port timing*), so it
+moves with any change of clock arrival across the block.
 
 Results of the releases
 -----------------------
