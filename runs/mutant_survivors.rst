@@ -100,6 +100,43 @@ load of the machine, since the workload run, which did not change, took
 10.1 s, 12.8 s and 15.0 s in the three runs, and the resets run took 3.1 s,
 4.2 s and 4.1 s.
 
+Mutant 15 on releases 1.2 and 1.3
+---------------------------------
+
+Release 1.2's core marks a request that it first sees in a reset's later
+cycles (renewed), so a request that the mutant's register side forwards
+into a core reset is carried out after the reset, as one that waited on the
+register side is. The test above then passes with the mutant, and mutant
+15 survives again. We looked for a test at the ports under release 1.3's
+rules, with the mutant made by hand in a copy of the patched RTL (a
+sync_cell for u_rif.u_core_rst_sync with second_stage tied to 0) and the
+bench at release 1.3's lengths. All twelve runs pass with it: the reset
+start run (392 cases), the release sweep (609 cases, 109 back-to-back reads,
+203 reads that reach the core in a reset, 63 cases of both resets and 42
+commits) and the resets run with its reset sweep and held requests. The
+mutants check also gives it as a survivor.
+
+The mutant changes what happens at the ports, but only within what the
+interface leaves free. It acknowledges far more accesses before a second
+reset (555 of the release sweep's 609, against 110, and 375 of the reset
+start run's 392, against 36), and it hands requests to a core in reset,
+which the core marks as renewed and carries out after the reset. Both are
+outcomes that the window of rst_n and the rule for accesses new to the core
+allow.
+
+No behaviour that the interface allows depends on the register side's view
+of the core reset, and the logic stays, for what it still does. It keeps
+the register side from starting an access into a core that is in reset, so
+that the request does not cross while the core's request synchronizer and
+stale logic are being reset, and it is what sets waited and rif_waited, the
+mark that the core needs for an access that started while it was in reset
+and reached it after the release. renewed gives the same mark at the ports,
+so the two are redundant there, but removing either is a design change that
+no finding asks for, and the design and the mutant draw stay as they are.
+At release 1.2's minimum of 16 clk cycles the view even helps the fault of
+finding E2.4 along: the mutant fails 5 cases of the reset start run there,
+against 108 for the design itself.
+
 Mutant 99
 ---------
 
