@@ -127,8 +127,8 @@ allow.
 No behaviour that the interface allows depends on the register side's view
 of the core reset, and the logic stays, for what it still does. It keeps
 the register side from starting an access into a core that is in reset, so
-that the request does not cross while the core's request synchronizer and
-stale logic are being reset, and it is what sets waited and rif_waited, the
+that a new request reaches the core only once it runs, and it is what sets
+waited and rif_waited, the
 mark that the core needs for an access that started while it was in reset
 and reached it after the release. renewed gives the same mark at the ports,
 so the two are redundant there, but removing either is a design change that
