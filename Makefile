@@ -596,8 +596,8 @@ FORCE:
 clean:
 	rm -rf $(BUILD_DIR)
 
-# Equivalence, four-state reset, abstract and synchronizer jitter checks
-include tools/eqcheck.mk tools/xcheck.mk tools/abstract.mk tools/sync_jitter.mk
+# Equivalence, four-state reset, abstract, synchronizer jitter and register unit checks
+include tools/eqcheck.mk tools/xcheck.mk tools/abstract.mk tools/sync_jitter.mk tools/reg_units.mk
 
 # The test command of the README
 .PHONY: ci
