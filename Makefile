@@ -539,8 +539,9 @@ endif
 # passes. The own checks all run, whatever the command or one of them gives,
 # and the target fails if any of them failed.
 SIGNOFF_RUNS := build/signoff
-OWN_CHECKS := check picture scan_sim handoff model_check xcheck four_state_bench sync_jitter clock_report units_picture \
-  design_mix hold_cells route_check_test route_check equivalence equivalence_fault bad_inputs
+OWN_CHECKS := check picture scan_sim handoff model_check xcheck four_state_bench sync_jitter reg_units clock_report \
+  units_picture design_mix hold_cells route_check_test route_check equivalence equivalence_fault bad_inputs \
+  sync_jitter_fault reg_units_fault
 # The own checks run one at a time beside the sign-off command, with threads
 # of their own. Two sign-off runs of this size side by side, with the own
 # checks, outgrew a machine of 48 GiB.

@@ -43,8 +43,10 @@ step function signoff run signoff/aoa_spare_cells.toml --only lock,design,bench,
 # The bench's runs again in four states, with the block's assertions, on the patched RTL
 step four-state make four_state_bench
 
-# The reset runs again with synchronizers of random latency, 16 seeds each
+# The reset runs again with synchronizers of random latency, 16 seeds each,
+# and the register-port units alone from forced start states
 step sync-jitter make sync_jitter
+step reg-units make reg_units
 
 # Flow at full size: the frozen design's stages and final database, then
 # release 1.2's ECO on it and release 1.3's on that

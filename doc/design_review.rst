@@ -403,7 +403,9 @@ models, and failed at 17.5 ns and 22.5 ns. The 40 ns minimum therefore leaves at
      - none
      - E2.4 is fixed by the new minimum.
      - bench run test=reset_start (392 cases pass at seeds 1 to 4; 108
-       fail at release 1.2's lengths)
+       fail at release 1.2's lengths); ``make reg_units`` (540 forced and
+       3,000 random start states pass at 40 ns; 516 and 121 fail at
+       11.35 ns, ``make reg_units_fault``)
    * - E3.2
      - Both resets together at 9 offsets within one reg_clk cycle, either
        first, and rst_n falling from 0 to 21 ns after a write of CONFIG was
