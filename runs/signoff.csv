@@ -31,3 +31,19 @@ aoa_register_reset,setup_slack_ns,0.00996
 aoa_register_reset,synth_cells,70837
 aoa_register_reset,timed_endpoints,73262
 aoa_register_reset,wire_length_um,939112
+aoa_spare_cells,bench_cycles_per_point,128.34
+aoa_spare_cells,bench_lanes,8
+aoa_spare_cells,cell_area_um2,13872
+aoa_spare_cells,core_area_um2,45720.5
+aoa_spare_cells,cycles_per_point_at_16_lanes,64.17
+aoa_spare_cells,die_area_um2,47703.4
+aoa_spare_cells,excepted_endpoints,1136
+aoa_spare_cells,exceptions,14
+aoa_spare_cells,hold_slack_ns,0.00531
+aoa_spare_cells,max_delays_ns,0.7092
+aoa_spare_cells,period_ns,0.7092
+aoa_spare_cells,power_mw,163.946
+aoa_spare_cells,setup_slack_ns,0.007399
+aoa_spare_cells,synth_cells,70837
+aoa_spare_cells,timed_endpoints,73262
+aoa_spare_cells,wire_length_um,939427
