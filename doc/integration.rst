@@ -7,15 +7,17 @@ Capon matrices to a DSP cluster for inversion, scans the Bartlett or Capon
 spectrum over a 32 x 16 manifold that software loads through the register
 port, and returns one 64-bit result word per UE.
 It is one flat ASAP7 hard macro of 308.88 x 154.44 um with 19 SRAMs, on two
-asynchronous clocks, clk at 1.41 GHz and reg_clk at 200 MHz. Release 1.2
-is release 1.1's layout (RTL frozen at 86ec054) with an ECO on its routed
-database that corrects register accesses across a short core release
-(*Release 1.2 sign-off run*). Its netlist is equivalent to the frozen RTL
-with the patch ``eco/register_reset.patch``. Release 1.1 (commit f008d38)
-carries that fault and must not be integrated. Release 1.0 (commit
-9d4ee54) missed setup at SS by 7.4 ps and the slew limit at two pins
-(*Release 1.0 sign-off run*). Release 1.3 keeps the RTL of release 1.2 and
-only lengthens the minimum low time of rst_n (section *Resets*).
+asynchronous clocks, clk at 1.41 GHz and reg_clk at 200 MHz. Release 1.3
+is the one to integrate. It keeps release 1.2's RTL (frozen at 86ec054,
+with the patch ``eco/register_reset.patch``) and layout, adds spare cells
+and a port buffer by an ECO on the routed database, and lengthens the
+minimum low time of rst_n (section *Changes from release 1.2*; run record
+*Release 1.3 sign-off run*). Release 1.2 (commit 565dc94) can write CONFIG
+after a power-up or scan reset at its own minimum lengths, and release 1.1
+(commit f008d38) also answers accesses across a short core release as
+stale; neither should be integrated. Release 1.0 (commit 9d4ee54) missed
+setup at SS by 7.4 ps and the slew limit at two pins (*Release 1.0 sign-off
+run*).
 
 Every figure names the run that made it. "release" is the layout of release
 1.1 and its sign-off run, and handoff_models the comparison of its timing
@@ -27,8 +29,11 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below to
-``build/aoa_register_reset/handoff/`` from the ECO's final database (``make
-ECO= handoff`` writes release 1.1's to ``build/aoa/handoff/``), one session of the router for each corner and view, and
+``build/aoa_spare_cells/handoff/`` from release 1.3's final database (``make
+ECO=register_reset handoff`` writes release 1.2's to
+``build/aoa_register_reset/handoff/`` and ``make ECO= handoff`` release
+1.1's to ``build/aoa/handoff/``), one session of the router for each
+corner and view, and
 reads each one back in fresh sessions. It also compares the abstract with
 the final layout: the outline, every pin's layer and shapes, the supply
 pins, each signal pin and its way to the edge free of obstructions, the
@@ -457,7 +462,10 @@ on release 1.0 and 7.2 ps on release 1.1. Those are open items of release
 13 inputs, and only reg_wdata[2], whose first cell stands 55 um from its pin,
 differs by more than the bar, by 0.14 ps at TT and FF
 (``eco/register_reset.pending``; ``make model_check`` on the ECO's layout of
-commit 2958b94: 12 comparisons, 0 failures, 1 open item). On release 1.1,
+commit 2958b94: 12 comparisons, 0 failures, 1 open item). Release 1.3
+adds a BUFx2 at the pin of reg_wdata[2] with every other wire held, and its
+model then agrees with flat timing within 0.1 ps (``make model_check`` on
+release 1.3's layout: 12 comparisons, 0 failures, no open item). On release 1.1,
 with ideal ports, the models agree with flat timing within 0.8 ps in every
 group, arc, mode and corner (handoff_models: 12 comparisons, 0 failures,
 13 open items listed); the arcs in the table are those of route-2, and the

@@ -1021,12 +1021,14 @@ of setup and hold slack.
 What is not done
 ----------------
 
-- The release 1.2 ECO relies on the router for the changed nets, and the
-  router also reroutes neighbours (673 nets changed by the sign-off
-  command's count on release 1.2, 549 on a trial with one cell fewer). One more port buffer, on reg_wdata[2], cost 35 ps of
-  setup through such a detour, so that port's model stays 0.14 ps over the
-  bar. The stage does not hold the untouched wires, which a route of the
-  changed nets alone in a copy with the other nets made special would do.
+- The release 1.2 ECO relied on the router for the changed nets, and the
+  router also rerouted neighbours (673 nets changed by the sign-off
+  command's count on release 1.2). Release 1.3's stage routes its nets with
+  every other wire held, which release 1.2's stage, a script of a signed-off
+  release, does not.
+- A spare flop has its clock pin tied low, so a fix that uses one must also
+  reach a clock leaf net and a scan chain by metal, and the clock tree and
+  the chain lengths then change.
 - Release 1.1's ECO stage (``flow/eco.tcl``) opens with a numbered summary
   and carries fifteen procedures. It belongs to the frozen design and stays
   as it is, so that ``make`` rebuilds release 1.1's database; the release
