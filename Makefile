@@ -566,7 +566,7 @@ signoff: final $(NETLIST) $(ECO_SRC)/design.json
 	    $(MAKE) --no-print-directory $$check NUM_THREADS=$(OWN_CHECK_THREADS) > $(LOGS)/9_2_$$check.log 2>&1 \
 	      || failed="$$failed $$check"; \
 	  done; \
-	  echo "$${failed:- none}" > $(LOGS)/9_2_failed ) & \
+	  echo "$${failed:-none}" > $(LOGS)/9_2_failed ) & \
 	signoff run signoff/$(DESIGN_NAME)_$(ECO).toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$(DESIGN_NAME)_$(ECO) \
 	  > $(LOGS)/9_1_signoff.log 2>&1; \
 	wait; \
