@@ -10,10 +10,19 @@ and renewed its setup and hold slack and wire length with ``--only
 slack,electrical,routing --record`` on the layout of release 1.1 (record
 "Release 1.1 sign-off run"). Its record check compares later runs with it.
 
-``aoa_units.png`` and ``aoa_route.png`` are generated as well, from
-release 1.1: ``make units_picture`` drew the first (the record "Design mix
-and the picture by unit", section "Picture by unit", tells how its cells
-were coloured) and ``make final`` the second.
+``signoff.csv``'s rows for aoa_register_reset and aoa_spare_cells were
+written the same way, by ``--record`` runs on trial builds of releases 1.2
+and 1.3 (release 1.3's by ``--only
+bench,size,placement,routing,power,slack,constrained,exceptions,goals,frozen,structure,clocks
+--record`` on the build of 01964d5's stage, whose layout the closing run
+rebuilt bit for bit).
+
+``aoa_units.png``, ``aoa_route.png`` and ``aoa_place.png`` are generated as
+well, from the closing build of release 1.3: ``make units_picture`` drew the
+first (the record "Design mix and the picture by unit", section "Picture by
+unit", tells how its cells were coloured; the spare cells are drawn in red
+and 3 um larger than they are), ``make final`` the second and ``make
+picture`` the third.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +209,24 @@ were coloured) and ``make final`` the second.
      - 0
      - 13,847 (standard cells without fill and taps)
      - "Release 1.2 sign-off run"
+   * - spare_trial
+     - the release 1.3 stage of 1b254b2, with one tie cell for each
+       cluster, on release 1.2's final database
+     - ECO stage, own checks, sign-off run
+     - +6.7 routed (+8.0 by the sign-off command)
+     - 0.0
+     - +7.0 (FF)
+     - 0
+     - 0
+     - 13,866 (cells with the sign-off command's count)
+     - *Broadcloth-AOA physical design*, section *Release 1.3*
+   * - release_1.3
+     - ad39194 (release 1.3: release 1.2's layout with the ECO spare_cells)
+     - GDS, sign-off runs of all three configurations
+     - +7.2 routed (+7.4 by the sign-off command)
+     - 0.0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 13,872 (cells with the sign-off command's count)
+     - "Release 1.3 sign-off run"
