@@ -584,7 +584,7 @@ EARLIER_RELEASES := $(DESIGN_NAME) $(DESIGN_NAME)_register_reset
 .PHONY: signoff_earlier
 signoff_earlier:
 	@mkdir -p build/logs
-	$(MAKE) --no-print-directory ECO=register_reset eco_src
+	$(MAKE) --no-print-directory ECO=register_reset eco_src synth
 	for name in $(EARLIER_RELEASES); do \
 	  signoff run signoff/$$name.toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$$name > build/logs/9_3_signoff_$$name.log 2>&1; \
 	  last=$$(tail -n 1 build/logs/9_3_signoff_$$name.log); \
