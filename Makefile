@@ -23,6 +23,11 @@ ECO_PATCHES_spare_cells := register_reset
 # Release 1.3 holds rst_n low for 8 reg_clk cycles at least, and the bench
 # applies the resets at their minimum lengths.
 ECO_BENCH_DEFINES_spare_cells := RST_N_MIN_REG_CLK=8
+# Release 1.4 (status_busy) rewires spare cells of release 1.3 for STATUS
+# bit 0, and its RTL adds the patch of the same name.
+ECO_BASE_status_busy := spare_cells
+ECO_PATCHES_status_busy := register_reset status_busy
+ECO_BENCH_DEFINES_status_busy := RST_N_MIN_REG_CLK=8
 ECO_BASE := $(ECO_BASE_$(ECO))
 FROZEN_BUILD_DIR := build/$(DESIGN_NAME)
 ifeq ($(ECO),)
