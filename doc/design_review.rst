@@ -552,8 +552,11 @@ models, and failed at 17.5 ns and 22.5 ns. The 40 ns minimum therefore leaves at
        then answered as stale, or a held request acknowledged 3 reg_clk
        cycles after reg_rst_n fell.
      - minor
-     - Open. The interface's reaction delays leave out a late first
-       stage of the reset synchronizers, and the bench with them. The
-       register cases were run with those models in the unit simulation.
+     - Fixed in the interface. Its reset table gives, for each reset, the
+       last edge at which the ports move after the fall and the first after
+       the rise, each one edge later when the first stage of the
+       synchronizer resolves late. The bench still leaves the late edge
+       out. The register cases were run with those models in the unit
+       simulation.
      - ``make sync_jitter SYNC_JITTER_MODELS="sync_cell reset_sync"``
        fails (open)

@@ -309,8 +309,8 @@ either reset is low.
      - x = 9.228 um
 
 Source: *Broadcloth-AOA interface*, section *Clocks and resets*, which also
-gives the reaction delays, what each reset does to a register access and
-the recommended reset sequence. Pins from the final layout. In timing both
+gives the edges at which the ports react to each reset, what each reset does
+to a register access and the recommended reset sequence. Pins from the final layout. In timing both
 resets are bounded to one core period (709.2 ps) from the port, with no hold
 check.
 
@@ -534,9 +534,9 @@ What the top must provide
   boundary after a core reset (same section).
 - scan_en held low in functional operation.
 - A manifold loaded through the register port after power-up. Neither reset
-  clears the SRAMs, and software writes the manifold while STATUS bit 0 is
-  low (*Broadcloth-AOA interface*, sections *Clocks and resets* and
-  *Concurrent requests*).
+  clears the SRAMs. Software holds the SRS source and writes the manifold
+  once STATUS bit 0 reads low (*Broadcloth-AOA interface*, sections
+  *Clocks and resets* and *Concurrent requests*).
 - The fronthaul bus on M7 inside the bands only, and the supply on the M9
   straps.
 

@@ -231,43 +231,47 @@ both clocks must run while either reset is low.
 
    * - reset
      - minimum low time
-     - reaction delay
+     - reaction at the ports
      - what it clears
    * - rst_n
      - 8 reg_clk cycles and 16 clk cycles, whichever is longer (40 ns, or
        57 clk cycles, at 709.2 ps and 5 ns)
-     - 4 clk cycles
+     - a stream port can still move a beat at the 5th rising edge of clk
+       after rst_n falls, and can move one again from the 6th after it
+       rises
      - every register of the core domain: snapshot assembly, both covariance
        contexts, DSP pulls and returns, all scan slots and results, the
        register file, manifold staging and the core side of a register
        access
    * - reg_rst_n
      - 8 reg_clk cycles
-     - 3 reg_clk cycles
+     - reg_ack can still come at the 3rd rising edge of reg_clk after
+       reg_rst_n falls, and a request is taken from the 3rd after it rises
      - the register port's handshake logic and the request of an access in
        flight
 
-The reaction delay is the time from a falling edge of the reset at the port
-until the logic behind the ports is in reset, and also from the rising edge
-until it leaves reset. Each minimum covers the round trip of the register
-handshake that its reset must clear. When the core leaves reset it no longer
-sees a request that the register side withdrew within 4 reg_clk cycles
-after rst_n fell (one whose acknowledge came from before the reset, or one
-abandoned when both resets fall together), and when the register port
-leaves reset no acknowledge of an abandoned access is still on its way. SRAM contents, the manifold among them, are kept over
-either reset.
+Each of these edges comes one edge later when the first stage of the
+synchronizer resolves late. In this section, the core enters reset at the
+edge of the last beat and leaves it one edge before a beat can move again,
+and the register port enters reset at the edge of the last reg_ack and
+leaves it at the edge from which it takes a request. Each minimum covers the
+round trip of the register handshake that its reset must clear. When the
+core leaves reset it no longer sees a request that the register side
+withdrew within 4 reg_clk cycles after rst_n fell (one whose acknowledge
+came from before the reset, or one abandoned when both resets fall
+together), and when the register port leaves reset no acknowledge of an
+abandoned access is still on its way. SRAM contents, the manifold among
+them, are kept over either reset.
 
 While the core domain is in reset, srs_tready, dsp_inv_tready,
 dsp_cov_tvalid and res_tvalid are low, so no stream port accepts or offers a
-beat. A beat may still move in the reaction delay after rst_n falls. A beat
-that moved before the core entered reset is forgotten with everything else.
-In the first cycle after the core leaves reset the stream ports may accept
-beats again. A snapshot, a pull or a return that was cut by the reset is not
-resumed: the SRS source and the DSP cluster must start from a snapshot and a
-matrix boundary after a core reset. The DSP cluster must be reset together
-with the core, so that no inverse that it holds for a matrix of before the
-reset can arrive afterwards. The block cannot tell such a return apart from
-a valid one when its tag matches the oldest pull.
+beat. A beat that moved up to the edge at which the core entered reset is
+forgotten with everything else. A snapshot, a pull or a return that was cut
+by the reset is not resumed: the SRS source and the DSP cluster must start
+from a snapshot and a matrix boundary after a core reset. The DSP cluster
+must be reset together with the core, so that no inverse that it holds for a
+matrix of before the reset can arrive afterwards. The block cannot tell such
+a return apart from a valid one when its tag matches the oldest pull.
 
 While the register domain is in reset, reg_ack is low.
 
@@ -280,8 +284,8 @@ reg_ack of the previous one is taken up to 3 reg_clk cycles after that
 reg_ack, once the previous acknowledge has fallen again.
 
 The table below uses three terms. The window of rst_n runs from three
-reg_clk cycles before rst_n falls until the reaction delay plus 2 reg_clk
-cycles after it. An access is new to the core when its request started while the
+reg_clk cycles before rst_n falls until 2 reg_clk cycles after the core
+enters reset. An access is new to the core when its request started while the
 core was in reset, or reached the core while it was in reset, as a request
 held behind the previous acknowledge can. The two resets fall together when
 their falling edges are at most one reg_clk cycle apart.
@@ -411,9 +415,11 @@ Exactly one result word leaves on res for every UE, in the order in which
 the UEs opened. A UE in which no snapshot was folded (only dropped groups)
 is processed as an all-zero matrix.
 
-Folding uses one of two covariance contexts, so srs_tready is low while no
-context is free or while the previous snapshot is still being folded. A
-snapshot takes 64 clk cycles to fold.
+Folding uses one of two covariance contexts, and a snapshot takes 64 clk
+cycles to fold. The ingest holds one group and the first beat of the next
+while no context is free or the covariance banks are taken by the previous
+fold, a pull, the normalizer or a return, and srs_tready is low once both
+wait.
 
 DSP streams
 -----------
@@ -510,8 +516,9 @@ Pulls and returns
 ~~~~~~~~~~~~~~~~~
 
 Matrices are pulled on dsp_cov in the order in which their UEs opened. A
-pull is outstanding from its last beat until a return is taken for it. At
-most two are outstanding.
+pull is outstanding from the edge at which its last beat moves until a
+return is taken for it, and a return whose first beat moves at that edge is
+checked against it. At most two are outstanding.
 
 A return is a run of dsp_inv beats ending with tlast. It is checked against
 the oldest outstanding pull, using tuser of its first beat:
@@ -520,17 +527,25 @@ the oldest outstanding pull, using tuser of its first beat:
   written over the matrix, beat by beat, in the same format, and the UE goes
   on to the normalizer.
 - Tag equal and tlast early or late: the beats up to the 128th are written
-  over the matrix, the rest are discarded, the pull is retired and the UE
-  gets the error flag. Its matrix is then part inverse and part covariance,
+  over the matrix and the rest are discarded. The pull is retired with the
+  tlast beat, or with the 128th beat when tlast is late, and the UE gets the
+  error flag. Its matrix is then part inverse and part covariance,
   and it is processed like any other.
 - Tag not equal, or no pull outstanding: every beat up to tlast is discarded,
   no pull is retired, and the failed-return counter in ERRORS counts it.
 
 dsp_inv_tready may be low while the covariance banks' write ports are taken
-by a fold (at most 64 cycles at a time). Beats that are being discarded are
-accepted at full rate. A pull never waits for a return and a return never
-waits for a pull, so a DSP cluster that holds one matrix and sends its
-inverse before it takes the next cannot deadlock the block.
+by a fold (at most 64 cycles at a time). Beats of a return that is discarded
+whole are accepted at full rate once its first beat has moved. The discarded
+tail of a late return can wait, like the rest of that return, while its
+128th beat waits for a fold.
+
+A pull that has started never waits for a return, and a return never waits
+for a pull, so a DSP cluster that holds one matrix and sends its inverse
+before it takes the next cannot deadlock the block. A UE is pulled once its
+groups are folded, which needs a free context, so its pull can wait until
+the UE two ahead of it has been normalized, which in turn waits for that
+UE's return and for a free scan slot.
 
 Result stream
 -------------
@@ -630,10 +645,17 @@ are 32 bits wide and addressed by index.
      - 0
      - any write queues the staged word for MFD_ADDR and advances MFD_ADDR
 
-Other indices read 0 and ignore writes. A commit is acknowledged only once
-the previous committed word has entered its bank, so at most one word waits,
-and a read of STATUS after the acknowledgement of a commit shows bit 1 until
-the word is written, which takes at most 5 clk cycles.
+Bits outside a register's fields read 0 and ignore writes. MFD_COMMIT reads
+0, writes to ID, STATUS and RESULTS are ignored, and MFD_ADDR wraps from
+2047 to 0. Other indices read 0 and ignore writes. A commit is acknowledged
+only once the previous committed word has entered its bank, so at most one
+word waits, and a read of STATUS after the acknowledgement of a commit shows
+bit 1 until the word is written, which takes at most 5 clk cycles.
+
+A dropped group is counted in ERRORS when the accumulator takes it, which
+can wait for a free context or for the group ahead of it. A clear of ERRORS
+can therefore be followed by the count of a group whose beats all moved
+before it.
 
 Manifold
 ~~~~~~~~
@@ -661,8 +683,8 @@ Concurrent requests
    * - manifold word committed while a scan runs
      - the write waits for a cycle in which the scan does not read that bank.
        A point read before the write lands uses the old word, after it the new
-       one. Which of the two a UE in process sees is free, so software writes
-       the manifold while STATUS bit 0 is low.
+       one. Which of the two a UE in process sees is free, so software holds
+       the SRS source and writes the manifold once STATUS bit 0 reads low.
    * - pull and return at the same time
      - both proceed; a pull reads and a return writes, on separate ports.
    * - return while a fold holds the write ports

@@ -406,17 +406,19 @@ register domain, and the two raw resets. Each crossing is bounded by
 set_max_delay of one core period.
 
 rst_n enters u_core_rst_sync (two stages) and a two-level tree of replicated
-reset registers, one copy for each unit, so every core register is reset 4
-cycles after rst_n falls. reg_rst_n enters u_reg_rst_sync. The handshake is
-four-phase: u_rif raises a request level for one access and holds its fields,
-u_regs carries the access out once on the rising request and raises the
-acknowledge level, u_rif acknowledges the host and drops the request, and
-u_regs drops the acknowledge. After a core reset u_regs takes a request level
-that is already high as stale: it acknowledges without carrying it out, which
-gives the outcome stated in *Broadcloth-AOA interface*, section *Clocks and
-resets*. A request that is new to the core (rif_waited, or renewed in
-u_regs) is carried out again instead. u_rif starts no request while its
-synchronized copy of the core reset is high.
+reset registers, one copy for each unit, so every core register is reset at
+the 5th rising edge of clk after rst_n falls and runs again from the 5th
+after it rises, each one edge later when the first stage resolves late.
+reg_rst_n enters u_reg_rst_sync. The handshake is four-phase: u_rif raises a
+request level for one access and holds its fields, u_regs carries the access
+out once on the rising request and raises the acknowledge level, u_rif
+acknowledges the host and drops the request, and u_regs drops the
+acknowledge. After a core reset u_regs takes a request level that is already
+high as stale: it acknowledges without carrying it out, which gives the
+outcome stated in *Broadcloth-AOA interface*, section *Clocks and resets*. A
+request that is new to the core (rif_waited, or renewed in u_regs) is
+carried out again instead. u_rif starts no request while its synchronized
+copy of the core reset is high.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -432,8 +434,9 @@ the acknowledge of an abandoned access and the drop has crossed back.
 
 We count with Tc for the clk period (0.7092 ns) and Tr for the reg_clk period
 (5 ns). A level that crosses a sync_cell or a reset synchronizer is acted on
-within 3 cycles of the receiving clock (up to one cycle to the first edge,
-then the two flops), and within 4 when the first stage resolves late. The
+at the 3rd rising edge of the receiving clock after it changes, within 3
+cycles (up to one cycle to the first edge, then the two flops), and one edge
+later, within 4 cycles, when the first stage resolves late. The
 core's reset can also be up to 3 Tc shorter than rst_n's low time, since
 both of its edges are taken on clk edges and the synchronizer may resolve
 one of them early and the other late, and the register port's reset up to
