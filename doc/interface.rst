@@ -616,8 +616,10 @@ are 32 bits wide and addressed by index.
      - STATUS
      - read
      - 0
-     - 0 a UE is open or in process, 1 a manifold write is pending,
-       2 the scan is running
+     - 0 a UE is in process, 1 a manifold write is pending, 2 the scan is
+       running. Bit 0 is high from the end of a UE's first group until its
+       result has entered the result buffer, and a result that waits on res
+       does not count.
    * - 0x03
      - ERRORS
      - read, write to clear

@@ -210,6 +210,11 @@ the registers. All are registered at the sending unit unless stated.
      - u_acc
      - u_regs
      - a UE is open or a context is in use
+   * - norm_busy
+     - u_norm
+     - u_regs
+     - the normalizer holds a context or is writing its scan slot, decoded
+       from its state register
    * - norm_wr_en, norm_wr_addr[7:0], norm_wr_data[383:0]
      - u_norm
      - u_scan_bank, u_seq
@@ -251,7 +256,10 @@ the registers. All are registered at the sending unit unless stated.
 
 Slots are scanned in the order of slot_done, and the normalizer processes
 contexts in the order in which their UEs opened, so results leave in UE
-order.
+order. u_regs reads STATUS bit 0 as the OR of front_busy, norm_busy and
+scan_busy. For each UE, front_busy and norm_busy fall no earlier than the
+edge at which the next of the three rises, so the bit has no gap at the
+hand-overs.
 
 Memories
 --------
