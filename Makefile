@@ -10,12 +10,12 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-# Releases 1.2 and 1.3 are ECOs, each on the final database of the release
-# before it: 1.2 (register_reset) on the frozen design, release 1.1, and
-# 1.3 (spare_cells) on release 1.2. ECO names the stage flow/eco_$(ECO).tcl,
-# the RTL patches that make applies to a copy, and a build folder of its own;
-# ECO= builds the frozen design alone.
-ECO ?= spare_cells
+# Releases 1.2 to 1.4 are ECOs, each on the final database of the release
+# before it: 1.2 (register_reset) on the frozen design, release 1.1, 1.3
+# (spare_cells) on release 1.2, and 1.4 (status_busy) on release 1.3. ECO
+# names the stage flow/eco_$(ECO).tcl, the RTL patches that make applies to
+# a copy, and a build folder of its own; ECO= builds the frozen design alone.
+ECO ?= status_busy
 ECO_BASE_register_reset :=
 ECO_BASE_spare_cells := register_reset
 ECO_PATCHES_register_reset := register_reset
@@ -241,10 +241,12 @@ $(BUILD_DIR)/7_3_eco_routed.odb: $(STAMPS)/eco_route
 	  --nets $(ECO_NETS) --out $(BUILD_DIR)/7_3_eco_routed.def 2>&1 | tee $(LOGS)/7_3_eco_splice.log
 	INPUT_DEF=$(BUILD_DIR)/7_3_eco_routed.def OUTPUT_DB=$@ $(PNR_RUN) flow/def_to_db.tcl 2>&1 | tee -a $(LOGS)/7_3_eco_splice.log
 
+# Release 1.4 adds no cell, so its last stage times the new wires without fill.
+ECO_FINISH := $(if $(wildcard flow/eco_$(ECO)_finish.tcl),flow/eco_$(ECO)_finish.tcl,flow/eco_finish.tcl)
 ECO_DB := $(BUILD_DIR)/7_4_eco.odb
-$(STAMPS)/eco: flow/eco_finish.tcl $(COMMON) $(BUILD_DIR)/7_3_eco_routed.odb
+$(STAMPS)/eco: $(ECO_FINISH) $(COMMON) $(BUILD_DIR)/7_3_eco_routed.odb
 $(ECO_DB): $(STAMPS)/eco
-	INPUT_DB=$(BUILD_DIR)/7_3_eco_routed.odb OUTPUT_DB=$@ $(PNR_RUN) flow/eco_finish.tcl 2>&1 | tee $(LOGS)/7_4_eco.log
+	INPUT_DB=$(BUILD_DIR)/7_3_eco_routed.odb OUTPUT_DB=$@ $(PNR_RUN) $(ECO_FINISH) 2>&1 | tee $(LOGS)/7_4_eco.log
 endif
 
 $(STAMPS)/final: flow/final.tcl $(COMMON) $(ECO_DB)
@@ -585,11 +587,12 @@ endif
 
 # The earlier releases' configurations on the same build, one after the
 # other: each must give SIGNOFF OPEN on its own rows of signoff/pending.
-EARLIER_RELEASES := $(DESIGN_NAME) $(DESIGN_NAME)_register_reset
+EARLIER_RELEASES := $(DESIGN_NAME) $(DESIGN_NAME)_register_reset $(DESIGN_NAME)_spare_cells
 .PHONY: signoff_earlier
 signoff_earlier:
 	@mkdir -p build/logs
 	$(MAKE) --no-print-directory ECO=register_reset eco_src synth
+	$(MAKE) --no-print-directory ECO=spare_cells eco_src synth
 	for name in $(EARLIER_RELEASES); do \
 	  signoff run signoff/$$name.toml -j $(NUM_THREADS) --out $(SIGNOFF_RUNS)/$$name > build/logs/9_3_signoff_$$name.log 2>&1; \
 	  last=$$(tail -n 1 build/logs/9_3_signoff_$$name.log); \

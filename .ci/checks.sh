@@ -29,15 +29,16 @@ step model python3 -m pytest -q -p no:cacheprovider model
 # The routed-design gate on small reports that must fail it
 step gate-test make route_check_test
 
-# Function on the RTL. Releases 1.1 and 1.2 fail the bench runs that their
+# Function on the RTL. Releases 1.1 to 1.3 fail the bench runs that their
 # rows of signoff/pending list; coverage and mutants are judged on release
-# 1.3, whose RTL is release 1.2's and whose bench applies the resets at
-# release 1.3's minimum lengths.
+# 1.4, whose RTL is release 1.3's with the patch status_busy.
 step function-1.1 signoff run signoff/aoa.toml --only lock,design,bench -j "$threads" --out build/signoff/ci-frozen
-step sources bash -c 'make eco_src ECO=register_reset && make eco_src'
+step sources bash -c 'make eco_src ECO=register_reset && make eco_src ECO=spare_cells && make eco_src'
 step function-1.2 signoff run signoff/aoa_register_reset.toml --only lock,design,bench -j "$threads" \
   --out build/signoff/ci-function-1.2
-step function signoff run signoff/aoa_spare_cells.toml --only lock,design,bench,coverage,mutants -j "$threads" \
+step function-1.3 signoff run signoff/aoa_spare_cells.toml --only lock,design,bench -j "$threads" \
+  --out build/signoff/ci-function-1.3
+step function signoff run signoff/aoa_status_busy.toml --only lock,design,bench,coverage,mutants -j "$threads" \
   --out build/signoff/ci-function
 
 # The bench's runs again in four states, with the block's assertions, on the patched RTL
@@ -49,7 +50,7 @@ step sync-jitter make sync_jitter
 step reg-units make reg_units
 
 # Flow at full size: the frozen design's stages and final database, then
-# release 1.2's ECO on it and release 1.3's on that
+# the ECOs of releases 1.2, 1.3 and 1.4, each on the one before
 step flow make place NUM_THREADS="$threads"
 step early signoff run signoff/aoa.toml --early build/aoa/3_3_detail_place.def -j "$threads" --out build/signoff/ci-early
 step route make final scan_sim NUM_THREADS="$threads"

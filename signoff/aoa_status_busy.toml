@@ -82,9 +82,10 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "release 1.4 joins spare gates of release 1.3 into STATUS bit 0 by metal alone and routes only the nets that it changes, with every other wire held; the spare flops keep their clock pins tied low"
 
 # Targets of the ECO against release 1.3, from what the stage changes: no
-# cell added, moved, removed or resized, and 12 nets routed (the inputs
-# and outputs of the three spare gates and their tie nets), with no other
-# wire moved.
+# cell added, moved, removed or resized, and 11 nets changed, with no other
+# wire moved. Eight are routed again (the five flag and state nets that gain
+# a spare's input, the two nets between the spares and the new net into
+# STATUS bit 0), and the three spares' tie nets lose their wires.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -103,4 +104,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 11

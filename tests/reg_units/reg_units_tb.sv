@@ -46,7 +46,7 @@ module reg_units_tb;
   reg_bank u_regs (
     .clk(clk), .rst(unit_rst[9]), .test_en(1'b0),
     .rif_req(rif_req), .rif_we(rif_we), .rif_addr(rif_addr), .rif_wdata(rif_wdata), .rif_waited(rif_waited),
-    .regs_ack(regs_ack), .regs_rdata(regs_rdata), .cfg(cfg), .front_busy(1'b0), .scan_busy(1'b0),
+    .regs_ack(regs_ack), .regs_rdata(regs_rdata), .cfg(cfg), .front_busy(1'b0), .norm_busy(1'b0), .scan_busy(1'b0),
     .drop_event(1'b0), .discard_event(1'b0), .result_event(1'b0),
     .mfd_wr_valid(mfd_wr_valid), .mfd_wr_addr(mfd_wr_addr), .mfd_wr_data(mfd_wr_data), .mfd_wr_ready(mfd_wr_ready)
   );
