@@ -52,6 +52,21 @@ module aoa_tb;
   // Margin for a result to leave on res once formed, with res_tready high
   localparam real RESULT_EXIT_CYCLES = 10.0;
 
+  // STATUS bit 0 must be high from the end of a UE's first group until its
+  // result enters the result buffer. The ports show the group's tlast beat
+  // moving and the result being offered on res, so each end of that span is
+  // allowed the core's reaction delay of 4 clk cycles (interface, section
+  // Clocks and resets) and one more for the registered port (section Ports).
+  // The core samples STATUS between the request and the acknowledge, so a
+  // read counts when its whole access lies inside the span less these margins.
+  localparam real BUSY_MARGIN_CYCLES = CORE_REACTION_CYCLES;
+
+  // Accesses are given up after this long
+  localparam int HOST_TIMEOUT_CYCLES = 2000;
+
+  // Errors allowed beside the limit while STATUS is polled through traffic
+  localparam int STATUS_ERROR_ALLOWANCE = 100;
+
   // A return beat waits at most for one fold of 64 cycles. Two cycles more
   // cover the registered ready on either side.
   localparam int RETURN_STALL_LIMIT = 66;
@@ -137,6 +152,8 @@ module aoa_tb;
 
   // Run control
   string test_name;
+  real clk_period_ns;
+  real reg_clk_period_ns = REG_PERIOD_NS;
   int ue_opened = 0;
   int results_checked = 0;
   int core_fall_count = 1;
@@ -156,9 +173,22 @@ module aoa_tb;
     return $realtime / ns_unit;
   endfunction
 
+  // STATUS reads without bit 0 inside a UE's span in process. Polling
+  // through traffic can find hundreds, so only the first few of each part
+  // of a test are listed and the rest counted in one error.
+  localparam int BUSY_LISTED = 10;
+  int busy_low_reads = 0;
+  int busy_listed_left = BUSY_LISTED;
+  int busy_unlisted = 0;
+
   function automatic void finish_run();
     if (finished) return;
     finished = 1'b1;
+    if (busy_unlisted > 0) begin
+      errors++;
+      $display("ERROR at %0.3f ns: %0d more reads of STATUS without bit 0 while a UE was in process",
+               now_ns(), busy_unlisted);
+    end
     $display("SUMMARY test %s seed %0d: %0d UEs opened, %0d results checked, %0d core resets, %0d errors",
              test_name, seed, ue_opened, results_checked, core_fall_count, errors);
     if (errors == 0) begin
@@ -191,12 +221,29 @@ module aoa_tb;
   bit random_drive = 1'b0;
   bit drop_request_at_reset = 1'b0;
 
+  // Outputs are not judged from the rise of scan_en until the reset
+  // sequence after the shift has ended
+  bit shift_unjudged = 1'b0;
+  int shift_count = 0;
+
+  // UEs whose span in process has started, oldest first, kept until no
+  // access can still overlap them
+  ue_record busy_history [$];
+  busy_claim busy_claims [$];
+
+  function automatic void end_busy_spans(real t);
+    foreach (busy_history[k]) begin
+      if (busy_history[k].busy_end < 0.0) busy_history[k].busy_end = t;
+    end
+  endfunction
+
   // The resets are driven only through these, so that the history is
   // current before any process sees the new level
   function automatic void set_core_reset(bit level);
     if (!level) begin
       core_fall_time = now_ns();
       core_fall_count++;
+      end_busy_spans(core_fall_time);
     end else begin
       core_rise_time = now_ns();
     end
@@ -615,6 +662,10 @@ module aoa_tb;
     if (group_beats < 3) group_data[STREAM_BITS * group_beats +: STREAM_BITS] = data;
     group_beats++;
     if (last) begin
+      if (open_ue.busy_start < 0.0) begin
+        open_ue.busy_start = t;
+        busy_history.push_back(open_ue);
+      end
       if (group_beats == 3) begin
         if (open_ue.matrix.fold(group_data)) open_ue.saturated = 1'b1;
         open_ue.counted++;
@@ -656,6 +707,67 @@ module aoa_tb;
   real res_low_time = 0.0;
   scan_claim scan_claims [$];
 
+  function automatic void report_busy_read(bit [31:0] status, real request_time, real done_time, ue_record ue);
+    busy_low_reads++;
+    if (busy_listed_left == 0) begin
+      busy_unlisted++;
+      return;
+    end
+    busy_listed_left--;
+    fail($sformatf("STATUS reads %h from %0.3f to %0.3f ns while UE %0d (tag %02h) is in process, from %0.3f ns to %s",
+                   status, request_time, done_time, ue.number, ue.tag, ue.busy_start,
+                   ue.busy_end < 0.0 ? "its result" : $sformatf("%0.3f ns", ue.busy_end)));
+  endfunction
+
+  function automatic void list_busy_reads();
+    int unlisted = busy_unlisted;
+    busy_unlisted = 0;
+    busy_listed_left = BUSY_LISTED;
+    if (unlisted > 0) fail($sformatf("%0d more reads of STATUS without bit 0 while a UE was in process", unlisted));
+  endfunction
+
+  // Spans end in the order of the results, so a read whose span is still
+  // open waits on the latest UE that it started in
+  function automatic void check_busy_read(host_access access);
+    real margin = BUSY_MARGIN_CYCLES * period_ns;
+    ue_record open_span;
+    foreach (busy_history[k]) begin
+      ue_record ue = busy_history[k];
+      if (ue.busy_start < 0.0 || access.request_time < ue.busy_start + margin) continue;
+      if (ue.busy_end < 0.0) begin
+        open_span = ue;
+      end else if (access.done_time <= ue.busy_end - margin) begin
+        report_busy_read(access.rdata, access.request_time, access.done_time, ue);
+        return;
+      end
+    end
+    if (open_span != null) begin
+      busy_claim claim = new();
+      claim.ue = open_span;
+      claim.status = access.rdata;
+      claim.request_time = access.request_time;
+      claim.done_time = access.done_time;
+      busy_claims.push_back(claim);
+    end
+  endfunction
+
+  function automatic void resolve_busy_claims(real t);
+    real margin = BUSY_MARGIN_CYCLES * period_ns;
+    busy_claim pending [$];
+    foreach (busy_claims[k]) begin
+      busy_claim claim = busy_claims[k];
+      if (claim.ue.busy_end >= 0.0) begin
+        if (claim.done_time <= claim.ue.busy_end - margin)
+          report_busy_read(claim.status, claim.request_time, claim.done_time, claim.ue);
+      end else if (t > claim.done_time + margin) begin
+        report_busy_read(claim.status, claim.request_time, claim.done_time, claim.ue);
+      end else begin
+        pending.push_back(claim);
+      end
+    end
+    busy_claims = pending;
+  endfunction
+
   always @(posedge clk) begin : core_monitor
     real t;
     bit reset_quiet;
@@ -667,7 +779,7 @@ module aoa_tb;
     if (core_flush_due(model_handled_fall)) begin
       model_handled_fall = core_fall_count;
       model_flush();
-      core_checks = 1'b1;
+      core_checks = !shift_unjudged;
     end
 
     // Nothing moves while the core is in reset
@@ -772,6 +884,13 @@ module aoa_tb;
         last_activity = t;
       end
 
+      // A result offered on res ends its UE's span, and one that waits can
+      // hide the next result's entry into the buffer
+      if (res_tvalid === 1'b1) begin
+        if (ue_order.size() > 0 && ue_order[0].busy_end < 0.0) ue_order[0].busy_end = t - period_ns;
+        if (res_tready !== 1'b1) end_busy_spans(t - period_ns);
+      end
+
       // Results
       if (res_tvalid === 1'b1 && res_tready === 1'b1) begin
         results_left.add(t, t);
@@ -822,6 +941,10 @@ module aoa_tb;
           end
         end
       end
+      resolve_busy_claims(t);
+      while (busy_history.size() > 0 && busy_history[0].busy_end >= 0.0 &&
+             busy_history[0].busy_end < t - real'(HOST_TIMEOUT_CYCLES) * REG_PERIOD_NS)
+        void'(busy_history.pop_front());
     end
   end
 
@@ -836,7 +959,7 @@ module aoa_tb;
     if (reg_handled_fall != reg_fall_count && reg_rst_n === 1'b0 &&
         t > reg_fall_time + REG_REACTION_CYCLES * REG_PERIOD_NS) begin
       reg_handled_fall = reg_fall_count;
-      reg_checks = 1'b1;
+      reg_checks = !shift_unjudged;
     end
     if (reg_checks) begin
       if ($isunknown(reg_ack)) fail("reg_ack unknown");
@@ -900,6 +1023,8 @@ module aoa_tb;
     host_access access;
     int cycles;
     int falls_before;
+    int shifts_before;
+    bit unjudged;
     wait (setup_done);
     forever begin
       @(negedge reg_clk);
@@ -915,6 +1040,7 @@ module aoa_tb;
       access.request_time = now_ns();
       if (access.write && access.address == REG_CONFIG) config_in_flight = access;
       falls_before = core_fall_count;
+      shifts_before = shift_count;
       cycles = 0;
       -> host_started;
       forever begin
@@ -926,19 +1052,24 @@ module aoa_tb;
           break;
         end
         // Abandoned when the register port is in reset, unless held through
-        // it, and given up after 2000 cycles
+        // it, and given up after a timeout
         if (!access.hold && reg_rst_n === 1'b0 && now_ns() > reg_fall_time + REG_REACTION_CYCLES * REG_PERIOD_NS)
           break;
-        if (cycles == 2000) break;
+        if (cycles == HOST_TIMEOUT_CYCLES) break;
       end
       access.done_time = now_ns();
       access.core_reset = core_fall_count != falls_before ||
                           core_fall_time >= access.request_time - CORE_REACTION_CYCLES * period_ns;
       config_in_flight = null;
+
+      // An access that met scan shift is not judged, and a write then may or
+      // may not have taken effect
+      unjudged = shift_unjudged || shift_count != shifts_before;
+      if (unjudged) access.core_reset = 1'b1;
       host_model_update(access);
-      if (!access.acked && access.expect_ack)
+      if (!access.acked && access.expect_ack && !unjudged)
         fail($sformatf("%s of register %02h not acknowledged", access.write ? "write" : "read", access.address));
-      if (access.check) check_read(access);
+      if (access.check && !unjudged) check_read(access);
       access.done = 1'b1;
     end
   end
@@ -1004,8 +1135,7 @@ module aoa_tb;
         if (model_idle() && access.request_time > last_activity + 50.0 * period_ns &&
             access.request_time > last_commit_done + 50.0 * period_ns && value !== '0)
           fail($sformatf("STATUS reads %h with the block idle", value));
-        if (open_ue != null && open_ue.time_open < access.request_time - delay && value[0] !== 1'b1)
-          fail($sformatf("STATUS reads %h while UE %0d is open", value, open_ue.number));
+        if (value[0] !== 1'b1) check_busy_read(access);
 
         // Bit 2 must be up if a due UE still has no result once the read is
         // done, as long as res_tready stays high
@@ -1570,12 +1700,210 @@ module aoa_tb;
     if (value !== '0) fail($sformatf("ERRORS reads %h after a clear", value));
     check_all_registers();
 
-    // STATUS as results leave
+    // STATUS as results leave. The parts from here on each report their
+    // failing reads of STATUS, so the error limit is raised to let them all run.
+    error_limit += STATUS_ERROR_ALLOWANCE;
     res_mode = 0;
     set_config(make_config(1'b0, 0, 4, 0, 1, 1));
     status_at_results(80);
     wait_idle(100000);
     check_all_registers();
+
+    // STATUS through scans and across the hand-over to them, and the
+    // manifold written once bit 0 has fallen
+    list_busy_reads();
+    status_through_scans(2);
+    status_at_hand_over(24);
+    manifold_after_status(3);
+    wait_idle(100000);
+    check_all_registers();
+  endtask
+
+  task automatic wait_results(int target, int timeout_cycles);
+    int waited = 0;
+    while (results_checked < target) begin
+      @(posedge clk);
+      waited++;
+      if (waited == timeout_cycles) begin
+        fail($sformatf("no result within %0d clk cycles, %0d of %0d checked", timeout_cycles, results_checked, target));
+        return;
+      end
+    end
+  endtask
+
+  // STATUS poller, back to back with reg_req held high, or with a random
+  // gap of up to status_gap_max reg_clk cycles
+  bit status_polling = 1'b0;
+  bit status_poller_busy = 1'b0;
+  int status_gap_max = 0;
+  int status_polls = 0;
+
+  task automatic status_poller();
+    host_access access;
+    status_poller_busy = 1'b1;
+    while (status_polling) begin
+      access = reg_post(1'b0, REG_STATUS, 32'h0, 1'b1);
+      status_polls++;
+      if (status_gap_max == 0) begin
+        // The next read waits in the queue while this one is on the port
+        do @(negedge reg_clk); while (host_queue.size() > 0);
+      end else begin
+        reg_wait(access);
+        wait_reg_cycles(rng_host.range(0, status_gap_max));
+      end
+    end
+    reg_wait(access);
+    status_poller_busy = 1'b0;
+  endtask
+
+  task automatic start_polling(int gap_max);
+    status_gap_max = gap_max;
+    status_polls = 0;
+    status_polling = 1'b1;
+    fork
+      status_poller();
+    join_none
+  endtask
+
+  task automatic stop_polling();
+    status_polling = 1'b0;
+    while (status_poller_busy) @(posedge reg_clk);
+  endtask
+
+  // Bartlett UEs of two snapshots over az 0 to 7 and el 0 to 3, with STATUS
+  // read back to back from before the first beat until after the result
+  task automatic status_through_scans(int count);
+    int low_before = busy_low_reads;
+    real start = now_ns();
+    res_mode = 0;
+    set_config(make_config(1'b0, 0, 7, 0, 3, 2));
+    start_polling(0);
+    for (int k = 0; k < count; k++) begin
+      int target = results_checked + 1;
+      wait_reg_cycles(8);
+      for (int n = 0; n < 2; n++) queue_snapshot(random_snapshot(rng_test.range(100, 2048)), 8'h01 + 8'(k), 0);
+      wait_results(target, 20000);
+    end
+    wait_reg_cycles(8);
+    stop_polling();
+    $display("SUMMARY STATUS through scans from %0.3f to %0.3f ns: %0d UEs, %0d reads back to back, %0d without bit 0 in a UE's span",
+             start, now_ns(), count, status_polls, busy_low_reads - low_before);
+    list_busy_reads();
+  endtask
+
+  // One-snapshot UEs over az 0 to 1 and el 0 to 1, each sent 20 to 90 clk
+  // cycles after the previous result left, so that the scan is idle when it
+  // arrives, with STATUS read 0 to 4 reg_clk cycles apart
+  task automatic status_at_hand_over(int count);
+    int low_before = busy_low_reads;
+    real start = now_ns();
+    res_mode = 0;
+    set_config(make_config(1'b0, 0, 1, 0, 1, 1));
+    start_polling(4);
+    for (int k = 0; k < count; k++) begin
+      int target = results_checked + 1;
+      queue_snapshot(random_snapshot(rng_test.range(100, 2048)), 8'h40 + 8'(k), 0);
+      wait_results(target, 20000);
+      wait_cycles(rng_test.range(20, 90));
+    end
+    stop_polling();
+    $display("SUMMARY STATUS at the hand-over from %0.3f to %0.3f ns: %0d UEs, %0d reads, %0d without bit 0 in a UE's span",
+             start, now_ns(), count, status_polls, busy_low_reads - low_before);
+    list_busy_reads();
+  endtask
+
+  // Points of the bounds, from the last that the reference model's search
+  // reads to the first, and then those that it does not read
+  function automatic void search_points(ue_record ue, ref int points [$]);
+    norm_matrix normalized = new();
+    search_result found;
+    bit listed [POINTS];
+    normalized.build(ue.matrix);
+    found = peak_search(ue.cfg, normalized, manifold);
+    foreach (listed[p]) listed[p] = 1'b0;
+    points.delete();
+    for (int k = found.reads.size() - 1; k >= 0; k--) begin
+      points.push_back(found.reads[k]);
+      listed[found.reads[k]] = 1'b1;
+    end
+    for (int el = int'(ue.cfg.el_min); el <= int'(ue.cfg.el_max); el++) begin
+      for (int az = int'(ue.cfg.az_min); az <= int'(ue.cfg.az_max); az++) begin
+        if (!listed[32 * el + az]) points.push_back(32 * el + az);
+      end
+    end
+  endfunction
+
+  // Manifold point matched to the snapshot, plus a little noise of its own,
+  // so that its metric stands far above that of an unrelated point
+  task automatic write_matched_point(int point, bit [SNAPSHOT_BITS-1:0] snapshot, output host_access last);
+    int largest = 1;
+    for (int n = 0; n < ANTENNAS; n++) begin
+      int i = sample_i(snapshot, n);
+      int q = sample_q(snapshot, n);
+      if (i < 0) i = -i;
+      if (q < 0) q = -q;
+      if (i > largest) largest = i;
+      if (q > largest) largest = q;
+    end
+    last = reg_post(1'b1, REG_MFD_ADDR, 32'(4 * point), 1'b0);
+    for (int w = 0; w < 4; w++) begin
+      bit [MFD_WORD_BITS-1:0] word;
+      for (int e = 0; e < 8; e++) begin
+        int n = 8 * w + e;
+        int i = sample_i(snapshot, n) * 96 / largest + rng_test.range(-15, 15);
+        int q = sample_q(snapshot, n) * 96 / largest + rng_test.range(-15, 15);
+        word[16 * e +: 16] = {q[7:0], i[7:0]};
+      end
+      if (word == manifold.word[4 * point + w]) word[0] = ~word[0];
+      for (int n = 0; n < 4; n++) last = reg_post(1'b1, REG_MFD_DATA0 + 8'(n), word[32 * n +: 32], 1'b0);
+      last = reg_post(1'b1, REG_MFD_COMMIT, 32'h0, 1'b0);
+    end
+  endtask
+
+  // Software stops the SRS source after a Bartlett UE, polls STATUS until
+  // bit 0 is low and then writes every point of the UE's bounds again. Each
+  // result must be the one of the manifold that was in place before, which
+  // the model computed when the UE closed. The points that the search reads
+  // last are written first, with values that would win the search, so that
+  // a scan still running when bit 0 falls shows in the result.
+  task automatic manifold_after_status(int count);
+    int low_before = busy_low_reads;
+    int before_result = 0;
+    real start = now_ns();
+    res_mode = 0;
+    set_config(make_config(1'b0, 0, 7, 0, 3, 1));
+    for (int k = 0; k < count; k++) begin
+      bit [SNAPSHOT_BITS-1:0] snapshot = random_snapshot(rng_test.range(100, 2048));
+      host_access poll;
+      host_access last;
+      ue_record ue;
+      int points [$];
+      int polls = 0;
+      int target = results_checked + 1;
+      queue_snapshot(snapshot, 8'h80 + 8'(k), 0);
+      wait_moved(srs_queued - 1);
+      if (ue_order.size() == 0) begin
+        fail("bench: the UE of the manifold rewrite is not in process");
+        return;
+      end
+      ue = ue_order[ue_order.size() - 1];
+      search_points(ue, points);
+
+      do begin
+        poll = reg_post(1'b0, REG_STATUS, 32'h0, 1'b1);
+        reg_wait(poll);
+        polls++;
+      end while (poll.rdata[0] !== 1'b0 && polls < 1000);
+      if (poll.rdata[0] !== 1'b0) fail($sformatf("STATUS bit 0 still high after %0d reads with no traffic", polls));
+      if (results_checked < target) before_result++;
+
+      foreach (points[n]) write_matched_point(points[n], snapshot, last);
+      reg_wait(last);
+      wait_results(target, 20000);
+    end
+    $display("SUMMARY manifold after STATUS from %0.3f to %0.3f ns: %0d UEs, bit 0 read low before the result for %0d, %0d reads without bit 0 in a UE's span",
+             start, now_ns(), count, before_result, busy_low_reads - low_before);
+    list_busy_reads();
   endtask
 
   // Keeps exactly two UEs in process, so that as one UE's result leaves the
@@ -2869,6 +3197,105 @@ module aoa_tb;
     send_ue(make_config(1'b1, 0, 7, 0, 3, 2), 8'h6E, 2, 2048, 0);
     wait_idle(100000);
     check_all_registers();
+
+    // Scan shift in the middle of traffic, last because it moves reg_clk's
+    // phase against clk
+    shift_in_traffic();
+  endtask
+
+  // Shift mode of the integration notes, section Modes and scan
+  localparam real SHIFT_PERIOD_NS = 10.0;
+  localparam int SHIFT_CYCLES = 400;
+  localparam int SHIFT_DELAY_MAX = 1500;
+
+  bit shift_sender_stop = 1'b0;
+  bit shift_sender_busy = 1'b0;
+
+  // Bartlett and Capon UEs of one snapshot back to back, until the shift
+  task automatic shift_traffic();
+    shift_sender_busy = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      ue_config_t cfg = make_config(k[0], 0, 7, 0, 3, 1);
+      longint first;
+      if (config_uncertain || cfg != config_register) set_config(cfg);
+      if (shift_sender_stop) break;
+      first = srs_queued;
+      queue_snapshot(random_snapshot(2048), 8'hA0 + 8'(k), 0);
+      wait_moved(first);
+      if (shift_sender_stop) break;
+    end
+    shift_sender_busy = 1'b0;
+  endtask
+
+  // From the rise of scan_en until the reset sequence has ended the block
+  // may hold any state, so no output, register read or acknowledge is
+  // judged in that time, and the agents drive random inputs.
+  function automatic void shift_begin();
+    shift_unjudged = 1'b1;
+    shift_count++;
+    core_checks = 1'b0;
+    reg_checks = 1'b0;
+    shift_sender_stop = 1'b1;
+    random_drive = 1'b1;
+    end_busy_spans(now_ns());
+    scan_en = 1'b1;
+    clk_period_ns = SHIFT_PERIOD_NS;
+    reg_clk_period_ns = SHIFT_PERIOD_NS;
+  endfunction
+
+  task automatic shift_in_traffic();
+    int target = results_checked + 1;
+    int delay = rng_test.range(0, SHIFT_DELAY_MAX);
+    real shift_start;
+
+    shift_sender_stop = 1'b0;
+    fork
+      shift_traffic();
+    join_none
+    wait_results(target, 40000);
+    wait_cycles(delay);
+
+    // Shift: scan_en high and both clocks at 10 ns
+    @(negedge clk);
+    shift_start = now_ns();
+    note($sformatf("scan shift from %0d clk cycles after the first result, %0d UEs in process", delay, ue_order.size()));
+    shift_begin();
+    repeat (SHIFT_CYCLES) begin
+      @(negedge clk);
+      scan_in = SCAN_CHAINS'(rng_test.next());
+    end
+    @(negedge clk);
+    scan_en = 1'b0;
+    scan_in = '0;
+    clk_period_ns = period_ns;
+    reg_clk_period_ns = REG_PERIOD_NS;
+    wait_reg_cycles(4);
+
+    // Reset sequence of the interface, both resets together
+    fork
+      pulse_core_reset(core_reset_min());
+      pulse_reg_reset(REG_RST_N_MIN_REG_CLK);
+      begin
+        wait_core_in_reset();
+        random_drive = 1'b0;
+      end
+    join
+    wait_reg_cycles(int'(REG_ENTRY_CYCLES) + 1);
+    while (shift_sender_busy) @(posedge clk);
+    shift_unjudged = 1'b0;
+    core_checks = 1'b1;
+    reg_checks = 1'b1;
+    note($sformatf("scan shift from %0.3f ns, outputs judged again from %0.3f ns", shift_start, now_ns()));
+
+    // The interface keeps the manifold over resets only, so the points are
+    // written again after a shift
+    foreach (manifold.known[p]) manifold.known[p] = 1'b0;
+    write_manifold(0, 1, 0, 1);
+    check_all_registers();
+    send_ue(make_config(1'b0, 0, 1, 0, 1, 1), 8'hB0, 1, 2048, 0);
+    send_ue(make_config(1'b1, 0, 1, 0, 1, 1), 8'hB1, 1, 2048, 0);
+    wait_idle(100000);
+    check_all_registers();
   endtask
 
   task automatic test_saturate();
@@ -3029,6 +3456,7 @@ module aoa_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.7092;
+    clk_period_ns = period_ns;
     ns_unit = 1ns;
     seed_generators();
     foreach (mfd_staging[n]) mfd_staging[n] = '0;
@@ -3050,6 +3478,7 @@ module aoa_tb;
       "resets": watchdog_ns = 300000.0;
       "backpressure_norm_stall": watchdog_ns = 400000.0;
       "reset_start": watchdog_ns = 400000.0;
+      "registers": watchdog_ns = 400000.0;
       default: watchdog_ns = 200000.0;
     endcase
 
@@ -3077,26 +3506,45 @@ module aoa_tb;
     finish_run();
   end
 
+  // A new period takes effect from the next falling edge
   initial begin : core_clock
     longint half_cycles;
+    real base_ns;
+    real current_ns;
     half_cycles = 0;
+    base_ns = 0.0;
     wait (setup_done);
+    current_ns = clk_period_ns;
     forever begin
       half_cycles++;
-      #(real'(half_cycles) * 0.5 * period_ns * ns_unit - $realtime);
+      #((base_ns + real'(half_cycles) * 0.5 * current_ns) * ns_unit - $realtime);
       clk = ~clk;
+      if (clk == 1'b0 && clk_period_ns != current_ns) begin
+        base_ns = now_ns();
+        half_cycles = 0;
+        current_ns = clk_period_ns;
+      end
     end
   end
 
   initial begin : register_clock
     longint half_cycles;
+    real base_ns;
+    real current_ns;
     half_cycles = 0;
+    base_ns = REG_PHASE_NS;
+    current_ns = REG_PERIOD_NS;
     wait (setup_done);
     #(REG_PHASE_NS * ns_unit);
     forever begin
       reg_clk = ~reg_clk;
+      if (reg_clk == 1'b0 && reg_clk_period_ns != current_ns) begin
+        base_ns = now_ns();
+        half_cycles = 0;
+        current_ns = reg_clk_period_ns;
+      end
       half_cycles++;
-      #((REG_PHASE_NS + real'(half_cycles) * 0.5 * REG_PERIOD_NS) * ns_unit - $realtime);
+      #((base_ns + real'(half_cycles) * 0.5 * current_ns) * ns_unit - $realtime);
     end
   end
 

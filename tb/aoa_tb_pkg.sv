@@ -263,6 +263,7 @@ package aoa_tb_pkg;
     int points;
     bit inverted;
     bit unknown_point;
+    int reads [$];
   endclass
 
   function automatic bit better(bit capon, longint candidate, longint best);
@@ -303,6 +304,7 @@ package aoa_tb_pkg;
           if (!mfd.point_known(point)) result.unknown_point = 1'b1;
           cache[point] = mfd.metric(point, nm);
           cached[point] = 1'b1;
+          result.reads.push_back(point);
         end
         result.points++;
         if (first || better(cfg.mode, cache[point], best)) begin
@@ -327,6 +329,7 @@ package aoa_tb_pkg;
           if (!mfd.point_known(point)) result.unknown_point = 1'b1;
           cache[point] = mfd.metric(point, nm);
           cached[point] = 1'b1;
+          result.reads.push_back(point);
         end
         result.points++;
         if (first || better(cfg.mode, cache[point], best)) begin
@@ -429,6 +432,9 @@ package aoa_tb_pkg;
     int points;
     real time_open;
     real time_ready;
+    // In process from the end of the first group until the result is offered
+    real busy_start;
+    real busy_end;
 
     function new();
       matrix = new();
@@ -437,7 +443,18 @@ package aoa_tb_pkg;
       counted = 0;
       ready = 1'b0;
       points = 0;
+      busy_start = -1.0;
+      busy_end = -1.0;
     endfunction
+  endclass
+
+  // A read of STATUS without bit 0 while a UE was in process and its span
+  // had not yet ended, judged once the span's end is known
+  class busy_claim;
+    ue_record ue;
+    bit [31:0] status;
+    real request_time;
+    real done_time;
   endclass
 
   // A UE that a read of STATUS found idle although its scan was due, checked
