@@ -158,6 +158,7 @@ module aoa_tb;
   int results_checked = 0;
   int core_fall_count = 1;
   int seed;
+  int shift_rounds;
   real period_ns;
   real ns_unit;
   int errors = 0;
@@ -501,6 +502,7 @@ module aoa_tb;
       case (res_mode)
         0: res_tready <= 1'b1;
         1: res_tready <= rng_res.chance(res_ready_percent);
+        3: res_tready <= 1'b0;
         default: begin
           if (res_span == 0) begin
             res_span_high = !res_span_high;
@@ -3199,8 +3201,9 @@ module aoa_tb;
     check_all_registers();
 
     // Scan shift in the middle of traffic, last because it moves reg_clk's
-    // phase against clk
-    shift_in_traffic();
+    // phase against clk. Only the four-state run evaluates the RTL's
+    // assertions, and it asks for more rounds with +shift_rounds.
+    for (int round = 0; round < shift_rounds; round++) shift_in_traffic(round, round + 1 < shift_rounds);
   endtask
 
   // Shift mode of the integration notes, section Modes and scan
@@ -3211,8 +3214,10 @@ module aoa_tb;
   bit shift_sender_stop = 1'b0;
   bit shift_sender_busy = 1'b0;
 
-  // Bartlett and Capon UEs of one snapshot back to back, until the shift
-  task automatic shift_traffic();
+  // Bartlett and Capon UEs of one snapshot, until the shift. Even rounds
+  // after the first space them by 750 to 1,500 clk cycles, so that the
+  // shift meets other phases of the normalizer and the scan.
+  task automatic shift_traffic(int round);
     shift_sender_busy = 1'b1;
     for (int k = 0; k < 8; k++) begin
       ue_config_t cfg = make_config(k[0], 0, 7, 0, 3, 1);
@@ -3222,6 +3227,8 @@ module aoa_tb;
       first = srs_queued;
       queue_snapshot(random_snapshot(2048), 8'hA0 + 8'(k), 0);
       wait_moved(first);
+      if (shift_sender_stop) break;
+      if (round > 0 && round % 2 == 0) wait_cycles(rng_test.range(750, 1500));
       if (shift_sender_stop) break;
     end
     shift_sender_busy = 1'b0;
@@ -3243,17 +3250,32 @@ module aoa_tb;
     reg_clk_period_ns = SHIFT_PERIOD_NS;
   endfunction
 
-  task automatic shift_in_traffic();
+  task automatic shift_in_traffic(int round, bit another);
     int target = results_checked + 1;
     int delay = rng_test.range(0, SHIFT_DELAY_MAX);
+    bit stalled = round % 2 == 1;
+    int waited = 0;
     real shift_start;
 
+    // Odd rounds hold res back, so that two results wait and the scan has
+    // stalled behind them when the shift starts: two more scans of the grid
+    // take about 8,600 clk cycles after the first result is offered.
+    res_mode = stalled ? 3 : 0;
     shift_sender_stop = 1'b0;
     fork
-      shift_traffic();
+      shift_traffic(round);
     join_none
-    wait_results(target, 40000);
-    wait_cycles(delay);
+    if (stalled) begin
+      while (res_tvalid !== 1'b1 && waited < 40000) begin
+        @(posedge clk);
+        waited++;
+      end
+      if (res_tvalid !== 1'b1) fail("no result offered within 40000 clk cycles before the shift");
+      wait_cycles(10000 + delay);
+    end else begin
+      wait_results(target, 40000);
+      wait_cycles(delay);
+    end
 
     // Shift: scan_en high and both clocks at 10 ns
     @(negedge clk);
@@ -3267,6 +3289,7 @@ module aoa_tb;
     @(negedge clk);
     scan_en = 1'b0;
     scan_in = '0;
+    res_mode = 0;
     clk_period_ns = period_ns;
     reg_clk_period_ns = REG_PERIOD_NS;
     wait_reg_cycles(4);
@@ -3296,6 +3319,7 @@ module aoa_tb;
     send_ue(make_config(1'b1, 0, 1, 0, 1, 1), 8'hB1, 1, 2048, 0);
     wait_idle(100000);
     check_all_registers();
+    if (another) write_manifold(0, 7, 0, 3);
   endtask
 
   task automatic test_saturate();
@@ -3455,6 +3479,7 @@ module aoa_tb;
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("shift_rounds=%d", shift_rounds)) shift_rounds = 1;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.7092;
     clk_period_ns = period_ns;
     ns_unit = 1ns;
@@ -3475,7 +3500,7 @@ module aoa_tb;
     case (test_name)
       "workload": watchdog_ns = 900000.0;
       "saturate": watchdog_ns = 400000.0;
-      "resets": watchdog_ns = 300000.0;
+      "resets": watchdog_ns = 300000.0 + 60000.0 * (shift_rounds - 1);
       "backpressure_norm_stall": watchdog_ns = 400000.0;
       "reset_start": watchdog_ns = 400000.0;
       "registers": watchdog_ns = 400000.0;
