@@ -41,7 +41,10 @@ BENCH_JSON := $(if $(ECO),$(ECO_SRC)/design.json,design.json)
 
 # Poppy exits 1 on a failed assertion even where the bench's own last line
 # is BENCH PASS, so a run passes only with both, and the target only when
-# every run of the list has passed.
+# every run of the list has passed. The sign-off command's runs leave the
+# RTL's assertions out, so here the resets run repeats the scan shift in
+# traffic 48 times.
+FOUR_STATE_SHIFT_ROUNDS ?= 48
 .PHONY: four_state_bench
 four_state_bench: $(RTL_FILES) $(BENCH_FILES) tb/models/ICGx2_ASAP7_75t_R.sv $(XCHECK_MACRO_MODELS) tools/xcheck.mk \
   $(BENCH_JSON)
@@ -54,6 +57,7 @@ four_state_bench: $(RTL_FILES) $(BENCH_FILES) tb/models/ICGx2_ASAP7_75t_R.sv $(X
 	  >> $(FOUR_STATE_DIR)/files.f
 	for run in $(BENCH_RUNS); do \
 	  plusargs="+$${run//,/ +}"; \
+	  case "$$run" in test=resets,*) plusargs="$$plusargs +shift_rounds=$(FOUR_STATE_SHIFT_ROUNDS)" ;; esac; \
 	  if poppy sim -f $(FOUR_STATE_DIR)/files.f --top aoa_tb --seed 1 --threads 1 --build-threads 1 --timescale 1ns/1ps \
 	       $$plusargs +period_ns=$(BENCH_PERIOD_NS) > $(FOUR_STATE_DIR)/$$run.log 2>&1 \
 	     && grep -qx 'BENCH PASS' $(FOUR_STATE_DIR)/$$run.log \
