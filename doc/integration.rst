@@ -7,17 +7,20 @@ Capon matrices to a DSP cluster for inversion, scans the Bartlett or Capon
 spectrum over a 32 x 16 manifold that software loads through the register
 port, and returns one 64-bit result word per UE.
 It is one flat ASAP7 hard macro of 308.88 x 154.44 um with 19 SRAMs, on two
-asynchronous clocks, clk at 1.41 GHz and reg_clk at 200 MHz. Release 1.3
-is the one to integrate. It keeps release 1.2's RTL (frozen at 86ec054,
-with the patch ``eco/register_reset.patch``) and layout, adds spare cells
-and a port buffer by an ECO on the routed database, and lengthens the
-minimum low time of rst_n (section *Changes from release 1.2*; run record
-*Release 1.3 sign-off run*). Release 1.2 (commit 565dc94) can write CONFIG
-after a power-up or scan reset at its own minimum lengths, and release 1.1
-(commit f008d38) also answers accesses across a short core release as
-stale; neither should be integrated. Release 1.0 (commit 9d4ee54) missed
-setup at SS by 7.4 ps and the slew limit at two pins (*Release 1.0 sign-off
-run*).
+asynchronous clocks, clk at 1.41 GHz and reg_clk at 200 MHz. Release 1.4
+is the one to integrate. It keeps release 1.3's layout and changes STATUS
+bit 0 by metal alone, with three of release 1.3's spare gates (section
+*Changes from release 1.3*; run record *Release 1.4 sign-off run*). Its RTL
+is release 1.2's (frozen at 86ec054, with the patch
+``eco/register_reset.patch``) with the patch ``eco/status_busy.patch``.
+Release 1.3 (commit ad39194) shows STATUS bit 0 low while a UE is still
+normalized or scanned, so software that writes the manifold once bit 0 is
+low can change the points of a scan in progress. Release 1.2 (commit
+565dc94) can write CONFIG after a power-up or scan reset at its own minimum
+lengths, and release 1.1 (commit f008d38) also answers accesses across a
+short core release as stale. None of these should be integrated. Release
+1.0 (commit 9d4ee54) missed setup at SS by 7.4 ps and the slew limit at two
+pins (*Release 1.0 sign-off run*).
 
 Every figure names the run that made it. "release" is the layout of release
 1.1 and its sign-off run, and handoff_models the comparison of its timing
@@ -29,10 +32,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views below to
-``build/aoa_spare_cells/handoff/`` from release 1.3's final database (``make
-ECO=register_reset handoff`` writes release 1.2's to
-``build/aoa_register_reset/handoff/`` and ``make ECO= handoff`` release
-1.1's to ``build/aoa/handoff/``), one session of the router for each
+``build/aoa_status_busy/handoff/`` from release 1.4's final database (``make
+ECO=spare_cells handoff`` writes release 1.3's to
+``build/aoa_spare_cells/handoff/``, and so on down to ``make ECO= handoff``
+for release 1.1's in ``build/aoa/handoff/``), one session of the router for each
 corner and view, and
 reads each one back in fresh sessions. It also compares the abstract with
 the final layout: the outline, every pin's layer and shapes, the supply
@@ -314,6 +317,18 @@ to a register access and the recommended reset sequence. Pins from the final lay
 resets are bounded to one core period (709.2 ps) from the port, with no hold
 check.
 
+Changes from release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 changes no port, pin, timing budget or reset length. STATUS bit
+0 is high from the end of a UE's first group until its result has entered
+the result buffer, where release 1.3 dropped it once the normalizer had read
+the UE's matrix, before the scan, and showed neither bit 0 nor bit 2 for a
+few cycles at the hand-over. Software that stops the SRS source and waits
+for bit 0 to read low before it writes the manifold now never changes the
+points of a scan in progress. The RTL's assertions are off in shift mode
+and until the next core reset, which changes no gate.
+
 Changes from release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -533,8 +548,9 @@ What the top must provide
 - SRS and DSP traffic that starts again from a snapshot and a matrix
   boundary after a core reset (same section).
 - scan_en held low in functional operation.
-- A manifold loaded through the register port after power-up. Neither reset
-  clears the SRAMs. Software holds the SRS source and writes the manifold
+- A manifold loaded through the register port after power-up and after
+  scan shift. Neither reset clears the SRAMs, while scan shift can write
+  them. Software holds the SRS source and writes the manifold
   once STATUS bit 0 reads low (*Broadcloth-AOA interface*, sections
   *Clocks and resets* and *Concurrent requests*).
 - The fronthaul bus on M7 inside the bands only, and the supply on the M9

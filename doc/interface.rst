@@ -363,7 +363,8 @@ Reset sequence
 
 After power-up or scan shift both domains can hold any state, including a
 register request that the core would carry out. Only a reset of both
-domains clears it, and we recommend the following sequence.
+domains clears it, and we recommend the following sequence. Scan shift can
+also write the SRAMs, so the manifold must be loaded again after it.
 
 1. Run clk and reg_clk, with scan_en low.
 2. Pull reg_rst_n and rst_n low together, or reg_rst_n first and rst_n

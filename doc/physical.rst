@@ -875,6 +875,61 @@ clock gate, whose budget counts from the mean clock arrival at the core's
 registers (*Broadcloth-AOA integration*, section *Port timing*), so it
 moves with any change of clock arrival across the block.
 
+Release 1.4: STATUS bit 0 by metal
+----------------------------------
+
+Release 1.4 changes STATUS bit 0 (*Broadcloth-AOA interface*, section
+*Register port*) to the OR of front_busy, the normalizer's busy state and
+scan_busy, and makes this change with three of release 1.3's spare gates,
+in the metal layers alone. ``flow/eco_status_busy.tcl`` starts from release
+1.3's final database, and ``make`` builds releases 1.1 to 1.4 in turn, the
+last in ``build/aoa_status_busy``.
+
+The three flags are registers whose QN pins give them inverted, and the
+normalizer is idle where its three state bits are all low, so bit 0 is
+inverted at its reader, as front_busy was:
+
+- the normalizer cluster's NAND3x1 (LVT) takes the three state bits' QN and
+  gives norm_busy, 25 um (x plus y) from the state registers;
+- the register port cluster's NAND2x1 (RVT) takes the QN of front_busy and
+  scan_busy;
+- its NOR2x1 (RVT) joins the two and drives the two pins of the OA332 gate
+  that front_busy fed in the read multiplexer of regs_rdata[0].
+
+front_busy's third load, the scan input of the next flop in its chain,
+stays on the register's own output, so no chain changes. Each spare's
+inputs leave its tie net, whose wire goes, and the tie cell stays with a
+net of one pin. The stage routes eight nets with every other wire held, as
+release 1.3 does: the five flag and state nets that gain an input, the two
+between the spares, and the net into the multiplexer. The router finished
+with no violation, and only these nets and the three tie nets differ from
+release 1.3 in the final DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (flow's final reports, extracted)
+     - release 1.3 (start, same build)
+     - release 1.4
+   * - setup at SS, functional mode
+     - +7.7 ps
+     - +7.6 ps
+   * - hold at FF, TT, SS
+     - +7.3, +14.8, +20.5 ps
+     - +7.3, +14.8, +20.5 ps
+   * - STATUS bit 0, setup at SS and hold at FF through the new gates
+     - not present
+     - +144.9 ps and +109.4 ps
+   * - router violations
+     - 0
+     - 0
+
+The NAND2 stands 11 um from front_busy's register and 47 um from
+scan_busy's, and the path through it is the slower of the two. Release
+1.3's closing build read +7.2 ps of setup in the same report, where the
+build above (commit bd40728, on another machine) reads +7.7 ps for release
+1.3, so layouts built on different machines differ slightly.
+
 Results of the releases
 -----------------------
 
