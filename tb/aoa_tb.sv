@@ -35,8 +35,10 @@ module aoa_tb;
   // reg_rst_n alone is settled by the time the register port leaves reset.
   localparam bit STRICT_RESET_RULES = RST_N_MIN_REG_CLK > 0.0;
 
-  // The interface's reaction delays, plus the cycle in which the output
-  // register itself clears
+  // Cycles after a reset falls in which the ports may still move: the 5th
+  // clk edge and the 3rd reg_clk edge of the interface's reset table, plus
+  // the cycle in which the output register itself clears. The late edge of
+  // a synchronizer's first stage is not allowed for.
   localparam real CORE_REACTION_CYCLES = 5.0;
   localparam real REG_REACTION_CYCLES = 4.0;
 
@@ -55,8 +57,8 @@ module aoa_tb;
   // STATUS bit 0 must be high from the end of a UE's first group until its
   // result enters the result buffer. The ports show the group's tlast beat
   // moving and the result being offered on res, so each end of that span is
-  // allowed the core's reaction delay of 4 clk cycles (interface, section
-  // Clocks and resets) and one more for the registered port (section Ports).
+  // allowed the core's reaction at the ports (interface, section Clocks and
+  // resets), the same margin as for the core reset.
   // The core samples STATUS between the request and the acknowledge, so a
   // read counts when its whole access lies inside the span less these margins.
   localparam real BUSY_MARGIN_CYCLES = CORE_REACTION_CYCLES;
@@ -1947,7 +1949,7 @@ module aoa_tb;
 
   // Register accesses under reset, with the figures of the interface. The
   // window of free outcomes runs from WINDOW_BEFORE_FALL reg_clk cycles
-  // before rst_n falls to the reaction delay plus 2 reg_clk cycles after it.
+  // before rst_n falls until 2 reg_clk cycles after the core enters reset.
   // Release 1.3's window opens 3 cycles before the fall, since either
   // synchronizer of the acknowledge and of the core's reset state may
   // resolve a cycle early or late.
