@@ -135,7 +135,10 @@ def main():
     check("every instance placed", not unplaced, f"{len(unplaced)} unplaced")
     missing = sorted({c[1] for c in components if c[1] not in sizes})
     check("every master has a LEF size", not missing, ", ".join(missing[:5]))
-    placed_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in components if c[1] in sizes)
+    # Fill and decap cells come with the fill stage, and a placed database
+    # taken from a finished layout holds them
+    placed_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in components
+                      if c[1] in sizes and not c[1].startswith(("FILLER", "DECAP")))
     placed = 100 * placed_area / core_area
     check("utilization after placement", target - 1.0 <= placed <= target + 10.0,
           f"{placed:.1f}% of the core, cells, taps and SRAMs")
