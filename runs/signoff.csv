@@ -47,3 +47,19 @@ aoa_spare_cells,setup_slack_ns,0.007399
 aoa_spare_cells,synth_cells,70837
 aoa_spare_cells,timed_endpoints,73262
 aoa_spare_cells,wire_length_um,939427
+aoa_status_busy,bench_cycles_per_point,128.34
+aoa_status_busy,bench_lanes,8
+aoa_status_busy,cell_area_um2,13872
+aoa_status_busy,core_area_um2,45720.5
+aoa_status_busy,cycles_per_point_at_16_lanes,64.17
+aoa_status_busy,die_area_um2,47703.4
+aoa_status_busy,excepted_endpoints,1136
+aoa_status_busy,exceptions,14
+aoa_status_busy,hold_slack_ns,0.00531
+aoa_status_busy,max_delays_ns,0.7092
+aoa_status_busy,period_ns,0.7092
+aoa_status_busy,power_mw,163.946
+aoa_status_busy,setup_slack_ns,0.007792
+aoa_status_busy,synth_cells,70770
+aoa_status_busy,timed_endpoints,73262
+aoa_status_busy,wire_length_um,939545
