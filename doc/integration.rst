@@ -480,7 +480,9 @@ differs by more than the bar, by 0.14 ps at TT and FF
 commit 2958b94: 12 comparisons, 0 failures, 1 open item). Release 1.3
 adds a BUFx2 at the pin of reg_wdata[2] with every other wire held, and its
 model then agrees with flat timing within 0.1 ps (``make model_check`` on
-release 1.3's layout: 12 comparisons, 0 failures, no open item). On release 1.1,
+release 1.3's layout: 12 comparisons, 0 failures, no open item). Release
+1.4 changes no port path, and its models pass the same comparison (12
+comparisons, 0 failures, no open item, on the build of commit 64bbc3d). On release 1.1,
 with ideal ports, the models agree with flat timing within 0.8 ps in every
 group, arc, mode and corner (handoff_models: 12 comparisons, 0 failures,
 13 open items listed); the arcs in the table are those of route-2, and the

@@ -928,7 +928,9 @@ The NAND2 stands 11 um from front_busy's register and 47 um from
 scan_busy's, and the path through it is the slower of the two. Release
 1.3's closing build read +7.2 ps of setup in the same report, where the
 build above (commit bd40728, on another machine) reads +7.7 ps for release
-1.3, so layouts built on different machines differ slightly.
+1.3, so layouts built on different machines differ slightly. On this
+machine, three builds of release 1.4 from empty folders gave the same final
+DEF bit for bit.
 
 Results of the releases
 -----------------------

@@ -15,14 +15,19 @@ written the same way, by ``--record`` runs on trial builds of releases 1.2
 and 1.3 (release 1.3's by ``--only
 bench,size,placement,routing,power,slack,constrained,exceptions,goals,frozen,structure,clocks
 --record`` on the build of 01964d5's stage, whose layout the closing run
-rebuilt bit for bit).
+rebuilt bit for bit). Its rows for aoa_status_busy come from a whole
+``signoff run signoff/aoa_status_busy.toml --record`` on the development
+build of 64bbc3d (row status_trial).
 
 ``aoa_units.png``, ``aoa_route.png`` and ``aoa_place.png`` are generated as
-well, from the closing build of release 1.3: ``make units_picture`` drew the
-first (the record "Design mix and the picture by unit", section "Picture by
-unit", tells how its cells were coloured; the spare cells are drawn in red
-and 3 um larger than they are), ``make final`` the second and ``make
-picture`` the third.
+well. ``make units_picture`` drew the first (the record "Design mix and the
+picture by unit", section "Picture by unit", tells how its cells were
+coloured; the spare cells are drawn in red and 3 um larger than they are)
+and ``make final`` the second, in the closing build of release 1.4, where
+the first came out bit for bit as in release 1.3's. ``make picture`` drew
+the third in the closing build of release 1.3: release 1.4 moves no cell,
+and its placed database is the finished layout of release 1.3, wires
+included.
 
 .. list-table::
    :header-rows: 1
@@ -230,3 +235,24 @@ picture`` the third.
      - 0
      - 13,872 (cells with the sign-off command's count)
      - "Release 1.3 sign-off run"
+   * - status_trial
+     - 64bbc3d (release 1.4's stage on this machine's rebuild of releases
+       1.1 to 1.3)
+     - ECO stage, own checks, sign-off run with --record
+     - +7.6 routed (+7.8 by the sign-off command)
+     - 0.0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 13,872 (cells with the sign-off command's count)
+     - *Broadcloth-AOA physical design*, section *Release 1.4*
+   * - release_1.4
+     - 48ce592 (release 1.4: release 1.3's layout with the ECO status_busy)
+     - GDS, sign-off run
+     - +7.6 routed (+7.8 by the sign-off command)
+     - 0.0
+     - +7.3 (FF)
+     - 0
+     - 0
+     - 13,872 (cells with the sign-off command's count)
+     - "Release 1.4 sign-off run"
